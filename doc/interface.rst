@@ -167,9 +167,11 @@ consecutive cycles.
    * - 43
      - Restart: the frame averaged from a restart (see *Averaging*)
    * - 42
-     - Overrun: a window was skipped or discarded since the previous list
+     - Overrun: a window was skipped or discarded since the previous
+       processed frame started
    * - 41
-     - Track: the frame was processed in track mode
+     - Track: the frame was processed in track mode (the mode before its
+       own tracking update)
    * - 40
      - Detected: tap 0 passed the detection threshold
    * - 39:37
@@ -244,8 +246,9 @@ From the assertion of ``rst_n`` until the APB side has seen its release (at
 most three ``pclk`` cycles after each edge), every APB transfer completes in
 its first access cycle with ``apb_slverr`` high, ``apb_rdata`` zero and no
 effect. A transfer already waiting for the core when ``rst_n`` asserts also
-completes with ``apb_slverr``; if it was a sidelobe-table write, the word may
-or may not have been written.
+completes with ``apb_slverr``, within one ``pclk`` cycle after the APB side
+has seen the reset; if it was a sidelobe-table write, the word may or may not
+have been written.
 
 **APB reset alone** (``presetn``). The APB slave returns to idle with
 ``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``irq`` low. The core half of
@@ -282,7 +285,8 @@ and the 1,023 that follow: samples ``r[0]`` to ``r[1023]``. ``r[0..255]`` is
 the guard interval and ``r[256..1023]`` the 768-sample pilot block. The window
 position of the frame is the value of ``WIN_POS`` at its start.
 
-The header store has two buffers of 512 words, used alternately. Word ``w``
+The header store has two buffers of 512 words, used alternately: each
+captured window takes the other buffer from the last one. Word ``w``
 of a buffer holds ``r[2w]`` in bits 23:0 and ``r[2w+1]`` in bits 47:24, each
 with I in the low 12 bits and Q in the high 12 bits.
 
@@ -369,7 +373,9 @@ The restart flag is set by reset, by ``CTRL.ENABLE`` rising, by a write to
 when a frame takes its copy. The pending shift is set by a track move and is
 cleared (to 0) when a frame takes its copy, and also by anything that sets the
 restart flag. ``prev`` are the averages of the last processed frame; a
-discarded or skipped window does not change them.
+discarded or skipped window does not change them. If the restart flag is set
+in the same cycle in which a frame takes its copy, the frame takes the flag
+as it was before that cycle and the flag stays set for the next frame.
 
 Matching pursuit
 ----------------
@@ -417,7 +423,8 @@ Tracking
 --------
 
 The frame's tracking update happens when its pursuit ends, whatever the state
-of its tap list. ``detected`` is true when the list has a tap 0 and it passed
+of its tap list. It uses the frame's copy of ``TRACK`` and the current
+``FRAME_LEN``. ``detected`` is true when the list has a tap 0 and it passed
 the detection threshold.
 
 .. list-table::
@@ -450,16 +457,25 @@ pending shift becomes ``m``, so that the next frame reads the average of lag
 ``k`` at lag ``k + m`` of the last one. Rounding after the limit keeps each
 lag's average in the same candidate slice.
 
-After reset and when ``CTRL.ENABLE`` rises the mode is search. Firmware keeps
-``WIN_POS`` below ``FRAME_LEN`` and ``FRAME_LEN`` at least 1,280, and leaves
-at least 6,000 cycles plus the window between window ends, or windows are
-discarded. A window moved behind the counter starts in the next frame period.
+After reset and when ``CTRL.ENABLE`` rises the mode is search and the miss
+count 0. A window moved behind the counter starts in the next frame period.
+
+Firmware keeps ``WIN_POS`` below ``FRAME_LEN`` and ``FRAME_LEN`` at least
+1,280, and leaves at least 6,000 cycles from a window's last sample to the
+next window start. With less, the next window can start before the tracking
+update has landed: it is then captured at the old position and still takes
+the restart flag or pending shift that the update sets, so the step or move
+applies one window late. With less than 6,000 cycles between window ends,
+windows are discarded.
 
 Registers
 ---------
 
-Each register is 32 bits; fields not listed read 0 and ignore writes.
-Addresses not listed read 0 and complete with ``apb_slverr``, without effect.
+Each register is 32 bits. Fields not listed read 0 and ignore writes, and a
+write to a read-only register completes normally without effect. A field
+reads back as written even where part of its range acts like another value
+(``TAP_LIMIT`` above 16). Addresses not listed read 0 and complete with
+``apb_slverr``, without effect.
 
 .. list-table::
    :header-rows: 1
@@ -586,7 +602,9 @@ The slave follows the APB protocol without ``PSTRB`` or ``PPROT``: a setup
 cycle with ``apb_sel`` high and ``apb_enable`` low, then access cycles with
 both high until ``apb_ready`` is high. Each transfer crosses to the core
 domain through a toggle handshake and back, so a register access takes about
-three ``pclk`` and four ``clk`` cycles. ``apb_rdata`` and ``apb_slverr`` are
+seven ``pclk`` cycles from the setup cycle to ``apb_ready``. The slave starts
+a transfer on ``apb_sel`` whenever it is idle, so it does not need to see the
+setup cycle. ``apb_rdata`` is 0 in a write. ``apb_rdata`` and ``apb_slverr`` are
 valid in the cycle of ``apb_ready``. A write takes effect in the core before
 ``apb_ready`` rises, so a read that follows returns the new value. The slave
 carries one transfer at a time.
@@ -629,9 +647,13 @@ reset with ``mbist_en`` high, the memory BIST controller runs March C- (w0;
 up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on every SRAM through its
 BIST port, with all-zero and all-one words, one group at a time: the four
 header-store macros, the four set-A banks, the four set-B banks, and the two
-sidelobe tables. The functional core stays idle meanwhile. It takes about
-6,700 ``clk`` cycles. ``mbist_done`` then rises and stays high until the next
-core reset; ``mbist_fail`` is high with it if any read mismatched.
+sidelobe tables. The functional core stays idle meanwhile. It takes 6,434
+``clk`` cycles from the release of the core's reset synchronizer: ten
+operations a word over 640 words (the largest macro of each group), eight
+cycles a group to switch the BIST enables, and one start cycle.
+``mbist_done`` then rises and stays high until the next core reset.
+``mbist_fail`` rises at the first mismatching read and stays high, so judge it
+when ``mbist_done`` is high.
 ``STATUS`` shows both. Each macro's BIST enable switches only with both of its
 enables low and an idle cycle on each side. SRAM contents are undefined after
 BIST, so leave it with a core reset and reload both sidelobe tables.
