@@ -1,0 +1,878 @@
+Saluda-SCE design plan
+======================
+
+Saluda-SCE is one flat block (top module ``saluda``) on IHP SG13G2. It finds
+the frame header of the DTMB-A signal, estimates the sparse channel from the
+header's pilot block and sends the tap list west to the equalizer. It also
+carries the 136-bit soft-decision bus from the equalizer to the LDPC decoder.
+The core clock is 136.08 MHz (7.348 ns, 18 times the 7.56 MHz symbol rate).
+The block contains 14 single-port SRAMs and about 32,000 standard cells.
+
+This plan is the specification of the design behind the ports. What you see
+at the ports and in the registers is given bit for bit in the interface
+specification, and this plan does not repeat it. Figures marked *estimate*
+come from the plan's own arithmetic or from typical-corner SRAM data. Figures
+marked *to be measured* are filled in from the first synthesis and the layout
+runs recorded in ``runs/``.
+
+Data flow
+---------
+
+A frame passes through four phases in turn: capture of a 1,024-sample window,
+correlation, matching pursuit and the tap list. Capture takes 18,432 cycles at
+one sample in 18. Correlation, pursuit and the list together take at most
+6,000 cycles, which is far less than a frame period. The header store is
+double-buffered, so a window can be captured while the previous one is still
+being correlated. A window that ends while the previous frame is still being
+processed is discarded, so the processing of two frames never overlaps.
+
+1. ``capture`` registers each sample and writes two samples a word into the
+   free buffer of the header store.
+2. When the window's last sample arrives, ``tracking`` numbers the frame,
+   takes the frame's copies of the configuration and starts the correlation.
+3. ``lane_array`` reads the pilot block one word (two samples) a cycle and
+   broadcasts it to ``LANES`` lanes, which correlate it against the replica
+   chips from ``replica_gen``. Each pass computes ``LANES`` lags. The results
+   of a pass drain to ``profile_writeback`` while the next pass runs.
+4. ``profile_writeback`` computes the magnitude and the frame average of four
+   lags a cycle, one per candidate slice, and writes them into bank set A.
+5. ``pursuit_ctrl`` and the four ``pursuit_slice`` units run the pursuit
+   passes. Each pass reads one bank set, subtracts the previous tap's
+   sidelobes, writes the other set and picks the next tap.
+6. ``tap_link`` sends the header word and the tap words west, and
+   ``tracking`` updates the window position for the next frame.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 45 33
+
+   * - Unit (module)
+     - Job
+     - Placed in
+   * - ``capture``
+     - Sample input registers, window start and end, header-store write port,
+       overrun on a busy buffer
+     - Input stage in a north corner, write port in the header-store channel
+   * - ``header_store``
+     - Four ``sram_256x48`` (``u_hs0`` to ``u_hs3``), read mux and read
+       register
+     - North tier
+   * - ``replica_gen``
+     - Degree-10 LFSR seeded per frame, window of ``LANES + 1`` chips moving
+       two chips a cycle
+     - Lane band, at the end of the lane chain
+   * - ``lane_array``, ``corr_lane``
+     - Pass control, pipelined broadcast, ``LANES`` lanes with 22-bit complex
+       accumulators and result registers, drain
+     - Lane band and the lane rows in the north corners
+   * - ``profile_writeback``
+     - Magnitude and average, one head per slice
+     - Slice channels
+   * - ``pursuit_slice`` (4)
+     - Two ``sram_64x64`` (``u_ca<s>`` in set A, ``u_cb<s>`` in set B),
+       multiply, subtract, magnitude and eligibility of one candidate a cycle
+     - Slice channels
+   * - ``pursuit_ctrl``, ``peak_compare``, ``tap_list``, ``sidelobe_store``
+     - Pass sequencing, four-way and running compare, the tap list with
+       repeated lags merged, the two ``sram_256x32`` (``u_slt0``, ``u_slt1``)
+       and their APB arbitration
+     - Pursuit hub
+   * - ``tracking``
+     - Symbol counter, frame count, window position, search and track
+     - Placed by connectivity
+   * - ``tap_link``
+     - Header and tap words on the valid/ready link
+     - Word mux by the hub, output registers at the west end of the lane band
+   * - ``sd_pipe``
+     - The two pass-through stages
+     - Stage 1 at the west edge, stage 2 at the east edge of the lane band
+   * - ``apb_slave``, ``cdc_handshake``, ``config_regs``
+     - APB in the ``pclk`` domain, toggle handshake, registers in the core
+       domain
+     - South-east corridor
+   * - ``mbist_ctrl``
+     - March C- on each macro through its BIST port
+     - South-east corridor
+   * - wrappers
+     - ``sram_256x48``, ``sram_64x64``, ``sram_256x32``, ``clock_gate``
+       (``sg13g2_slgcp_1``), ``sync_2ff``, ``reset_sync``
+     - With their users
+
+Memories
+--------
+
+Each SRAM sits behind a wrapper that ties ``A_DLY`` high and the bit masks
+to all ones, drives ``A_CLK`` and ``A_BIST_CLK`` from one clock gate, and
+captures ``A_DOUT`` in a read register with no logic in between. Read data is
+usable two cycles after the request. The macro inside each wrapper is
+``u_mem``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 14 28 20
+
+   * - Instances
+     - Macro
+     - Size (um)
+     - Holds
+     - Accesses a cycle
+   * - ``u_hs0`` to ``u_hs3``
+     - ``RM_IHPSG13_1P_256x48_c2_bm_bist``
+     - 596.48 x 118.78
+     - Header store. Buffer 0 is ``u_hs0`` and ``u_hs1``, buffer 1 is
+       ``u_hs2`` and ``u_hs3``, 512 words each. Window word ``w`` of buffer
+       ``b`` is in ``u_hs{2b + w[8]}`` at address ``w[7:0]``.
+     - One. Capture writes one buffer (a word every 36 cycles at the
+       nominal rate) while correlation reads the other (a word a cycle).
+   * - ``u_ca0`` to ``u_ca3``, ``u_cb0`` to ``u_cb3``
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - Tap candidates. Lag ``k`` is in slice ``k mod 4`` at address
+       ``k / 4``. Bits 21:0 hold the residual I, 43:22 the residual Q and
+       63:44 the 20-bit average.
+     - One. Writeback writes set A and reads set B. A pursuit pass reads one
+       set and writes the other, a word a cycle in each bank.
+   * - ``u_slt0``, ``u_slt1``
+     - ``RM_IHPSG13_1P_256x32_c2_bm_bist``
+     - 416.64 x 118.78
+     - Sidelobe tables 0 and 1, in the format of the interface specification
+     - One. The pursuit reads its frame's table a word a cycle, and APB
+       reaches the other table meanwhile.
+
+The macros take 4 x 70,850 + 8 x 50,489 + 2 x 49,488 = 786,290 um2. During a
+pursuit pass four banks read, four write and one table reads each cycle.
+At typical that costs 4 x 39.1 + 4 x 50.5 + 26.0 = 384 pJ a cycle, or 52 mW
+at 136.08 MHz, which makes the pursuit the likely peak phase (estimate).
+
+Memory BIST tests the macros in four groups, one group at a time: the header
+store, set A, set B and the two tables. That is at most four macros at once,
+and a full run takes about 6,700 cycles.
+
+Pipeline and latency
+--------------------
+
+Correlation
+~~~~~~~~~~~
+
+In pass ``p`` lane ``j`` computes lag ``p * LANES + j``. The pass reads the
+768-sample pilot block two samples a cycle, starting at pilot word
+``p * LANES / 2`` and wrapping within the block, so a pass takes 384 cycles.
+The chip window restarts identically every pass. ``LANES`` is a multiple of 4
+so that the start word is whole and lane ``j`` always writes slice
+``j mod 4``. ``LANES`` is 32 until the first synthesis and is then set to the
+allowed value (24, 28, 32 or 40) whose cell count is nearest 32,000.
+
+.. list-table:: Profile time
+   :header-rows: 1
+
+   * - ``LANES``
+     - Passes
+     - Profile (cycles)
+     - 98,304 / ``LANES``
+     - Lanes idle in the last pass
+   * - 24
+     - 11
+     - 4,224
+     - 4,096
+     - 8
+   * - 28
+     - 10
+     - 3,840
+     - 3,511
+     - 24
+   * - 32
+     - 8
+     - 3,072
+     - 3,072
+     - 0
+   * - 40
+     - 7
+     - 2,688
+     - 2,458
+     - 24
+
+Only 32 divides 256, so the other counts take longer than 98,304 / ``LANES``.
+Lanes whose lag would be 256 or more are gated off and write nothing.
+
+The broadcast is pipelined. The header store delivers a word three cycles
+after the request, and register copies then carry the samples to each group
+of four lanes, which shares one clock gate. Each cycle a lane adds or
+subtracts two samples, by the signs of its two chips, in each of its I and Q
+accumulators. At the end of a
+pass the accumulators load the result registers, and the results drain one
+lane group a cycle to the four writeback heads. Each head reads the previous
+average from set B (two cycles), forms the magnitude and the new average and
+writes the word into set A.
+
+Pursuit loop
+~~~~~~~~~~~~
+
+A pass reads the 256 candidates in 64 cycles, four a cycle. The loop from a
+pass's last read to the next pass's first read is bounded at 12 cycles,
+because the next pass needs the tap that the last read decides. The budget
+leaves one cycle spare.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Loop step
+     - Cycles
+   * - Bank read and read register
+     - 2
+   * - Multiply ``g x s``, two stages
+     - 2
+   * - Subtract
+     - 1
+   * - Magnitude
+     - 1
+   * - Four-way compare, then running compare
+     - 2
+   * - Tap register
+     - 1
+   * - Sidelobe address and table read for the next pass
+     - 2
+   * - Total, limit 12
+     - 11
+
+A pass therefore takes at most 64 + 12 = 76 cycles. ``d = k - kp`` advances
+by 4 each cycle, so one table word a cycle feeds all four slices through a
+one-word history register and a mux set by ``kp mod 4``. An assertion in
+``pursuit_ctrl`` checks the 12-cycle bound in simulation.
+
+Latency budget
+~~~~~~~~~~~~~~
+
+The latency is counted from the window's last sample to the transfer of the
+list's last word, with 16 taps and ``tap_ready`` high. The limit is 6,000
+cycles. Fill and drain cover the header-store read (3 cycles), the broadcast
+registers, the drain of up to ten lane groups and the writeback of the last
+one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step (cycles)
+     - 24 lanes
+     - 28 lanes
+     - 32 lanes
+     - 40 lanes
+   * - Capture write and correlation start (estimate)
+     - 8
+     - 8
+     - 8
+     - 8
+   * - Correlation passes
+     - 4,224
+     - 3,840
+     - 3,072
+     - 2,688
+   * - Fill, drain and writeback of the last pass (estimate)
+     - 30
+     - 30
+     - 30
+     - 30
+   * - Pursuit, 16 passes of at most 76
+     - 1,216
+     - 1,216
+     - 1,216
+     - 1,216
+   * - Header word and 16 tap words, with output registers
+     - 20
+     - 20
+     - 20
+     - 20
+   * - **Total**
+     - **5,498**
+     - **5,114**
+     - **4,346**
+     - **3,962**
+   * - Margin to 6,000
+     - 502
+     - 886
+     - 1,654
+     - 2,038
+
+The bench measures the worst frame of each run that is not back-pressured
+(``+test=nominal`` and ``+test=peak``) and prints it as
+``FIGURE estimate_latency_cycles``.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port and side
+     - Period
+     - Domain
+   * - Core
+     - ``clk``, north
+     - 7.348 ns (136.08 MHz)
+     - Everything else
+   * - APB
+     - ``pclk``, south
+     - 20 ns, asynchronous to ``clk``
+     - ``apb_slave``, the APB half of the handshake, the ``irq`` synchronizer
+   * - Shift
+     - both
+     - 40 ns (25 MHz) from the tester
+     - Scan chains
+
+Setup uncertainty is 0.22 ns and hold uncertainty 0.05 ns on both clocks in
+all modes. Timing is closed at slow (1.08 V, 125 C) and fast (1.32 V,
+-40 C, with the SRAM fast corner at -55 C) with 5% OCV.
+
+Clock tree
+~~~~~~~~~~
+
+``clk`` enters on the north edge beside the header store and runs on a
+balanced trunk to the middle of the lane band. Branches leave the trunk for
+the three tiers. The clock gates hang directly from the tier branches, at the
+first level below the trunk, so that a gated subtree stops as a whole:
+
+* the broadcast feed and each group of four lanes (lane and result gates),
+* each pursuit slice and the pursuit hub,
+* the header-store read path,
+* each SRAM, through the gate in its wrapper.
+
+Each gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, and
+``scan_en`` opens all of them. Idle lanes during the pursuit and an idle
+pursuit during the correlation then draw almost no clock power.
+
+The SRAM clock pins get branches of their own, built about 0.5 ns earlier
+than the flip-flops that drive the SRAM inputs, the wrapper's gate included.
+The margins below show why. Each wrapper's gated clock drives both
+``A_CLK`` and ``A_BIST_CLK``, so that switching ``A_BIST_EN`` never creates a
+clock edge.
+
+``pclk`` has a small local tree in the south-east corridor, next to its pin.
+
+Resets
+~~~~~~
+
+``rst_n`` (north) resets the core domain and ``presetn`` (south) the APB
+domain. Both assert asynchronously and are released through a ``reset_sync``
+in their own clock. With ``test_mode`` high the synchronizers are bypassed
+and the tester drives the resets. The synchronized core reset is a large net
+and is buffered so that its release reaches all core flip-flops within one
+cycle, which the recovery checks in ``func`` confirm. Each reset also clears
+the other domain's half of the APB handshake through a synchronizer. The
+minimum reset lengths and the outcome of each reset are in the interface
+specification. The pass-through stages and the datapath pipeline registers
+have no reset.
+
+Modes
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Case analysis
+     - Clocks
+     - What is timed
+   * - ``func``
+     - ``test_mode=0``, ``scan_en=0``, ``mbist_en=0``
+     - ``clk`` 7.348 ns, ``pclk`` 20 ns
+     - All functional paths, the crossings bounded at one core period
+   * - ``shift``
+     - ``test_mode=1``, ``scan_en=1``, ``mbist_en=0``
+     - both 40 ns
+     - Scan paths, with the reset synchronizers bypassed and all clock
+       gates open
+   * - ``mbist``
+     - ``test_mode=0``, ``scan_en=0``, ``mbist_en=1``
+     - ``clk`` 7.348 ns, ``pclk`` 20 ns
+     - The BIST paths at speed, through the SRAMs' BIST ports
+
+With ``scan_en`` at 1 the case analysis selects the scan input of the
+scan flip-flops, so only the chains are timed in ``shift``. ``mbist_en``
+changes only while ``rst_n`` is low. Memory contents are undefined after a
+BIST run, so you leave BIST with a core reset and a reload of the tables and
+seeds.
+
+Timing budgets
+--------------
+
+Ports
+~~~~~
+
+Each port budget is an external delay from the mean clock arrival at the
+registers. The register next to each port is placed at that edge, so what
+is left inside is mostly wire. Sign-off drives each input with an
+``sg13g2_buf_4`` and loads each output with 20 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Side
+     - Clock
+     - External
+     - Left inside
+     - Register at the port
+   * - ``smp_i``, ``smp_q``, ``smp_valid``
+     - north
+     - ``clk``
+     - in 2.6 ns
+     - 4.53 ns
+     - ``capture`` input stage
+   * - ``tap_data``, ``tap_valid``, ``tap_last``, ``tap_ready``
+     - west
+     - ``clk``
+     - 3.3 ns each way
+     - 3.83 ns
+     - ``tap_link`` output and ready registers
+   * - ``sd_in``
+     - west
+     - ``clk``
+     - in 4.0 ns
+     - 3.13 ns
+     - ``sd_pipe`` stage 1
+   * - ``sd_out``
+     - east
+     - ``clk``
+     - out 3.7 ns
+     - 3.43 ns
+     - ``sd_pipe`` stage 2
+   * - APB, ``irq``
+     - south
+     - ``pclk``
+     - 8 ns each way
+     - 11.78 ns
+     - ``apb_slave``, ``irq`` synchronizer
+   * - ``mbist_done``, ``mbist_fail``
+     - south
+     - ``clk``
+     - out 3.7 ns
+     - 3.43 ns
+     - ``mbist_ctrl``
+
+"Left inside" is the period less the external delay and the 0.22 ns setup
+uncertainty. The scan ports take 10 ns of the 40 ns shift cycle each way.
+The crossings between ``clk`` and ``pclk`` are bounded at one core period
+(7.348 ns) without clock latency, and the asynchronous reset inputs get the
+same bound.
+
+The pass-through's two stages sit at opposite edges, so the wire across the
+die is a full-cycle path between registers. About 2,100 um of buffered wire
+takes about 1.5 ns (estimate) of the 7.13 ns available.
+
+SRAM margins
+~~~~~~~~~~~~
+
+The SRAM paths set the clock plan. The figures are from the kit's Liberty
+for the macros at the loads and slews of one flip-flop placed at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Requirement
+     - Margin with balanced clocks
+     - With the SRAM clock 0.5 ns early
+   * - Read, ``A_DOUT`` to the read register
+     - Clock to output 5.15 to 5.40 ns at slow, 5.67 ns with the 5% derate
+     - 7.348 - 0.22 - 5.67 = 1.46 ns, about 1.1 ns after the register's
+       setup and the wire
+     - about 1.6 ns
+   * - Setup of address, data and enables
+     - -0.2 to -1.3 ns at slow
+     - more than 7 ns
+     - more than 6.5 ns
+   * - Hold of address, data and enables
+     - 0.65 to 1.05 ns at slow, about 0.3 ns at fast
+     - about -0.64 ns at slow, because clock to Q is only about 0.4 ns
+     - about -0.15 ns, repaired with delay cells
+
+Advancing the SRAM clock costs setup margin into the SRAM, which has plenty,
+and adds margin to the read path. The rest of the hold is repaired with delay
+cells on about 860 address and data pins (control pins need less). An
+``sg13g2_dlygate4sd3_1`` adds 0.55 to 0.66 ns at slow and 0.24 to 0.29 ns at
+fast. Up to 1,500 delay cells (about 24,500 um2) are budgeted in the channels
+next to the macros, and hold is repaired with a 0.1 ns margin at the SRAM
+pins. The figures after routing are recorded in ``runs/``, with the SRAM
+clock arrivals.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+The outline is a rectangle 1.5 wide to 1 tall, sized for 52% starting
+utilization of the core and fixed at RTL freeze. Utilization counts the
+standard cells after scan insertion plus the macros, over the core area:
+
+::
+
+    A_std  = A_synth + N_flops x 15 um2 + A_hold
+    A_core = (A_std + 786,290 um2) / 0.52
+    (1.5 H_die - 2m) (H_die - 2m) = A_core
+    W_die  = 1.5 H_die,  W = W_die - 2m,  H = H_die - 2m
+
+``A_synth`` is the synthesized cell area, 15 um2 is the growth of a flip-flop
+into its scan version, ``A_hold`` is the 24,500 um2 of hold cells, ``m`` is
+the core margin of the floorplan settings, and ``W`` and ``H`` are the core
+width and height.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - First cut (estimate)
+     - From the first synthesis
+   * - ``LANES``
+     - 32
+     - to be measured
+   * - Cell count after scan
+     - 32,000
+     - to be measured
+   * - ``A_std``
+     - 750,000 um2
+     - to be measured
+   * - ``A_core``
+     - 2.954 mm2
+     - to be measured
+   * - Core ``W`` x ``H``
+     - 2,105 x 1,403 um
+     - to be measured
+   * - Lane band height ``H - 1,104``
+     - 299 um
+     - to be measured
+   * - Corridor width ``(W - 1,669) / 2``
+     - 218 um
+     - to be measured
+
+The north and south tiers are set by the macros. Any change in the cell area
+therefore goes into the lane band, which is where most of the cells are.
+
+Tiers
+~~~~~
+
+The core has three tiers, each budgeted from its own cell list at 55%
+density or less before the clock tree and repair, which add 15 to 20% on
+IHP.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 24 58
+
+   * - Tier
+     - Height (um)
+     - Contents
+   * - North
+     - 2 x 118.78 + 80 = 318
+     - The header store as a 2 x 2 block (1,193 um wide) in the middle, with
+       an 80 um channel between its rows for the capture write port, the read
+       registers and the read mux. The corners beside it (about 456 um each)
+       hold the sample input stage, the clock entry and lane rows.
+   * - Centre (lane band)
+     - ``H - 1,104``, about 299
+     - The lanes across the full width, the broadcast trunk along the middle,
+       ``sd_pipe`` stage 1 and the tap link's output registers at the west
+       end, stage 2 at the east end.
+   * - South
+     - 2 x 258.72 + 118.78 + 130 + 20 = 786
+     - Two slice rows, each with two slices side by side and 100 um between
+       them. The sidelobe tables sit between the rows and face down into the
+       130 um pursuit hub, which lies between them and the southern slice
+       row. APB, CDC,
+       configuration, BIST and test logic sit in the south-east corridor.
+
+A slice is 258.72 um tall: the set A bank on top, a 130 um channel, and the
+set B bank below. Slices 0 and 1 form the northern row (west, east) and
+slices 2 and 3 the southern row. The slice rows are 2 x 784.48 + 100 =
+1,669 um wide, so the corridors on each side are ``(W - 1,669) / 2`` wide,
+218 um at the first-cut width.
+
+The lane rows continue into the north corners, so the lane logic spreads over
+the band and the corners (about 0.92 mm2 at the first cut). The estimated
+0.43 mm2 of lane registers, adders, drain, pass-through stages and repeaters
+then comes to about 47% before the clock tree. The writeback heads are in the
+slice channels, not in the band.
+
+Macros
+~~~~~~
+
+Each macro has all its signal pins on its bottom edge in R0 and its supply
+pins on Metal4, running north-south over its full height. The macros are
+not rotated (R0 or MX only), so that the Metal4 supply pins cross the
+east-west Metal5 straps, and each pin edge faces a logic channel that is
+open at one end or more.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instances
+     - Place
+     - Orientation
+     - Pin edge faces
+   * - ``u_hs0``, ``u_hs1``
+     - North edge, side by side
+     - R0
+     - South, into the header-store channel
+   * - ``u_hs2``, ``u_hs3``
+     - Below the channel
+     - MX
+     - North, into the header-store channel
+   * - ``u_ca0`` to ``u_ca3``
+     - Top of slices 0 to 3
+     - R0
+     - South, into the slice channel
+   * - ``u_cb0`` to ``u_cb3``
+     - Bottom of slices 0 to 3
+     - MX
+     - North, into the slice channel
+   * - ``u_slt0``, ``u_slt1``
+     - Between the slice rows, side by side in the middle
+     - R0
+     - South, into the pursuit hub
+
+No signal is routed across a macro. The SRAMs block Metal1 to Metal4, and
+Metal5 over them belongs to the grid. Lane results reach the slice channels
+through the corridors and the 100 um gap between the slices, and the
+header-store data leaves its channel through the channel's mouths.
+
+Keep-outs
+~~~~~~~~~
+
+* A 10 um placement halo surrounds each macro. That leaves 60 um of rows in
+  the header-store channel and 110 um in each slice channel and in the hub.
+* Soft placement blockages about 20 um deep cover the mouths of the
+  header-store channel, the slice channels and the hub, to keep room for the
+  wires that enter there.
+* No cells are placed under a macro.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Count
+     - Where
+   * - North
+     - ``clk``, ``rst_n``, ``smp_i``, ``smp_q``, ``smp_valid``
+     - 27
+     - Over the north corners
+   * - West
+     - ``tap_data``, ``tap_valid``, ``tap_last``, ``tap_ready``, ``sd_in``
+     - 203
+     - Along the lane band
+   * - East
+     - ``sd_out``
+     - 136
+     - Along the lane band
+   * - South
+     - ``pclk``, ``presetn``, APB, ``irq``, ``test_mode``, ``scan_en``,
+       ``scan_in``, ``scan_out``, ``mbist_en``, ``mbist_done``,
+       ``mbist_fail``
+     - 121
+     - Along the south-east corridor
+
+At three routing tracks apart (1.26 um), the 203 west pins take 256 um of
+the lane band's edge. The 121 south pins take 174 um of the corridor's
+218 um at three tracks (1.44 um).
+
+Power grid
+----------
+
+Structure
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - Layer
+     - Direction
+     - Use (first cut, estimate)
+   * - Metal1
+     - east-west
+     - Followpins on all rows, joined to TopMetal1 by via stacks at each
+       crossing with a strap of their rail
+   * - Metal5
+     - east-west
+     - Dense in the horizontal bands of the macro rows, across the full
+       width: 4.5 um straps in VDD and VSS pairs at a 16 um pitch. Sparse
+       over the lane band and the logic channels: 2 um straps in pairs at a
+       100 um pitch. Via arrays join the dense straps to all Metal4 supply pins
+       of the SRAMs (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS).
+   * - TopMetal1
+     - north-south
+     - 10 um straps in VDD and VSS pairs at a 60 um pitch over the whole core,
+       and the block's supply pins
+
+The block's supply pins are TopMetal1 landing pads, 30 x 30 um, each centred
+on a strap of its own rail, for the chip's TopMetal2 straps. Each rail has
+five: three on the north edge at about ``W/6``, ``W/2`` and ``5W/6``, and two
+on the south edge at about ``W/4`` and ``3W/4``. A pad clears the
+neighbouring straps of the other rail by 10 um. The pads are also the
+sources of the IR analysis. TopMetal2 is not used by the block.
+
+TopMetal1 then covers 20 / 60 = 33% of the core, which meets its 25% minimum
+density without fill. The dense Metal5 covers 9 / 16 = 56% of the macro
+bands, under the layer's 60% maximum.
+
+Limits
+~~~~~~
+
+The static IR drop must stay within 2% of the 1.2 V rail (24 mV) at 1.25
+times the peak workload's power. Static drop is proportional to current, so
+the limit at the peak workload itself is 2% / 1.25 = 1.6% (19.2 mV).
+
+Current density is checked at 1.25 times the peak against 70% of the
+``DCCURRENTDENSITY`` in the kit's technology LEF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - LEF limit
+     - 70%
+   * - Metal5
+     - 2 mA/um
+     - 1.4 mA/um
+   * - TopMetal1
+     - 15 mA/um
+     - 10.5 mA/um
+   * - Via4
+     - 0.4 mA a cut
+     - 0.28 mA a cut
+   * - TopVia1
+     - 1.4 mA a cut
+     - 0.98 mA a cut
+
+Sizing
+~~~~~~
+
+The peak power is estimated at 80 to 120 mW, of which the SRAMs take about
+52 mW in the pursuit. At the top of that range, each rail carries
+1.25 x 120 mW / 1.2 V = 125 mA at the sizing load (estimate). In the pursuit
+most of it is drawn in the south tier, which has only two pads a rail. If the
+south tier draws 60% of the current, each south pad carries 37.5 mA, so each
+pad is sized for 40 mA (estimate).
+
+A pad lands on one TopMetal1 strap, and the current leaves that strap
+sideways on Metal5 to reach the other straps. At most half the pad current,
+20 mA, flows each way. If all of it turned into the macro row at the edge,
+that row would need 20 / 1.4 = 14.3 um of Metal5 of each rail. The southern
+edge row is the set B banks, 64.36 um tall, which carry four straps a rail:
+4 x 4.5 = 18 um, 26% above the need. The northern edge row is the header
+store, 118.78 um tall, with seven straps a rail (31.5 um). The rest of each
+tier's dense straps share the current, so these figures are an upper bound
+(estimate).
+
+The other parts follow from the same 40 mA:
+
+* A TopMetal1 strap leaving a pad carries at most 40 mA, which is 4 mA/um in
+  10 um against the 10.5 mA/um allowed.
+* A crossing of a 10 um TopMetal1 strap and a 4.5 um Metal5 strap holds
+  about 11 x 5 TopVia1 cuts (54 mA). One crossing next to each pad carries
+  the 20 mA that turns each way.
+* A 64x64 bank draws at most about 7 mA at the sizing load (a write a cycle,
+  50.5 pJ at typical), spread over some 270 crossings of its supply pins
+  with the dense straps, so Via4 is far from its limit.
+* The followpins carry only the current of about 30 um of row to the nearest
+  strap of their rail.
+
+.. list-table:: Grid figures at 1.25 times the peak
+   :header-rows: 1
+
+   * - Pads
+     - Sized for (estimate)
+     - Measured
+   * - North, VDD and VSS, 3 each
+     - 40 mA
+     - to be measured
+   * - South, VDD and VSS, 2 each
+     - 40 mA
+     - to be measured
+   * - Worst static drop
+     - 24 mV at 1.25 x peak
+     - to be measured
+
+The IR and current-density maps of the routed block replace these figures.
+
+Peak workload
+-------------
+
+The grid is sized from a peak workload, not from the nominal run. The peak
+workload is a short stimulus, repeated exactly each frame, that holds the
+lanes, the pursuit datapath and the pass-through bus at their highest
+sustained switching. It is built the way the stress programs for processor
+units are built in *Automating the Generation of Programs Maximizing the
+Sustained Switching Activity in Microprocessor Units via Evolutionary
+Techniques*:
+
+* **Repeatable sequence** (Section III). The state after a frame must equal
+  the state before it, so that the frame can be repeated for as long as the
+  power window needs. Frames are identical, the window never moves and the
+  averaging returns to the same state (``ALPHA`` 0).
+* **Individuals and constraints** (Section IV, and Section V.B for the
+  constraint set). An individual is a set of stimulus parameters: the sample
+  pattern of the pilot block against the chips, the two seeds, the path lags
+  and gains, the sidelobe tables and ``SL_SHIFT``. The constraints keep it
+  legal: samples in the 12-bit range, nonzero seeds, 16 distinct taps a frame
+  with ``FLOOR`` 0, ``STOP`` 0 and ``TAP_LIMIT`` 16. The bus pattern is fixed,
+  with every bit of ``sd_in`` toggling every cycle.
+* **Fitness** (Section III, equation 1, and the fitness function of
+  Section IV). The fitness is the number of toggles per net per cycle in the
+  target units (``lane_array``, the pursuit slices and hub, ``sd_pipe``) over
+  a whole phase, from a simulation of the RTL.
+* **Evolution** (Section IV, Fig. 2, and Section V.A for the population
+  settings). Each generation is ranked, crossed and mutated, and the search
+  stops after a set number of generations without a better individual.
+
+The case generator takes the best individual's parameters from a small
+parameter file and writes the ``peak`` case, which is checked against the
+model like the other cases and run by the bench as ``+test=peak``. The power
+analysis takes its activity from that run, over the phase with the highest
+sustained power (the pursuit, by the estimate above). The other phase is
+mapped as well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Power
+   * - Nominal (``+test=nominal``)
+     - to be measured
+   * - Peak (``+test=peak``), pursuit phase
+     - to be measured
+   * - Peak (``+test=peak``), correlation phase
+     - to be measured
+   * - Peak as a multiple of nominal
+     - to be measured
+
+Metal5 risk
+-----------
+
+Metal5 is the block's main physical risk. The SRAMs block Metal1 to Metal4
+over 786,290 um2, about 27% of the core. The 136-bit bus and the sample and
+chip broadcast to all lanes must cross the block east-west, and above
+Metal4 the only horizontal signal layer is Metal5, the same layer that the
+grid needs wide for electromigration near the pads.
+
+The plan keeps the two apart. The bus and the broadcast run along the lane
+band on Metal3 and Metal5, where the grid takes only about 4% of Metal5. A
+band of about 300 um has about 700 tracks on each of Metal3 and Metal5. The
+bus, two copies of the broadcast trunk and the four result streams to the
+writeback heads need about 400 of those 1,400 (estimate). Over the
+macro bands Metal5 belongs to the grid, and no signal crosses a macro.
+
+The risk becomes real in two ways:
+
+* If the lane band congests, the router has nowhere else to take east-west
+  wires, because the macro bands are closed to them. The global-route
+  overflow of the trial placement, with the per-tier density, is recorded in
+  ``runs/`` and decides whether the lane rows must spread further into the
+  north corners.
+* If Metal5 straps over the macro rows were narrowed to let signals through,
+  the edge rows would fall below the 14.3 um a rail derived above. The straps
+  are therefore not traded for tracks. The current-density map of the routed
+  block is the check.
