@@ -358,12 +358,12 @@ Averaging
 ---------
 
 Each lag has a frame-averaged magnitude ``avg[k]``, 20 bits. For frame ``f``,
-with alpha from the frame's ``PURSUIT.ALPHA``, the frame's shift ``d`` and the
-previous frame's averages ``prev``:
+with alpha from the frame's ``PURSUIT.ALPHA``, the frame's shift ``m`` (the
+last move, see *Tracking*) and the previous frame's averages ``prev``:
 
-* if the frame's restart flag is set, or ``k + d`` lies outside 0..255:
-  ``avg[k] = mag20(R[k])``;
-* otherwise, with ``a = prev[k + d]`` and the 21-bit signed difference
+* if the frame's restart flag is set, or ``k + m`` lies outside 0..255:
+  ``avg[k] = mag20(R[k])`` and ``prev`` is not read;
+* otherwise, with ``a = prev[k + m]`` and the 21-bit signed difference
   ``e = mag20(R[k]) - a``: ``avg[k] = a + (e >>> alpha)`` (arithmetic shift,
   rounding toward minus infinity). The result always lies between ``a`` and
   ``mag20(R[k])``.
