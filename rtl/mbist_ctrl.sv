@@ -271,4 +271,23 @@ module mbist_ctrl (
   assign cb_bist_din = {64{bist_data}};
   assign slt_bist_din = {32{bist_data}};
 
+  // The SRAM datasheet allows a change of A_BIST_EN only with both enables low
+  // in the cycle before, the cycle of the change and the cycle after.
+  a_hs_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
+    (hs_bist_en != $past(hs_bist_en)) |-> (!$past(hs_bist_men) && !hs_bist_men));
+  a_hs_bist_after : assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(hs_bist_en) != $past(hs_bist_en, 2)) |-> !hs_bist_men);
+  a_ca_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
+    (ca_bist_en != $past(ca_bist_en)) |-> (!$past(ca_bist_men) && !ca_bist_men));
+  a_ca_bist_after : assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(ca_bist_en) != $past(ca_bist_en, 2)) |-> !ca_bist_men);
+  a_cb_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
+    (cb_bist_en != $past(cb_bist_en)) |-> (!$past(cb_bist_men) && !cb_bist_men));
+  a_cb_bist_after : assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(cb_bist_en) != $past(cb_bist_en, 2)) |-> !cb_bist_men);
+  a_slt_bist_switch : assert property (@(posedge clk) disable iff (!rst_n)
+    (slt_bist_en != $past(slt_bist_en)) |-> (!$past(slt_bist_men) && !slt_bist_men));
+  a_slt_bist_after : assert property (@(posedge clk) disable iff (!rst_n)
+    ($past(slt_bist_en) != $past(slt_bist_en, 2)) |-> !slt_bist_men);
+
 endmodule
