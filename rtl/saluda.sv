@@ -1,7 +1,7 @@
 // Saluda-SCE top level
 
 module saluda #(
-  parameter int LANES = 32,
+  parameter int LANES = 24,
   parameter int SCAN_CHAINS = 16
 ) (
   // core clock and reset

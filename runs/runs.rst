@@ -1,0 +1,39 @@
+Runs
+====
+
+Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
+0.22 ns setup uncertainty unless the row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - synth-l32
+     - f6bf225
+     - synthesis
+     - -1.00 (ideal)
+     - -344.6
+     - n/a
+     - n/a
+     - n/a
+     - 1,578,401
+     - trial_synthesis.rst
+   * - synth-l24
+     - f6bf225 + LANES 24
+     - synthesis
+     - -1.10 (ideal)
+     - -244.0
+     - n/a
+     - n/a
+     - n/a
+     - 1,507,741
+     - trial_synthesis.rst
