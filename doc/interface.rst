@@ -504,7 +504,8 @@ reads back as written even where part of its range acts like another value
        9 BIST fail
      - RO
      - 0
-     - Busy is high from a frame's start to its list's last word
+     - Busy is high from a frame's start to its list's last word. Enabled is
+       ``CTRL.ENABLE`` while ``mbist_en`` is low, and 0 while it is high
    * - 0x00C
      - ``FRAME_COUNT``
      - 15:0
