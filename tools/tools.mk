@@ -1,0 +1,20 @@
+# Tool commands for the make flow
+
+# Synthesis
+SYNTH = gatesyn tools/synth.tcl
+SYNTH_VERSION = gatesyn --version
+
+# Layout, which takes OpenROAD Tcl
+PNR = laypnr -exit
+PNR_VERSION = laypnr -version
+
+# Pictures of a layout
+VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
+
+# Simulation
+SIM = poppy sim
+
+# Equivalence
+EQUIV_REFERENCE = gatesyn ref
+EQUIV = eqcheck
+EQUIV_JOB = tools/eqcheck/job.yaml
