@@ -90,6 +90,9 @@ module config_regs (
   logic        table_go;
   logic        reg_write;
   logic [31:0] reg_rdata;
+  logic        reg_done;
+  logic        reg_slverr;
+  logic [31:0] reg_answer;
 
   // decode
   assign is_table = cmd_addr[9] ^ cmd_addr[8];
@@ -119,11 +122,25 @@ module config_regs (
     endcase
   end
 
-  // Answer registers and refusals in the command's own cycle, and a table access
-  // when its table acknowledges. Writes and refusals return zero.
-  assign cmd_done = (cmd_valid & ~table_go) | tbl_ack;
-  assign cmd_slverr = cmd_valid & ~is_register & ~table_go;
-  assign cmd_rdata = cmd_write ? '0 : tbl_ack ? tbl_rdata : (cmd_valid & is_register) ? reg_rdata : '0;
+  // Answer registers and refusals one cycle after the command, from registers
+  // beside the read multiplexer, because the handshake that takes the answer may
+  // be placed far away. A table access answers when its table acknowledges.
+  // Writes and refusals return zero.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reg_done <= 1'b0;
+      reg_slverr <= 1'b0;
+      reg_answer <= '0;
+    end else begin
+      reg_done <= cmd_valid & ~table_go;
+      reg_slverr <= cmd_valid & ~is_register & ~table_go;
+      reg_answer <= (cmd_valid & is_register & ~cmd_write) ? reg_rdata : '0;
+    end
+  end
+
+  assign cmd_done = reg_done | tbl_ack;
+  assign cmd_slverr = reg_slverr;
+  assign cmd_rdata = tbl_ack ? (cmd_write ? '0 : tbl_rdata) : reg_answer;
 
   // writable settings
   always_ff @(posedge clk or negedge rst_n) begin
