@@ -18,3 +18,7 @@ SIM = poppy sim
 EQUIV_REFERENCE = gatesyn ref
 EQUIV = eqcheck
 EQUIV_JOB = tools/eqcheck/job.yaml
+
+# Wire estimates of the layout tool from the extraction rules
+# The layout stages source this hook, in place of the platform's fitted wire values, where it is set.
+PNR_WIRE_HOOK = tools/wire_rules.tcl

@@ -1,0 +1,3 @@
+# Wire estimates by the extraction rules
+
+set_extraction_rules_file $rcx_rules
