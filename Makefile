@@ -1,0 +1,189 @@
+# Saluda-SCE build
+
+TOP = saluda
+THREADS ?= 8
+BUILD ?= build
+include tools/tools.mk
+
+SYNTH_DIR = $(BUILD)/synth
+LAYOUT_DIR = $(BUILD)/layout
+STAMP_DIR = $(BUILD)/stamps
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+FLOW_SDC = constraints/func.sdc
+CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
+FLOW_COMMON = flow/settings.tcl flow/stage.tcl $(FLOW_SETTINGS)
+
+# RTL sources, from design.json or else rtl/files.f
+ifeq ($(origin RTL_FILES),undefined)
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null \
+	|| grep -v '^\s*\(#\|//\|$$\)' rtl/files.f 2>/dev/null)
+endif
+
+.PHONY: all synth floorplan place dplace congestion picture ci-flow ci-checks check-floorplan \
+	check-floorplan-fails equiv clean FORCE
+.DELETE_ON_ERROR:
+
+all: dplace
+
+# Content stamps
+# A stamp is rewritten only when the hash of its inputs changes, so a stage redoes on content, not on dates.
+define hash_stamp
+	@mkdir -p $(@D)
+	@{ cat $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# Run one layout stage
+define layout_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: $(1)"
+	@FLOW_DIR=$(LAYOUT_DIR) FLOW_NETLIST=$(SYNTH_NETLIST) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
+		FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/$(1).tcl > $(LAYOUT_DIR)/$(1).log 2>&1 \
+		|| { tail -n 30 $(LAYOUT_DIR)/$(1).log; echo "layout: $(1) failed, see $(LAYOUT_DIR)/$(1).log"; exit 1; }
+endef
+
+# Synthesis
+synth: $(SYNTH_NETLIST)
+
+$(STAMP_DIR)/synth.hash: STAMP_TEXT = $(RTL_FILES)
+$(STAMP_DIR)/synth.hash: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
+	$(hash_stamp)
+
+$(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
+	@mkdir -p $(SYNTH_DIR)
+	@echo "synthesis: $(words $(RTL_FILES)) files"
+	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
+	@$(SYNTH) -top $(TOP) -files $(SYNTH_DIR)/files.txt -sdc $(FLOW_SDC) -out $(SYNTH_DIR) -threads $(THREADS) \
+		> $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|worst slack" $(SYNTH_DIR)/results.txt
+
+# Floorplan, scan flops and power grid
+floorplan: $(LAYOUT_DIR)/3_pdn.odb
+
+$(STAMP_DIR)/floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(SYNTH_NETLIST) FORCE
+	$(hash_stamp)
+$(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.hash
+	$(call layout_stage,floorplan)
+
+$(STAMP_DIR)/scan_swap.hash: flow/scan_swap.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/1_floorplan.odb FORCE
+	$(hash_stamp)
+$(LAYOUT_DIR)/2_scan_swap.odb: $(STAMP_DIR)/scan_swap.hash
+	$(call layout_stage,scan_swap)
+
+$(STAMP_DIR)/pdn.hash: flow/pdn.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/2_scan_swap.odb FORCE
+	$(hash_stamp)
+$(LAYOUT_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.hash
+	$(call layout_stage,pdn)
+
+# Global placement and scan stitching
+place: $(LAYOUT_DIR)/5_scan_stitch.odb
+$(LAYOUT_DIR)/5_scan_stitch.v: $(LAYOUT_DIR)/5_scan_stitch.odb ;
+
+$(STAMP_DIR)/place.hash: flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/3_pdn.odb FORCE
+	$(hash_stamp)
+$(LAYOUT_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
+	$(call layout_stage,place)
+
+$(STAMP_DIR)/scan_stitch.hash: flow/scan_stitch.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/4_place.odb FORCE
+	$(hash_stamp)
+$(LAYOUT_DIR)/5_scan_stitch.odb: $(STAMP_DIR)/scan_stitch.hash
+	$(call layout_stage,scan_stitch)
+
+# Detailed placement
+dplace: $(LAYOUT_DIR)/6_detail_place.odb
+$(LAYOUT_DIR)/6_detail_place.v: $(LAYOUT_DIR)/6_detail_place.odb ;
+
+$(STAMP_DIR)/detail_place.hash: flow/detail_place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/5_scan_stitch.odb FORCE
+	$(hash_stamp)
+$(LAYOUT_DIR)/6_detail_place.odb: $(STAMP_DIR)/detail_place.hash
+	$(call layout_stage,detail_place)
+
+# Congestion after placement, by a trial global route
+congestion: $(LAYOUT_DIR)/congestion.rpt
+
+$(STAMP_DIR)/congestion.hash: flow/congestion.tcl $(FLOW_COMMON) $(LAYOUT_DIR)/6_detail_place.odb FORCE
+	$(hash_stamp)
+$(LAYOUT_DIR)/congestion.rpt: $(STAMP_DIR)/congestion.hash
+	$(call layout_stage,congestion)
+	@sed -n '/Final congestion report/,/Total wirelength/p' $(LAYOUT_DIR)/congestion.log > $@
+	@cat $@
+
+# Picture of the placed layout
+picture: $(LAYOUT_DIR)/placed.png
+
+$(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/6_detail_place.odb
+	@FLOW_DIR=$(LAYOUT_DIR) FLOW_DEF=$(LAYOUT_DIR)/6_detail_place.def FLOW_PICTURE=$@ THREADS=$(THREADS) \
+		$(VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/picture.log 2>&1 || { tail -n 20 $(LAYOUT_DIR)/picture.log; exit 1; }
+	@echo "picture: $@"
+
+# Checks run by CI
+ci-flow: place ci-checks check-floorplan check-floorplan-fails equiv
+
+MODES = func shift mbist
+
+ci-checks: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@for mode in $(MODES); do \
+		echo "checks: mode $$mode"; \
+		FLOW_DIR=$(LAYOUT_DIR) FLOW_SDC=constraints/$$mode.sdc THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+			$(PNR) flow/ci_checks.tcl > $(LAYOUT_DIR)/ci_checks_$$mode.log 2>&1 \
+			|| { grep "^FAIL" $(LAYOUT_DIR)/ci_checks_$$mode.log; tail -n 5 $(LAYOUT_DIR)/ci_checks_$$mode.log; exit 1; }; \
+		grep "^PASS" $(LAYOUT_DIR)/ci_checks_$$mode.log; \
+	done
+
+check-floorplan: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@FLOW_DIR=$(LAYOUT_DIR) FLOW_CHECK=$(LAYOUT_DIR)/5_scan_stitch.odb FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
+		FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/check_floorplan.tcl
+
+# The check must fail on a copy with a macro turned and a keep-out removed
+check-floorplan-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@FLOW_DIR=$(LAYOUT_DIR) THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(PNR) flow/break_floorplan.tcl > $(LAYOUT_DIR)/break_floorplan.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/break_floorplan.log; exit 1; }
+	@if FLOW_DIR=$(LAYOUT_DIR) FLOW_CHECK=$(LAYOUT_DIR)/broken.odb FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
+		FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/check_floorplan.tcl > $(LAYOUT_DIR)/broken_check.log 2>&1; then \
+		echo "check-floorplan passed a broken floorplan"; exit 1; \
+	else grep "^FAIL" $(LAYOUT_DIR)/broken_check.log || { echo "check-floorplan stopped without a verdict"; exit 1; }; \
+		echo "check-floorplan failed the broken copy, as it must"; fi
+
+# Equivalence of the last netlist with the RTL
+# By default the netlist of the stitched global placement, which is where CI stops.
+EQUIV_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
+EQUIV_DIR = $(BUILD)/equiv
+
+equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) \
+		RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) sh tools/eqcheck/run.sh
+
+clean:
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR)
+
+FORCE:
+
+# Back end: clock tree, routing, GDS and hand-off views
+include flow/backend.mk
+
+# Continuous integration
+# Sources, bench and mutants by sign-off, the model's own checks, the flow through placement with its
+# checks and equivalence, and the early sign-off of the placed design's constraints.
+SIGNOFF_CONFIG = signoff/saluda.toml
+SIGNOFF = signoff run $(SIGNOFF_CONFIG)
+CI_GROUPS = lock,design,bench,mutants,coverage
+
+.PHONY: ci ci-signoff ci-model ci-early signoff model-check
+
+ci: ci-model ci-signoff ci-flow ci-early
+
+ci-model: model-check
+
+model-check:
+	@echo "model: self-test"
+	@python3 model/test_model.py
+	@echo "model: cases"
+	@python3 model/gen_cases.py --check
+
+ci-signoff:
+	@$(SIGNOFF) --only $(CI_GROUPS) --out $(BUILD)/signoff_ci
+
+ci-early: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@$(SIGNOFF) --early $(LAYOUT_DIR)/5_scan_stitch.def --out $(BUILD)/signoff_early

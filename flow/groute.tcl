@@ -1,0 +1,43 @@
+# Global route
+
+source [file join [file dirname [info script]] backend.tcl]
+open_clocked_stage 7_cts
+add_sram_hold_margin
+
+# Route with the layer adjustments
+set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_report_file $stage_dir/8_groute_congestion.rpt -verbose
+
+# Repair antennas with diodes
+# The margin leaves room for the detailed routes, which differ from the guides.
+set antenna_diode sg13g2_antennanp
+repair_antennas $antenna_diode -ratio_margin 10
+check_antennas -report_file $stage_dir/8_groute_antennas.rpt
+global_connect
+
+# Report timing on the routes
+estimate_parasitics -global_routing
+report_corners $stage_dir/8_groute_before_repair.rpt
+
+# Repair what the routes broke
+if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+    puts "groute: repairing timing"
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin 0.0
+    repair_timing -hold -hold_margin 0.0
+    detailed_placement -max_displacement $max_displacement
+    global_route -end_incremental -congestion_report_file $stage_dir/8_groute_congestion.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    report_corners $stage_dir/8_groute.rpt
+}
+check_placement
+report_wire_length -summary -global_route
+report_design_area
+
+write_guides $stage_dir/8_groute.guide
+close_stage 8_groute
