@@ -187,3 +187,12 @@ ci-signoff:
 
 ci-early: $(LAYOUT_DIR)/5_scan_stitch.odb
 	@$(SIGNOFF) --early $(LAYOUT_DIR)/5_scan_stitch.def --out $(BUILD)/signoff_early
+
+# Own checks outside sign-off
+.PHONY: lanes xprop
+
+lanes:
+	@tests/lanes/run_lanes.sh
+
+xprop: $(SYNTH_NETLIST)
+	@tests/xprop/run_xprop.sh --netlist $(SYNTH_NETLIST)

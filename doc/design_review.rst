@@ -38,10 +38,11 @@ The layout runs are recorded in ``runs/`` once they have run.
      - Lanes past lag 255 are gated off and write nothing. ``LANES`` is 24,
        28, 32 or 40, because 36 is no faster than 32, and the profile time
        is stated as ceil(256 / ``LANES``) x 384.
-     - ``+test=nominal`` at the chosen ``LANES``, and the lane-array
-       testbench (``tb/lane_array_tb.sv``) at 24 and 40 lanes against the
-       model, run by ``make lanes``
-     - Covered at the chosen count, pending at 24 and 40
+     - Every bench run at the chosen 24 lanes, and the lane-count check
+       (``tests/lanes/run_lanes.sh``, ``make lanes``), which builds copies
+       at 24 and 40 lanes and compares the short and full-scale cases with
+       the model
+     - Covered
    * - R3
      - With ``rst_n`` alone after an odd number of transfers, the core half
        of the handshake forgets its toggle. A transfer during the reset
@@ -87,8 +88,8 @@ The layout runs are recorded in ``runs/`` once they have run.
        takes a core reset and a reload of the tables.
      - ``+test=mbist``, which runs BIST on all macros and then returns to
        functional operation
-     - Covered. The ``A_BIST_EN`` rule itself is not seen at the ports and
-       is pending.
+     - Covered. The ``A_BIST_EN`` rule is held by assertions in
+       ``mbist_ctrl`` that fire during ``+test=mbist``.
    * - R7
      - In track mode a fade of several frames leaves pass 0 picking noise.
        The window moves by up to ``STEP`` each frame, the path leaves the
@@ -184,5 +185,9 @@ The layout runs are recorded in ``runs/`` once they have run.
        always arrives first. The payload registers have no reset and hold
        while a request is outstanding.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``, with
-       the reset swept over every cycle of a transfer between clocks
-     - Covered
+       the reset swept over every cycle of a transfer between clocks, and
+       the sign-off crossing check of the synchronizers. RTL simulation
+       clears all bits of a reset together, so it cannot show the race
+       itself; the structure that removes it is what the crossing check sees
+     - Covered, with the crossing check pending until the first whole
+       sign-off run
