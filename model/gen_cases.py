@@ -179,6 +179,10 @@ class Case:
         self.channel = lambda period: [(0, UNIT, 0)]
         self.discarded = set()
         self.tables = None
+        self.levels = {}
+        self.nudged = {}
+        self.targets = []
+        self.samples = None
         self.notes = []
         self.checks = None
 
@@ -212,8 +216,14 @@ class Case:
         length = self.win_pos + (self.frames + 2) * (self.frame_len + 256)
         sent_i, sent_q = transmit(self.seeds, self.header, self.frame_len, length,
                                   self.pilot_amplitude, self.body_amplitude, self.key, self.periodic)
-        return receive(sent_i, sent_q, self.header, self.frame_len, length, self.channel,
-                       self.noise, self.key)
+        values_i, values_q = receive(sent_i, sent_q, self.header, self.frame_len, length,
+                                     self.channel, self.noise, self.key)
+        for index, change in nudge_samples(self.nudged).items():
+            values_i[index] += change
+            values_q[index] += change
+        if self.nudged and max(np.abs(values_i).max(), np.abs(values_q).max()) > 2047:
+            raise ValueError("%s: a nudged sample leaves the 12-bit range" % self.name)
+        return values_i, values_q
 
 
 def run(case):
@@ -230,6 +240,81 @@ def run(case):
         saluda.sample(int(values_i[count]), int(values_q[count]))
         count += 1
     return saluda, values_i[:count], values_q[:count]
+
+
+# Each target lag owns a quarter of the pilot samples of its window. A nudge moves them along its
+# chips by up to two units on I and Q, which changes R[k] at that lag by exactly one per unit.
+NUDGE_SHARE = model.PILOT // 4
+NUDGE_LIMIT = 2 * NUDGE_SHARE
+
+
+def wanted_level(record, previous, lag, wanted, alpha):
+    """Return the lowest mag20 at `lag` that gives avg[lag] = `wanted` in this frame."""
+    source = lag + record["shift"]
+    if record["restart"] or not 0 <= source < model.LAGS:
+        return wanted
+    old = int(previous["averages"][source])
+    return old + ((wanted - old) << alpha)
+
+
+def profile_change(record, previous, lag, wanted, alpha):
+    """Return the smallest change of R[lag] that makes avg[lag] equal `wanted`, or None."""
+    changes = np.arange(-2 * NUDGE_LIMIT, 2 * NUDGE_LIMIT + 1)
+    level = model.mag20(int(record["profile_i"][lag]) + changes,
+                        int(record["profile_q"][lag]) + changes)
+    source = lag + record["shift"]
+    if record["restart"] or not 0 <= source < model.LAGS:
+        averages = level
+    else:
+        old = int(previous["averages"][source])
+        averages = old + ((level - old) >> alpha)
+    hits = changes[averages == wanted]
+    if len(hits) == 0:
+        return None
+    return int(hits[np.argmin(np.abs(hits))])
+
+
+def nudge_samples(nudged):
+    """Return the sample changes of all nudges, by sample index."""
+    changes = {}
+    for (start, seed, lag, offset), total in nudged.items():
+        chips = model.lfsr_chips(seed)
+        sign = 1 if total > 0 else -1
+        for step in range(abs(total)):
+            position = offset + step % NUDGE_SHARE
+            index = start + model.GUARD + position
+            changes[index] = changes.get(index, 0) + sign * int(chips[(position - lag) % model.PILOT])
+    return changes
+
+
+def settle(case):
+    """Scale path gains, then nudge pilot samples, until every target average is met exactly."""
+    for attempt in range(30):
+        saluda = run(case)[0]
+        records = {frame["frame"]: frame for frame in processed(saluda)}
+        settled = True
+        for frame, lag, path, wanted in case.targets:
+            record = records[frame]
+            previous = records.get(frame - 1)
+            change = profile_change(record, previous, lag, wanted, case.alpha)
+            if change == 0:
+                continue
+            settled = False
+            key = (record["start"], record["seed"], lag, NUDGE_SHARE * path)
+            total = case.nudged.get(key, 0) + (change or 0)
+            if change is None or abs(total) > NUDGE_LIMIT:
+                level = int(model.mag20(record["profile_i"][lag], record["profile_q"][lag]))
+                goal = wanted_level(record, previous, lag, wanted, case.alpha)
+                gain = case.levels[frame, path]
+                step = round_divide(gain * goal, max(level, 1)) - gain
+                if abs(step) > 1:
+                    step //= 2
+                case.levels[frame, path] = gain + (step or (1 if goal > level else -1))
+            else:
+                case.nudged[key] = total
+        if settled:
+            return
+    raise ValueError("%s: the target averages do not settle" % case.name)
 
 
 def minimum_cadence(case, saluda):
@@ -259,6 +344,40 @@ def processed(saluda):
 def require(condition, message):
     if not condition:
         raise AssertionError(message)
+
+
+def altered_words(case, name, replacement):
+    """Return the words of the case's samples with one model function replaced."""
+    original = getattr(model, name)
+    setattr(model, name, replacement(original))
+    try:
+        saluda = model.Saluda(discarded=case.discarded)
+        for address, data in case.configuration():
+            saluda.apb_write(address, data)
+        saluda.samples(*case.samples)
+    finally:
+        setattr(model, name, original)
+    return saluda.words
+
+
+def fresh_in_slice(slice_index):
+    def replacement(original):
+        def average(magnitude, previous, restart, shift, alpha):
+            result = original(magnitude, previous, restart, shift, alpha)
+            result[slice_index::4] = np.asarray(magnitude)[slice_index::4]
+            return result
+        return average
+    return replacement
+
+
+def low_bit_in_slice(slice_index):
+    def replacement(original):
+        def mag20(value_i, value_q):
+            result = np.array(original(value_i, value_q))
+            result[slice_index::4] ^= 1
+            return result
+        return mag20
+    return replacement
 
 
 # Cases
@@ -426,6 +545,158 @@ def search_track_case():
     return case
 
 
+def floor_case():
+    case = Case("floor", cadence=6, frames=9, frame_len=2048, win_pos=2, header=30,
+                seeds=(0x0F1, 0x2F3))
+    case.floor = 20000
+    case.detect = 40000
+    case.stop = 2000
+    case.alpha = 1
+    case.target = 32
+    case.step = 8
+    case.miss_limit = 2
+    case.key = 71
+
+    # one path per slice beside the main path, whose level alternates from frame 3 on
+    delays = [4, 9, 22, 51]
+    strong = 1800
+    weak = 240
+    for period in range(case.frames + 2):
+        for path in range(len(delays)):
+            case.levels[period, path] = strong if period % 2 else weak
+
+    # near FLOOR in frames 0 to 2, where frames 0 and 2 are settled exactly
+    for path in range(len(delays)):
+        case.levels[0, path] = 600
+        case.levels[1, path] = 720
+        case.levels[2, path] = 540
+
+    def channel(period):
+        return [(0, UNIT, 0)] + [(delay, case.levels.get((period, path), weak), 0)
+                                 for path, delay in enumerate(delays)]
+    case.channel = channel
+
+    # Frame 0 takes fresh averages and frame 2 running ones. In each, two slices sit exactly on
+    # FLOOR and two one above it, so a one-unit error in any slice's average changes the list.
+    # FLOOR is even, so an inverted low bit of a fresh magnitude always crosses it.
+    for path, delay in enumerate(delays):
+        lag = case.header - case.win_pos + delay
+        case.targets.append((0, lag, path, case.floor + path % 2))
+        case.targets.append((2, lag + 4, path, case.floor + 1 - path % 2))
+
+    case.notes.append("The main path lies at lag 28, so frame 1 moves the window by -4 from position")
+    case.notes.append("2 and WIN_POS wraps to FRAME_LEN - 2.")
+    case.notes.append("The path of each slice is strong in odd frames from frame 3 on and weak in")
+    case.notes.append("even frames from frame 4 on, where only its running average lifts it above FLOOR.")
+    case.notes.append("Gains of frames 0 and 2 are set, and pilot samples nudged by a unit or two, so that")
+    case.notes.append("the averages of the four slice paths land on FLOOR or one above it.")
+
+    def checks(saluda):
+        frames = processed(saluda)
+        actions = [frame["action"] for frame in frames]
+        require(actions[:2] == ["lock", "move -4"] and set(actions[2:]) == {"hold"},
+                "actions %s" % actions)
+        require(frames[2]["position"] == case.frame_len - 2, "WIN_POS does not wrap below zero")
+        require(frames[2]["shift"] == -4, "frame 2 does not read shifted averages")
+        for frame, lag, path, wanted in case.targets:
+            record = frames[frame]
+            picked = lag in [tap[0] for tap in record["taps"]]
+            require(int(record["averages"][lag]) == wanted, "frame %d: avg[%d] is not %d" % (frame, lag, wanted))
+            require(picked == (wanted > case.floor), "frame %d: lag %d picked %s" % (frame, lag, picked))
+        for record in frames[4::2]:
+            for delay in delays:
+                lag = case.target + delay
+                level = int(model.mag20(record["profile_i"][lag], record["profile_q"][lag]))
+                require(level < case.floor < int(record["averages"][lag]),
+                        "frame %d: lag %d does not rest on its average" % (record["frame"], lag))
+                require(lag in [tap[0] for tap in record["taps"]],
+                        "frame %d: lag %d not picked" % (record["frame"], lag))
+        for slice_index in range(4):
+            require(altered_words(case, "average", fresh_in_slice(slice_index)) != saluda.words,
+                    "fresh averages in slice %d leave the words unchanged" % slice_index)
+            require(altered_words(case, "mag20", low_bit_in_slice(slice_index)) != saluda.words,
+                    "an inverted low magnitude bit in slice %d leaves the words unchanged" % slice_index)
+        paths = {case.header - case.win_pos + delay for delay in [0] + delays}
+        paths |= {lag + 4 for lag in paths}
+        for record in frames:
+            require({tap[0] for tap in record["taps"]} <= paths,
+                    "frame %d picks a lag without a path" % record["frame"])
+    case.checks = checks
+    return case
+
+
+def gain_case():
+    case = Case("gain", cadence=3, frames=6, frame_len=2048, win_pos=0, header=24,
+                seeds=(0x19B, 0x26D))
+    case.floor = 3500
+    case.detect = 0
+    case.stop = 0
+    case.tap_limit = 16
+    case.sl_shift = 2
+    case.alpha = 0
+    case.target = 24
+    case.key = 81
+
+    # two paths per slice
+    paths = [(0, 4096, 1365), (13, -2900, 1700), (6, 2300, -2600), (27, -1500, -3000),
+             (44, 3100, 900), (57, -700, 2600), (70, 1900, 2200), (91, -2600, -1200)]
+    lags = [case.header - case.win_pos + delay for delay, gain_i, gain_q in paths]
+    scales = [512, 1024, 384, 1536, 640, 12000]
+
+    def channel(period):
+        scale = scales[min(max(period, 0), len(scales) - 1)]
+        return [(delay, gain_i * scale // UNIT, gain_q * scale // UNIT) for delay, gain_i, gain_q in paths]
+    case.channel = channel
+
+    # Random bytes over the whole signed range. Between the paths, table 0 holds small values, so
+    # that its frames keep every residual unsaturated over 16 picks, and table 1 keeps large ones,
+    # with both extremes, so that its frames saturate after a pick or two.
+    small = random_integers(case.key * 5 + 2, len(lags) ** 2, -3, 3).reshape(len(lags), len(lags))
+    tables = []
+    for table in range(2):
+        values = random_integers(case.key * 5 + table, 2 * model.LAGS, -128, 127)
+        if table == 0:
+            for first, lag in enumerate(lags):
+                for second, other in enumerate(lags):
+                    if lag != other:
+                        values[256 + lag - other] = small[first, second]
+        else:
+            values[256 + lags[1] - lags[0]] = -128
+            values[256 + lags[2] - lags[0]] = 127
+        tables.append(model.pack_sidelobes(values))
+    case.tables = tables
+    case.notes.append("Only the eight path lags are eligible in even frames, and their table holds bytes")
+    case.notes.append("of -3 to 3 between them. Odd frames use bytes of the whole range, including")
+    case.notes.append("-128 at distance %d and 127 at distance %d from the main path." % (
+        lags[1] - lags[0], lags[2] - lags[0]))
+
+    def checks(saluda):
+        frames = processed(saluda)
+        limit = 1 << 21
+        require(all(frame["action"] in ("lock", "hold") for frame in frames), "the window moved")
+        require(all(len(frame["picks"]) == 16 for frame in frames), "a frame without 16 picks")
+        for record in frames[0::2]:
+            eligible = np.flatnonzero(record["averages"] > case.floor).tolist()
+            require(eligible == sorted(lags), "frame %d: lags %s eligible" % (record["frame"], eligible))
+            picked = [pick[0] for pick in record["picks"]]
+            require(set(picked) <= set(lags), "frame %d picks a lag without a path" % record["frame"])
+            require({lag % 4 for lag in picked} == {0, 1, 2, 3}, "frame %d misses a slice" % record["frame"])
+            require(all(-limit < gain < limit - 1 for pick in record["picks"] for gain in pick[1:]),
+                    "frame %d has a saturated residual" % record["frame"])
+        for record in frames[1::2]:
+            require(any(gain in (-limit, limit - 1) for pick in record["picks"] for gain in pick[1:]),
+                    "frame %d has no saturated residual" % record["frame"])
+            totals = {}
+            for lag, gain_i, gain_q in record["picks"]:
+                total = totals.setdefault(lag, [0, 0])
+                total[0] += gain_i
+                total[1] += gain_q
+            require(any(max(abs(part) for part in total) >= 1 << 23 for total in totals.values()),
+                    "frame %d has no gain at the 24-bit limit" % record["frame"])
+    case.checks = checks
+    return case
+
+
 def overrun_case(discarded):
     case = Case("overrun", cadence=6, frames=5, frame_len=2048, win_pos=0, header=45,
                 seeds=(0x3B7, 0x0F1))
@@ -573,7 +844,10 @@ def describe(case, saluda, count, slowest):
 
 
 def generate(case, folder):
+    if case.targets:
+        settle(case)
     saluda, values_i, values_q = run(case)
+    case.samples = (values_i, values_q)
     case.checks(saluda)
     slowest = minimum_cadence(case, saluda)
     require(case.cadence >= slowest, "%s: cadence %d below %d" % (case.name, case.cadence, slowest))
@@ -598,7 +872,9 @@ def build_cases(discarded, peak_params):
         nominal_case(),
         peak_case(read_params(peak_params)),
         fullscale_case(),
+        gain_case(),
         search_track_case(),
+        floor_case(),
         overrun_case(discarded),
         short_case(),
     ]

@@ -144,11 +144,22 @@ module saluda_tb;
     $finish;
   endfunction
 
+  // A later call moves the deadline, so that each case of a run brings its
+  // own allowance. The watchdog looks every 10 us, so that a deadline can
+  // also move closer.
+  localparam real WATCHDOG_LOOK_NS = 1.0e4;
+  realtime watchdog_deadline = 0.0;
+  bit watchdog_running = 1'b0;
+
   task automatic arm_watchdog(real limit_ns);
-    note($sformatf("watchdog at %0.0f us", limit_ns / 1000.0));
+    watchdog_deadline = $realtime + limit_ns;
+    note($sformatf("watchdog at %0.0f us", watchdog_deadline / 1000.0));
+    if (watchdog_running) return;
+    watchdog_running = 1'b1;
     fork
       begin
-        #(limit_ns);
+        while ($realtime < watchdog_deadline)
+          #((watchdog_deadline - $realtime < WATCHDOG_LOOK_NS) ? watchdog_deadline - $realtime : WATCHDOG_LOOK_NS);
         fail("watchdog: the run did not finish in time");
         finish_run();
       end
@@ -1610,8 +1621,19 @@ module saluda_tb;
     $display("FIGURE estimate_latency_cycles %0d", latency_worst);
   endtask
 
+  // another case in the same run, after a core reset
+  task automatic run_next_case(string name, int samples_cadence);
+    core_reset_pulse();
+    load_case(name);
+    arm_watchdog(3.0 * smp_total * samples_cadence * clk_period + 2.0e6);
+    configure(1'b1, 1'b1, 1'b1);
+    stream_start(samples_cadence);
+    stream_finish(1'b1);
+  endtask
+
   // The full-scale case again with the tables scaled by 8 and SL_SHIFT
   // raised by 3, at an irregular cadence, which must give the same lists.
+  // The gain case follows, whose full-range tables cannot be scaled.
   task automatic run_fullscale();
     run_stream_case("fullscale", 3, 1'b0);
     core_reset_pulse();
@@ -1624,9 +1646,11 @@ module saluda_tb;
     variant_scale = 0;
     variant_swap = 1'b0;
     cadence_spread = 0;
+    run_next_case("gain", 3);
   endtask
 
-  // The search and track case once more with I and Q swapped.
+  // The search and track case once more with I and Q swapped, then the
+  // floor case.
   task automatic run_search_track();
     run_stream_case("search_track", 6, 1'b0);
     core_reset_pulse();
@@ -1635,6 +1659,7 @@ module saluda_tb;
     stream_start(6);
     stream_finish(1'b1);
     variant_swap = 1'b0;
+    run_next_case("floor", 6);
   endtask
 
   task automatic run_mbist();
