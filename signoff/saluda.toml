@@ -67,3 +67,46 @@ fails = "bench:run/test=mbist"
 what = "unread_input"
 names = ["apb_enable", "apb_addr[1]", "apb_addr[0]"]
 reason = "the APB slave starts a transfer on apb_sel alone and addresses whole words"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cdc_handshake.req_toggle", "u_cdc_handshake.ack_toggle"]
+stages = 3
+reason = "request and acknowledge toggles of the APB handshake; three stages, so that the other domain's synchronized reset clears the edge detector first"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_regs.irq_core"]
+reason = "interrupt level carried into the pclk domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.meta", "u_core_reset.released"]
+modes = ["func", "mbist"]
+reason = "the core reset port, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb_reset.meta", "u_apb_reset.released"]
+modes = ["func", "mbist"]
+reason = "the APB reset port, asserted asynchronously and released through its two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_apb_reset.released", "u_core_reset.released"]
+reason = "each domain's synchronized reset, seen by the other domain through a two-stage synchronizer that clears its half of the handshake"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.hold_write", "u_cdc_handshake.hold_addr", "u_cdc_handshake.hold_wdata"]
+to = ["u_cdc_handshake.cmd_write", "u_cdc_handshake.cmd_addr", "u_cdc_handshake.cmd_wdata"]
+reason = "request payload held in pclk while the request toggle passes its synchronizer; the core copies it only on the synchronized toggle's edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cdc_handshake.hold_rdata", "u_cdc_handshake.hold_slverr"]
+to = ["u_apb_slave.apb_rdata", "u_apb_slave.apb_slverr"]
+reason = "answer held in clk while the acknowledge toggle passes its synchronizer; the APB slave takes it only on the synchronized toggle's edge"
