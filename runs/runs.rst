@@ -37,3 +37,23 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - 1,507,741
      - trial_synthesis.rst
+   * - place-1
+     - 16f7fde
+     - detailed placement
+     - -0.311
+     - -2.0
+     - n/a
+     - 7,024 tracks (trial global route)
+     - n/a
+     - 1,751,500
+     - (this table)
+   * - route-1
+     - 6d8a709 (32-lane netlist)
+     - GDS, whole sign-off
+     - +0.087 (sign-off, func)
+     - 0 (func); shift recovery -296.3
+     - +0.061 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,822,553
+     - first_signoff.rst
