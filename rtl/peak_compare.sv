@@ -21,13 +21,21 @@ module peak_compare (
   output logic [21:0]     best_q
 );
 
-  logic        take_1;
-  logic        take_3;
-  logic        low_found;
-  logic [21:0] low_mag;
-  logic        high_found;
-  logic [21:0] high_mag;
-  logic        take_high;
+  logic             cand_valid;
+  logic             cand_first;
+  logic [5:0]       cand_addr;
+  logic [3:0][21:0] cand_mag;
+  logic [3:0]       cand_eligible;
+  logic [3:0][21:0] cand_i;
+  logic [3:0][21:0] cand_q;
+
+  logic        take_1_0;
+  logic        take_2_0;
+  logic        take_3_0;
+  logic        take_2_1;
+  logic        take_3_1;
+  logic        take_3_2;
+  logic [3:1]  wins;
   logic [1:0]  winner;
 
   logic        four_valid;
@@ -40,35 +48,58 @@ module peak_compare (
   logic        take_four;
   logic [21:0] best_mag;
 
-  // compare slices 0 and 1, and 2 and 3
-  // A later slice wins only when strictly larger, so ties keep the lower lag.
-  assign take_1     = cmp_eligible[1] & (~cmp_eligible[0] | (cmp_mag[1] > cmp_mag[0]));
-  assign take_3     = cmp_eligible[3] & (~cmp_eligible[2] | (cmp_mag[3] > cmp_mag[2]));
-  assign low_found  = cmp_eligible[0] | cmp_eligible[1];
-  assign low_mag    = take_1 ? cmp_mag[1] : cmp_mag[0];
-  assign high_found = cmp_eligible[2] | cmp_eligible[3];
-  assign high_mag   = take_3 ? cmp_mag[3] : cmp_mag[2];
+  // register the candidates beside the compare
+  // The slices are spread over the block, so their wires get a cycle of their own.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cand_valid <= 1'b0;
+      cand_first <= 1'b0;
+    end else begin
+      cand_valid <= cmp_valid;
+      cand_first <= cmp_first;
+    end
+  end
 
-  // compare the two pairs
-  assign take_high = high_found & (~low_found | (high_mag > low_mag));
-  assign winner    = take_high ? {1'b1, take_3} : {1'b0, take_1};
+  always_ff @(posedge clk) begin
+    cand_addr     <= cmp_addr;
+    cand_mag      <= cmp_mag;
+    cand_eligible <= cmp_eligible;
+    cand_i        <= cmp_i;
+    cand_q        <= cmp_q;
+  end
+
+  // compare every slice with every earlier one
+  // A later slice wins only when strictly larger, so ties keep the lower lag. All six pairs are
+  // compared side by side, so no compare waits for the choice of another.
+  assign take_1_0 = prefer(cand_eligible[1], cand_mag[1], cand_eligible[0], cand_mag[0]);
+  assign take_2_0 = prefer(cand_eligible[2], cand_mag[2], cand_eligible[0], cand_mag[0]);
+  assign take_3_0 = prefer(cand_eligible[3], cand_mag[3], cand_eligible[0], cand_mag[0]);
+  assign take_2_1 = prefer(cand_eligible[2], cand_mag[2], cand_eligible[1], cand_mag[1]);
+  assign take_3_1 = prefer(cand_eligible[3], cand_mag[3], cand_eligible[1], cand_mag[1]);
+  assign take_3_2 = prefer(cand_eligible[3], cand_mag[3], cand_eligible[2], cand_mag[2]);
+
+  // pick the slice that wins over every earlier one and loses to no later one, else slice 0
+  assign wins[1] =  take_1_0 & ~take_2_1 & ~take_3_1;
+  assign wins[2] =  take_2_0 &  take_2_1 & ~take_3_2;
+  assign wins[3] =  take_3_0 &  take_3_1 &  take_3_2;
+  assign winner  = {wins[3] | wins[2], wins[3] | wins[1]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       four_valid <= 1'b0;
       four_first <= 1'b0;
     end else begin
-      four_valid <= cmp_valid;
-      four_first <= cmp_first;
+      four_valid <= cand_valid;
+      four_first <= cand_first;
     end
   end
 
   always_ff @(posedge clk) begin
-    four_found <= low_found | high_found;
-    four_mag   <= take_high ? high_mag : low_mag;
-    four_lag   <= {cmp_addr, winner};
-    four_i     <= cmp_i[winner];
-    four_q     <= cmp_q[winner];
+    four_found <= |cand_eligible;
+    four_mag   <= cand_mag[winner];
+    four_lag   <= {cand_addr, winner};
+    four_i     <= cand_i[winner];
+    four_q     <= cand_q[winner];
   end
 
   // keep the running peak, earlier lags winning ties
@@ -92,5 +123,10 @@ module peak_compare (
   end
 
   assign best_mag20 = best_mag[21:2];
+
+  function automatic logic prefer(input logic later_eligible, input logic [21:0] later_mag,
+                                  input logic earlier_eligible, input logic [21:0] earlier_mag);
+    return later_eligible & (~earlier_eligible | (later_mag > earlier_mag));
+  endfunction
 
 endmodule

@@ -42,17 +42,26 @@ module profile_writeback (
     logic               head_clk;
     logic               valid_fetch;
     logic               valid_input;
+    logic               valid_order;
     logic               valid_average;
     logic               fresh_fetch;
     logic               fresh_input;
+    logic               fresh_order;
     logic               fresh_average;
     logic [5:0]         addr_fetch;
     logic [5:0]         addr_input;
+    logic [5:0]         addr_order;
     logic [5:0]         addr_average;
     logic [21:0]        input_i;
     logic [21:0]        input_q;
+    logic [21:0]        order_i;
+    logic [21:0]        order_q;
     logic [21:0]        average_i;
     logic [21:0]        average_q;
+    logic [21:0]        larger;
+    logic [21:0]        smaller;
+    logic [21:0]        order_larger;
+    logic [21:0]        order_smaller;
     logic [21:0]        mag;
     logic [19:0]        mag20;
     logic [19:0]        prev;
@@ -65,7 +74,7 @@ module profile_writeback (
     logic [5:0]         write_addr;
     logic [63:0]        write_data;
 
-    assign head_enable = drain_valid | valid_fetch | valid_input | valid_average | write_enable;
+    assign head_enable = drain_valid | valid_fetch | valid_input | valid_order | valid_average | write_enable;
 
     clock_gate u_gate_head (
       .clk     (clk),
@@ -82,13 +91,15 @@ module profile_writeback (
       if (!rst_n) begin
         valid_fetch     <= 1'b0;
         valid_input     <= 1'b0;
+        valid_order     <= 1'b0;
         valid_average   <= 1'b0;
         write_enable    <= 1'b0;
         fetch_enable    <= 1'b0;
       end else begin
         valid_fetch     <= drain_valid;
         valid_input     <= valid_fetch;
-        valid_average   <= valid_input;
+        valid_order     <= valid_input;
+        valid_average   <= valid_order;
         write_enable    <= valid_average;
         fetch_enable    <= drain_valid & !fresh;
       end
@@ -102,23 +113,39 @@ module profile_writeback (
       addr_input        <= addr_fetch;
       input_i           <= drain_i[s];
       input_q           <= drain_q[s];
-      fresh_average     <= fresh_input;
-      addr_average      <= addr_input;
-      average_i         <= input_i;
-      average_q         <= input_q;
+      fresh_order       <= fresh_input;
+      addr_order        <= addr_input;
+      order_i           <= input_i;
+      order_q           <= input_q;
+      order_larger      <= larger;
+      order_smaller     <= smaller;
+      fresh_average     <= fresh_order;
+      addr_average      <= addr_order;
+      average_i         <= order_i;
+      average_q         <= order_q;
       mag20             <= 20'(mag >> 2);
       write_addr        <= addr_average;
       write_data        <= {average, average_q, average_i};
     end
 
+    // Register the previous average beside the head, because the bank that
+    // returns it sits with its pursuit slice.
+    always_ff @(posedge head_clk) begin
+      prev <= wb_b_rd_data[s][63:44];
+    end
+
+    // Split the magnitude at the ordered pair
     cand_mag u_mag (
-      .res_i (input_i),
-      .res_q (input_q),
-      .mag   (mag)
+      .res_i       (input_i),
+      .res_q       (input_q),
+      .larger      (larger),
+      .smaller     (smaller),
+      .sum_larger  (order_larger),
+      .sum_smaller (order_smaller),
+      .mag         (mag)
     );
 
     // Move the average toward the magnitude by 2^-alpha of the difference
-    assign prev    = wb_b_rd_data[s][63:44];
     assign error   = signed'({1'b0, mag20}) - signed'({1'b0, prev});
     assign step    = error >>> frm_alpha;
     assign average = fresh_average ? mag20 : 20'(prev + step);
@@ -131,15 +158,15 @@ module profile_writeback (
   end
 
   // Report the end in the cycle after the profile's final write
-  logic [3:0] last_stage;
+  logic [4:0] last_stage;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       last_stage <= '0;
       corr_done  <= 1'b0;
     end else begin
-      last_stage <= {last_stage[2:0], drain_last};
-      corr_done  <= last_stage[3];
+      last_stage <= {last_stage[3:0], drain_last};
+      corr_done  <= last_stage[4];
     end
   end
 

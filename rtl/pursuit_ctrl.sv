@@ -65,10 +65,10 @@ module pursuit_ctrl (
   output logic [1:0][31:0]       slt_bist_dout
 );
 
-  // a pass: table reads at steps 0..64, bank reads at 4..67, decision at 73
-  localparam logic [6:0] LAST_STEP = 7'd73;
+  // a pass: table reads from the previous decision to step 63, bank reads at 4..67, decision at 74
+  localparam logic [6:0] LAST_STEP = 7'd74;
   localparam logic [6:0] BEFORE_READ_STEP = 7'd3;
-  localparam logic [6:0] LAST_TABLE_STEP = 7'd64;
+  localparam logic [6:0] LAST_TABLE_STEP = 7'd63;
 
   logic        hub_clk;
   logic        busy;
@@ -89,6 +89,8 @@ module pursuit_ctrl (
 
   logic        sl_rd_en;
   logic [6:0]  sl_addr;
+  logic        table_read;
+  logic [6:0]  table_addr;
   logic [31:0] sl_word;
 
   logic        pick_q;
@@ -216,19 +218,24 @@ module pursuit_ctrl (
   end
 
   // read the sidelobe words for the next pass
-  // Word 63 - u comes first, so the address starts at the inverse of the pick's bank address.
+  // Word 63 - u comes first, so the address starts at the inverse of the pick's bank address. That word
+  // is read in the decision cycle itself, straight from the peak, which gives the slices the cycle that
+  // their product register takes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sl_rd_en <= 1'b0;
       sl_addr  <= 7'd0;
     end else if (decide) begin
       sl_rd_en <= !finish;
-      sl_addr  <= {1'b0, ~best_lag[7:2]};
+      sl_addr  <= {1'b0, ~best_lag[7:2]} + 7'd1;
     end else if (sl_rd_en) begin
       sl_rd_en <= step != LAST_TABLE_STEP;
       sl_addr  <= sl_addr + 7'd1;
     end
   end
+
+  assign table_read = (decide && !finish) || sl_rd_en;
+  assign table_addr = decide ? {1'b0, ~best_lag[7:2]} : sl_addr;
 
   sidelobe_store u_sidelobe (
     .clk           (clk),
@@ -236,8 +243,8 @@ module pursuit_ctrl (
     .test_en       (test_en),
     .busy          (busy),
     .frm_table     (frm_table),
-    .rd_en         (sl_rd_en),
-    .rd_addr       (sl_addr),
+    .rd_en         (table_read),
+    .rd_addr       (table_addr),
     .sl_word       (sl_word),
     .tbl_req       (tbl_req),
     .tbl_sel       (tbl_sel),

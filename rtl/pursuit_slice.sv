@@ -93,6 +93,8 @@ module pursuit_slice #(
   logic [21:0] new_q;
   logic [19:0] new_avg;
   logic        new_eligible;
+  logic [21:0] new_larger;
+  logic [21:0] new_smaller;
   logic [21:0] new_mag;
 
   // copy the bank selects beside the slice
@@ -198,11 +200,14 @@ module pursuit_slice #(
     {partial_carry_q, partial_sum_q} <= product_rows(gain_q, sl_value);
   end
 
-  // add, scale and clamp to 23 bits
-  // A clamped value still saturates the difference exactly as the full one would.
-  assign product_i = partial_sum_i + partial_carry_i;
-  assign product_q = partial_sum_q + partial_carry_q;
+  // add the carry-save words
+  always_ff @(posedge gclk) begin
+    product_i <= partial_sum_i + partial_carry_i;
+    product_q <= partial_sum_q + partial_carry_q;
+  end
 
+  // scale and clamp to 23 bits
+  // A clamped value still saturates the difference exactly as the full one would.
   always_ff @(posedge gclk) begin
     scaled_i <= clamp($signed(product_i) >>> frm_sl_shift);
     scaled_q <= clamp($signed(product_q) >>> frm_sl_shift);
@@ -224,9 +229,13 @@ module pursuit_slice #(
 
   // take the magnitude of the new residual
   cand_mag u_mag (
-    .res_i (new_i),
-    .res_q (new_q),
-    .mag   (new_mag)
+    .res_i       (new_i),
+    .res_q       (new_q),
+    .larger      (new_larger),
+    .smaller     (new_smaller),
+    .sum_larger  (new_larger),
+    .sum_smaller (new_smaller),
+    .mag         (new_mag)
   );
 
   always_ff @(posedge gclk) begin
