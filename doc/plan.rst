@@ -209,35 +209,24 @@ Pursuit loop
 
 A pass reads the 256 candidates in 64 cycles, four a cycle. The loop from a
 pass's last read to the next pass's first read is bounded at 12 cycles,
-because the next pass needs the tap that the last read decides. The budget
-leaves one cycle spare.
+because the next pass needs the tap that the last read decides. The first
+layout showed the multiply, the magnitude and the slice-to-hub compare as the
+slowest paths, so the loop now uses all 12 cycles: the multiply has a third
+stage that registers the product before the shift and clamp, and the hub
+registers each slice's candidate before the four-way compare. The first
+sidelobe word of the next pass is read in the decision cycle, straight from
+the winning lag, so the third multiply stage costs no loop cycle.
 
-.. list-table::
-   :header-rows: 1
-
-   * - Loop step
-     - Cycles
-   * - Bank read and read register
-     - 2
-   * - Multiply ``g x s``, two stages
-     - 2
-   * - Subtract
-     - 1
-   * - Magnitude
-     - 1
-   * - Four-way compare, then running compare
-     - 2
-   * - Tap register
-     - 1
-   * - Sidelobe address and table read for the next pass
-     - 2
-   * - Total, limit 12
-     - 11
-
-A pass therefore takes at most 64 + 12 = 76 cycles. ``d = k - kp`` advances
-by 4 each cycle, so one table word a cycle feeds all four slices through a
-one-word history register and a mux set by ``kp mod 4``. An assertion in
-``pursuit_ctrl`` checks the 12-cycle bound in simulation.
+The loop holds, in order: the bank read and the wrapper's read register, the
+subtraction of the product (whose stages run while the bank read is in
+flight), the magnitude, the candidate register at the hub, the four-way and
+running compare, and the decision, which starts the next pass's table reads.
+Counted from a pass's last bank read to the next pass's first, it takes 12
+cycles, so a pass starts every 63 + 12 = 75 cycles and 16 passes take about
+1,200 cycles. ``d = k - kp`` advances by 4 each cycle, so one table word a
+cycle feeds all four slices through a one-word history register and a mux
+set by ``kp mod 4``. An assertion in ``pursuit_ctrl`` checks the 12-cycle
+bound in simulation.
 
 Latency budget
 ~~~~~~~~~~~~~~
@@ -271,30 +260,32 @@ one.
      - 30
      - 30
      - 30
-   * - Pursuit, 16 passes of at most 76
-     - 1,216
-     - 1,216
-     - 1,216
-     - 1,216
+   * - Pursuit, 16 passes of 75
+     - 1,200
+     - 1,200
+     - 1,200
+     - 1,200
    * - Header word and 16 tap words, with output registers
      - 20
      - 20
      - 20
      - 20
    * - **Total**
-     - **5,498**
-     - **5,114**
-     - **4,346**
-     - **3,962**
+     - **5,482**
+     - **5,098**
+     - **4,330**
+     - **3,946**
    * - Margin to 6,000
-     - 502
-     - 886
-     - 1,654
-     - 2,038
+     - 518
+     - 902
+     - 1,670
+     - 2,054
 
 The bench measures the worst frame of each run that is not back-pressured
 (``+test=nominal`` and ``+test=peak``) and prints it as
-``FIGURE estimate_latency_cycles``.
+``FIGURE estimate_latency_cycles``. At 24 lanes with 16 taps the measured
+worst frame takes 5,464 cycles (``+test=peak`` at commit 20c4786), 18 fewer
+than the budget above.
 
 Clocks and resets
 -----------------

@@ -34,10 +34,10 @@ lane count set to 24 in a copy, gave the second count.
 Both counts lie above the planned 32,000 cells. The pursuit alone takes about
 18,900 cells: its eight 22 x 8 multipliers, shifters and subtractors, four
 magnitude units and the 16-entry tap list are what the architecture asks for.
-The lane count is therefore set to 24, the allowed value nearest 32,000
-cells. The profile then takes 11 passes of 384 cycles (4,224 cycles), and the
-worst estimate latency measured on the model's cases is 5,447 cycles, within
-the 6,000-cycle limit.
+The lane count is therefore set to 24, the allowed value nearest 32,000 cells.
+The profile then takes 11 passes of 384 cycles (4,224 cycles), and the worst
+estimate latency measured on the model's cases was 5,447 cycles (5,464 after
+the timing fixes of commit 20c4786), within the 6,000-cycle limit.
 
 The slack before repair is computed with ideal clocks and wires by fan-out;
 the synthesis estimate of the layout meets the clock with 0.13 ns to spare.
