@@ -27,8 +27,13 @@ name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 
+# Power window: the pursuit of frame 2 of +test=peak, the phase of highest
+# sustained power, measured by tests/peak/run_window.sh at commit 20c4786
+# (cycles 89,636 to 90,840 from the release of rst_n at 151.9 ns).
 [power]
 mode = "func"
+from_ns = 658800.0
+to_ns = 667640.0
 
 [[inserted]]
 hold = { scan_en = 0 }
