@@ -21,3 +21,14 @@ run:
 # four-state run of the same sources
 four-state:
 	poppy sim -DFUNCTIONAL --timescale 1ns/1ps -f $(BENCH_DIR)/files.f --top $(BENCH_TOP) --threads 4 $(RUN_ARGS)
+
+# Four-state run without timing, also for netlists with the kit's cell models
+# The cells' specify blocks are left out because the run has no delays.
+SIM_THREADS ?= 4
+SIM_INCLUDE ?=
+
+.PHONY: untimed
+
+untimed:
+	poppy sim -DFUNCTIONAL -nospecify --timescale 1ns/1ps $(addprefix -I,$(SIM_INCLUDE)) -f $(BENCH_DIR)/files.f \
+		--top $(BENCH_TOP) --threads $(SIM_THREADS) $(RUN_ARGS)
