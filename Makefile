@@ -1,7 +1,7 @@
 # Saluda-SCE build
 
 TOP = saluda
-THREADS ?= 8
+THREADS = 8
 BUILD ?= build
 include tools/tools.mk
 
@@ -11,7 +11,7 @@ STAMP_DIR = $(BUILD)/stamps
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC = constraints/func.sdc
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_COMMON = flow/settings.tcl flow/stage.tcl $(FLOW_SETTINGS)
+FLOW_COMMON = flow/settings.tcl flow/stage.tcl $(PNR_WIRE_HOOK) $(FLOW_SETTINGS)
 
 # RTL sources, from design.json or else rtl/files.f
 ifeq ($(origin RTL_FILES),undefined)
@@ -155,8 +155,9 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) \
 		RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) sh tools/eqcheck/run.sh
 
+# The GDS and hand-off folders are named in the back end's make file, which comes below.
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR)
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) $(BUILD)/signoff_early
 
 FORCE:
 
@@ -196,3 +197,30 @@ lanes:
 
 xprop: $(SYNTH_NETLIST)
 	@tests/xprop/run_xprop.sh --netlist $(SYNTH_NETLIST)
+
+# Whole sign-off: the layout to GDS with its ECO, the hand-off views, the sign-off command and the own
+# checks that it does not make. Every part runs, and the target fails if any part failed.
+SIGNOFF_OUT = $(BUILD)/signoff/saluda
+
+.PHONY: own-checks scan-check gate-bist workload-power grid-report
+
+signoff: layout handoff
+	@status=0; \
+	echo "signoff: whole run into $(SIGNOFF_OUT)"; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	exit $$status
+
+own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop
+
+scan-check: $(FINAL)
+	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt
+
+gate-bist: $(FINAL)
+	@tests/gate_bist/run_gate_bist.sh --netlist $(LAYOUT_DIR)/$(TOP).v
+
+workload-power: $(FINAL)
+	@power/run_power.sh --netlist $(LAYOUT_DIR)/$(TOP).v --def $(LAYOUT_DIR)/10_final.def
+
+grid-report: workload-power
+	@python3 power/grid_report.py $(SIGNOFF_OUT)/ir --def $(LAYOUT_DIR)/10_final.def

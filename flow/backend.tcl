@@ -10,33 +10,60 @@ set corner_views {
 }
 set typical_views {typ_1p20V_25C typ_1p20V_25C}
 
-proc read_corners {} {
+# Modes
+# Every mode is timed at both corners, each pair as a scene of its own, so that repair sees the
+# shift and BIST paths as well as the functional ones.
+set timing_modes {func shift mbist}
+
+proc corner_libraries {corner} {
     global corner_views kit sram_masters
-    define_corners {*}[dict keys $corner_views]
-    dict for {name views} $corner_views {
-        lassign $views cells srams
-        read_liberty -corner $name $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib
-        foreach {role master} $sram_masters {
-            read_liberty -corner $name $kit/sg13g2_sram/lib/${master}_$srams.lib
+    lassign [dict get $corner_views $corner] cells srams
+    set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
+    foreach {role master} $sram_masters {
+        lappend files $kit/sg13g2_sram/lib/${master}_$srams.lib
+    }
+    return $files
+}
+
+proc read_corners {} {
+    global corner_views
+    foreach corner [dict keys $corner_views] {
+        foreach file [corner_libraries $corner] {
+            read_liberty $file
         }
     }
 }
 
-# Extraction rules of the kit's flow, which sign-off reads too
-set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
-# Estimate wires like extraction
-# The values that the constraints set give about half the capacitance that extraction finds on the
-# long nets of this floorplan. A hook of the layout tool, named by FLOW_WIRE_HOOK, can make the
-# estimates follow the kit's extraction rules. Without it the layout platform's fitted values stand
-# in, which give about 12% less capacitance than extraction on the routed block.
-proc read_wire_values {} {
-    global platform rcx_rules
-    if {[info exists ::env(FLOW_WIRE_HOOK)] && $::env(FLOW_WIRE_HOOK) ne ""} {
-        source $::env(FLOW_WIRE_HOOK)
-    } else {
-        source $platform/setRC.tcl
+# Scenes of the session
+proc timing_scenes {} {
+    global timing_modes corner_views
+    set scenes {}
+    foreach mode $timing_modes {
+        foreach corner [dict keys $corner_views] {
+            lappend scenes ${mode}_$corner
+        }
     }
+    return $scenes
+}
+
+# Read the constraints of every mode
+# The scenes are made at the first reading. A later reading, once the tree is built, moves the port
+# budgets to the tree's mean arrival in each mode.
+proc read_constraints {} {
+    global timing_modes corner_views
+    set folder [file dirname $::env(FLOW_SDC)]
+    foreach mode $timing_modes {
+        read_sdc -mode $mode $folder/$mode.sdc
+    }
+    if {![info exists ::scenes_defined]} {
+        foreach mode $timing_modes {
+            foreach corner [dict keys $corner_views] {
+                define_scene ${mode}_$corner -mode $mode -liberty [corner_libraries $corner]
+            }
+        }
+        set ::scenes_defined 1
+    }
+    read_wire_values
 }
 
 # Capacitance of the corners
@@ -56,14 +83,24 @@ proc write_corner_spef {file corner} {
     file delete $file.raw
 }
 
-# Extract the routes and time them at both corners
+# Read the extracted wires of a stage into every scene
+proc read_stage_spef {name} {
+    global stage_dir timing_modes corner_views
+    foreach mode $timing_modes {
+        foreach corner [dict keys $corner_views] {
+            read_spef -corner ${mode}_$corner $stage_dir/${name}_$corner.spef
+        }
+    }
+}
+
+# Extract the routes and time them
 proc read_extracted {name} {
     global corner_views rcx_rules stage_dir
     extract_parasitics -ext_model_file $rcx_rules
     foreach corner [dict keys $corner_views] {
         write_corner_spef $stage_dir/${name}_$corner.spef $corner
-        read_spef -corner $corner $stage_dir/${name}_$corner.spef
     }
+    read_stage_spef $name
 }
 
 # Open a checkpoint from the clock tree on
@@ -77,7 +114,6 @@ proc open_clocked_stage {name} {
     read_wire_values
     estimate_parasitics -placement
     read_constraints
-    read_wire_values
 }
 
 # Register clock pins of one clock, the SRAMs left out
@@ -107,8 +143,129 @@ proc sram_clock_pins {} {
 # repair leaves a margin there and nowhere else. Sign-off and the hand-off read the SDC as written.
 set sram_hold_margin 0.1
 proc add_sram_hold_margin {} {
-    global sram_hold_margin
-    set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
+    global sram_hold_margin timing_modes
+    foreach mode $timing_modes {
+        set_mode $mode
+        set_clock_uncertainty -hold [expr {0.05 + $sram_hold_margin}] [sram_clock_pins]
+    }
+    set_mode [lindex $timing_modes 0]
+}
+
+# Late arrival of a clock pin
+proc late_arrival {pin} {
+    set value [get_property $pin arrival_max_rise]
+    expr {$value eq "" || $value eq "INF" ? 1e9 : $value}
+}
+
+# Clock input of a gate or buffer
+set clock_gate sg13g2_slgcp_1
+proc clock_input {inst} {
+    global clock_gate
+    $inst findITerm [expr {[[$inst getMaster] getName] eq $clock_gate ? "CLK" : "A"}]
+}
+
+# Gates and taps that head the register subtrees of clk, and the SRAM gates
+proc clock_heads {} {
+    global clock_gate
+    set heads {}
+    set srams {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match clk_tap_* [$inst getName]]} {
+            lappend heads $inst
+        } elseif {[[$inst getMaster] getName] eq $clock_gate} {
+            set blocks [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+                expr {[$iterm isInputSignal] ? [[[$iterm getInst] getMaster] isBlock] : [continue]}
+            }]
+            if {[llength $blocks] && 0 ni $blocks} { lappend srams $inst } else { lappend heads $inst }
+        }
+    }
+    list $heads $srams
+}
+
+# Registers behind each head
+proc clock_members {heads} {
+    set members {}
+    foreach pin [register_clock_pins clk] {
+        set net [[sta::sta_to_db_pin $pin] getNet]
+        while {[set driver [net_driver $net]] ne ""} {
+            set inst [$driver getInst]
+            if {$inst in $heads} {
+                dict lappend members $inst $pin
+                break
+            }
+            set net [[clock_input $inst] getNet]
+        }
+    }
+    return $members
+}
+
+# Clock pin of the SRAM behind a gate
+proc sram_pin {gate} {
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "A_CLK"} { return [sta::db_to_sta_pin $iterm] }
+    }
+}
+
+# Delay cells in front of a head or SRAM gate, nearest first
+proc delay_chain {head} {
+    set chain {}
+    set driver [net_driver [[clock_input $head] getNet]]
+    while {$driver ne "" && [string match clk_delay* [[$driver getInst] getName]]} {
+        lappend chain [$driver getInst]
+        set driver [net_driver [[[$driver getInst] findITerm A] getNet]]
+    }
+    return $chain
+}
+
+# Balance the clock subtrees, one round
+# The builder balances each subtree on its own, and the subtrees differ in depth and wire. Delay cells
+# in front of the early heads bring the mean arrival of every subtree up to that of the latest head
+# without delay cells, and each SRAM clock pin up to the advance ahead of it. A head that has come out
+# later than that loses a delay cell. Returns the number of cells added or taken out.
+proc balance_round {members srams} {
+    global clock_delay_cells clock_balance_tolerance sram_clock_advance
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set means {}
+    set floor {}
+    dict for {head pins} $members {
+        set arrivals [lmap pin $pins { late_arrival $pin }]
+        dict set means $head [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        if {![llength [delay_chain $head]]} { lappend floor [dict get $means $head] }
+    }
+    set target [tcl::mathfunc::max {*}[expr {[llength $floor] ? $floor : [dict values $means]}]]
+    set lags {}
+    dict for {head mean} $means {
+        dict set lags $head [expr {$target - $mean}]
+    }
+    foreach gate $srams {
+        dict set lags $gate [expr {$target - $sram_clock_advance - [late_arrival [sram_pin $gate]]}]
+    }
+    set added 0
+    set removed 0
+    dict for {head lag} $lags {
+        if {$lag >= $clock_balance_tolerance} {
+            foreach {cell delay} $clock_delay_cells {
+                if {$delay > $lag} continue
+                set input [clock_input $head]
+                lassign [$input getAvgXY] found x y
+                set inst [buffer_group [list [list $input $x $y]] $cell [expr {$x / double($dbu)}] \
+                    [expr {$y / double($dbu)}] clk_delay]
+                $inst setDoNotTouch 1
+                incr added
+                break
+            }
+        } elseif {$lag <= -$clock_balance_tolerance} {
+            foreach inst [delay_chain $head] {
+                if {[dict get $clock_delay_cells [[$inst getMaster] getName]] > -$lag} continue
+                $inst setDoNotTouch 0
+                remove_buffers [get_full_name [sta::db_to_sta_inst $inst]]
+                incr removed
+                break
+            }
+        }
+    }
+    puts [format "balance: subtrees aimed at %.3f ns, %d delay cells added, %d taken out" $target $added $removed]
+    expr {$added + $removed}
 }
 
 # Layers of the clock trunks
@@ -120,18 +277,17 @@ set clock_trunk_layers Metal2-Metal5
 # Only plain fillers are placed, because the kit's decap cells break its Metal1 spacing rule.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
-# Report timing at both corners
+# Report timing in every scene
 proc report_corners {file} {
-    global corner_views
     set fields {slew capacitance fanout}
     report_checks -path_delay max -group_path_count 10 -format full_clock -fields $fields > $file
     report_checks -path_delay min -group_path_count 10 -format full_clock -fields $fields >> $file
     report_checks -path_delay max -group_path_count 200 -format end >> $file
     report_checks -path_delay min -group_path_count 200 -format end >> $file
-    foreach name [dict keys $corner_views] {
-        puts [format "timing %-5s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $name \
-            [worst_slack -max -scene $name] [total_negative_slack -max -scene $name] \
-            [worst_slack -min -scene $name] [total_negative_slack -min -scene $name]]
+    foreach scene [timing_scenes] {
+        puts [format "timing %-10s setup wns %7.3f tns %9.3f  hold wns %7.3f tns %9.3f" $scene \
+            [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
+            [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
     }
     report_check_types -max_slew -max_capacitance -max_fanout -violators > [file rootname $file]_limits.rpt
     puts "limits: [limit_violations] pins over their slew, capacitance or fanout limit"

@@ -77,7 +77,7 @@ foreach {kind pins} $kinds {
     foreach corner [dict keys $corner_views] {
         set times {}
         foreach pin $pins {
-            set time [arrival $pin $corner $clock]
+            set time [arrival $pin func_$corner $clock]
             if {$time ne ""} { lappend times $time }
         }
         if {![llength $times]} {
@@ -96,12 +96,12 @@ foreach {kind pins} $kinds {
 
 # Compare the SRAM clocks with the registers
 foreach corner [dict keys $corner_views] {
-    set registers [lmap pin [dict get $kinds "clk registers"] { arrival $pin $corner clk }]
+    set registers [lmap pin [dict get $kinds "clk registers"] { arrival $pin func_$corner clk }]
     set mean [expr {[tcl::mathop::+ {*}$registers] / [llength $registers]}]
     foreach pin [dict get $kinds "clk SRAM pins"] {
         if {![string match */A_CLK [get_full_name $pin]]} continue
         set line [format "%-5s %-62s %6.3f ns ahead of the registers" $corner [get_full_name [get_property $pin instance]] \
-            [expr {$mean - [arrival $pin $corner clk]}]]
+            [expr {$mean - [arrival $pin func_$corner clk]}]]
         puts $report $line
         puts $line
     }

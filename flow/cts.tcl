@@ -4,25 +4,27 @@ source [file join [file dirname [info script]] backend.tcl]
 read_corners
 read_db $stage_dir/6_detail_place.odb
 read_constraints
-read_wire_values
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set clock_net [[$block findBTerm clk] getNet]
 
-# Take the SRAM gates off the clock
-# Each SRAM gets a branch of its own once the tree stands. Left on the clock, the wrapper's gate
-# would be balanced with the registers and the SRAM clocked as late as they are.
-set clock_gate sg13g2_slgcp_1
+# Find the clock gates
+# A gate whose clock output reaches only macros is an SRAM's own gate.
+set gates {}
 set sram_gates {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $clock_gate} continue
-    set loads [lmap iterm [[[$inst findITerm GCLK] getNet] getITerms] {
-        expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}
+foreach iterm [$clock_net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || [[$inst getMaster] getName] ne $clock_gate} continue
+    set loads [lmap load [[[$inst findITerm GCLK] getNet] getITerms] {
+        expr {[$load isInputSignal] ? [$load getInst] : [continue]}
     }]
-    if {![llength $loads] || [lsearch -exact [lmap load $loads { [$load getMaster] isBlock }] 0] >= 0} continue
-    lappend sram_gates $inst
-    [$inst findITerm CLK] disconnect
+    if {[llength $loads] && [lsearch -exact [lmap load $loads { [$load getMaster] isBlock }] 0] < 0} {
+        lappend sram_gates $inst
+    } else {
+        lappend gates $inst
+    }
 }
-puts "cts: [llength $sram_gates] SRAM gates held off the tree"
+puts "cts: [llength $gates] register gates and [llength $sram_gates] SRAM gates on clk"
 
 # Move each SRAM gate beside its SRAM's clock pin
 # The placer can leave a gate on the far side of its SRAM, and the single drive strength of the gate
@@ -41,149 +43,149 @@ foreach gate $sram_gates {
 }
 detailed_placement -max_displacement $max_displacement
 
-# Build the register trees
-# Leaves drive at most 8 pins, the fanout limit of the library. Buffers of the root may stand up to
-# 1,500 um apart, because a shorter distance adds levels to every branch (400 um gave twice the
-# latency). The skew bound keeps the builder from spending skew on data paths.
+# Tier of a place
+set core [$block getCoreArea]
+set north_bottom [expr {[$core yMax] - round($north_tier * $dbu)}]
+set south_top [expr {[$core yMin] + round($south_tier * $dbu)}]
+proc tier_of {y} {
+    global north_bottom south_top
+    expr {$y >= $north_bottom ? "north" : ($y < $south_top ? "south" : "centre")}
+}
+
+# Gather the registers that clk reaches without a gate into taps
+# Each tier's ungated registers are split by place into taps of about the size of a gate's group, so
+# that the builder gives taps and gates subtrees of about the same depth.
+set ungated {}
+foreach item [placed_loads $clock_net] {
+    if {[[[[lindex $item 0] getInst] getMaster] getName] eq $clock_gate} continue
+    dict lappend ungated [tier_of [lindex $item 2]] $item
+}
+set tree_nets {}
+set taps {}
+dict for {tier items} $ungated {
+    set index 0
+    foreach group [split_groups $items $clock_tap_size] {
+        lassign [group_shape $group] x y span
+        set tap [buffer_group $group $clock_trunk_buffer $x $y clk_tap_${tier}_$index]
+        lappend taps $tap
+        lappend tree_nets [[cell_output $tap] getNet]
+        incr index
+    }
+    puts "cts: [llength $items] ungated registers of the $tier tier on $index taps"
+}
+
+# Lay the trunk from the clock pin to the middle of the lane band
+# Repeaters stand along it at most the reach apart.
+set pin [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set entry_x [expr {([$pin xMin] + [$pin xMax]) / 2.0 / $dbu}]
+set entry_y [expr {[$core yMax] / double($dbu) - 2 * $row_height}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
+set centre_y [expr {($north_bottom + $south_top) / 2.0 / $dbu}]
+set entry [cell_output [buffer_group [placed_loads $clock_net] $clock_trunk_buffer $entry_x $entry_y clk_entry]]
+set driver [run_wire $entry $centre_x $centre_y $clock_trunk_buffer $clock_trunk_reach clk_trunk]
+set length [expr {abs($centre_x - $entry_x) + abs($centre_y - $entry_y)}]
+puts [format "cts: trunk of %.0f um from (%.0f, %.0f) to (%.0f, %.0f)" $length $entry_x $entry_y $centre_x $centre_y]
+
+# Branch to the three tiers
+# Each tier's gates and taps hang below a branch buffer at their centre, through a tree that keeps to
+# the fanout limit. Every tier then gets as many levels as the deepest, so that the gates and taps
+# all sit at the same depth below the trunk.
+set by_tier {}
+foreach item [placed_loads [$driver getNet]] {
+    dict lappend by_tier [tier_of [lindex $item 2]] $item
+}
+set branches {}
+dict for {tier items} $by_tier {
+    lassign [group_shape $items] x y span
+    set branch [cell_output [buffer_group $items $clock_trunk_buffer $x $y clk_$tier]]
+    dict set branches $tier [list $branch [build_tree $branch clk_$tier $tree_fanout]]
+}
+set depth [tcl::mathfunc::max {*}[lmap {tier branch} $branches { lindex $branch 1 }]]
+dict for {tier branch} $branches {
+    lassign $branch driver levels
+    lassign [$driver getAvgXY] found x y
+    for {set level $levels} {$level < $depth} {incr level} {
+        buffer_group [placed_loads [$driver getNet]] $clock_trunk_buffer [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}] clk_${tier}_pad_$level
+    }
+    puts "cts: [llength [dict get $by_tier $tier]] gates and taps in the $tier tier, $levels levels below its branch"
+}
+foreach gate $gates {
+    lappend tree_nets [[$gate findITerm GCLK] getNet]
+}
+lappend tree_nets [[$block findBTerm pclk] getNet]
+detailed_placement -max_displacement $max_displacement
+
+# Build the register trees below the gates and taps
+# The trunk and the branches stay as laid, since only the listed nets get a tree. Leaves drive at
+# most 8 pins, the fanout limit of the library. The builder's buffers stand at most a distance apart,
+# because a gate's registers can lie on both sides of a macro row, and the skew bound keeps the
+# builder from spending skew on data paths.
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 estimate_parasitics -placement
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $clock_buffers \
-    -sink_clustering_size 8 -distance_between_buffers 1500 -max_skew 0.1
+clock_tree_synthesis -clk_nets [lmap net $tree_nets { sta::db_to_sta_net $net }] -root_buf sg13g2_buf_16 \
+    -buf_list $clock_buffers -sink_clustering_size 8 -sink_clustering_max_diameter $clock_cluster_span \
+    -distance_between_buffers $clock_buffer_distance -max_skew 0.1
 report_cts -out_file $stage_dir/7_cts_tree.rpt
 
 # Buffer every clock that drives registers directly
 # The builder can leave a clock of a few registers without a tree.
-set roots [lmap port {clk pclk} { [$block findBTerm $port] getNet }]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $clock_gate && $inst ni $sram_gates} {
-        lappend roots [[$inst findITerm GCLK] getNet]
-    }
-}
-foreach net $roots {
+foreach net $tree_nets {
     set registers 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
-        if {[$iterm isInputSignal] && ![$master isBlock] && [$master getName] ne $clock_gate
-            && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
+        if {[$iterm isInputSignal] && ![$master isBlock] && [[$iterm getMTerm] getName] eq "CLK"} { incr registers }
     }
     if {$registers > 1} {
         set name [string map {/ _ . _ \[ _ \] _ \\ {}} [$net getName]]
-        insert_buffer -net [get_full_name [get_nets [$net getName]]] -buffer_cell sg13g2_buf_8 \
+        insert_buffer -net [get_full_name [sta::db_to_sta_net $net]] -buffer_cell sg13g2_buf_8 \
             -buffer_name ${name}_tree -net_name ${name}_tree
         puts "cts: [$net getName] drove $registers registers directly and got a buffer"
     }
 }
 
-# Measure the register tree at the slow corner
-proc late_arrival {pin} {
-    set value [get_property $pin arrival_max_rise]
-    expr {$value eq "" || $value eq "INF" ? 1e9 : $value}
+# Balance the subtrees
+set heads [concat $gates $taps]
+set members [clock_members $heads]
+dict for {root pins} $members {
+    set arrivals [lmap pin $pins { late_arrival $pin }]
+    puts [format "cts: subtree %-52s %4d registers, mean arrival %.3f ns" [$root getName] [llength $pins] \
+        [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 }
-estimate_parasitics -placement
-set total 0.0
-set count 0
-foreach pin [register_clock_pins clk] {
-    set total [expr {$total + [late_arrival $pin]}]
-    incr count
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    estimate_parasitics -placement
+    if {![balance_round $members $sram_gates]} break
 }
-set register_mean [expr {$total / $count}]
-set sram_advance 0.5
-set sram_target [expr {$register_mean - $sram_advance}]
-puts [format "cts: %d clk registers, mean arrival %.3f ns, SRAM clock pins aimed at %.3f ns" \
-    $count $register_mean $sram_target]
+detailed_placement -max_displacement $max_displacement
 
-# Find the taps of the clk tree
-# A tap is the output net of a tree buffer whose clock is not inverted. Its arrival and the places
-# of its pins are kept.
-set taps {}
-set visit [list [list [[$block findBTerm clk] getNet] 0]]
+# Measure the tree at the slow corner
+estimate_parasitics -placement
+set arrivals [lmap pin [register_clock_pins clk] { late_arrival $pin }]
+set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+puts [format "cts: %d clk registers, arrivals %.3f to %.3f ns, mean %.3f ns" [llength $arrivals] \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] $register_mean]
+foreach gate $sram_gates {
+    set arrival [late_arrival [sram_pin $gate]]
+    puts [format "cts: SRAM clock %-62s %.3f ns, %.3f ns ahead" [get_full_name [get_property [sram_pin $gate] instance]] \
+        $arrival [expr {$register_mean - $arrival}]]
+}
+
+# Keep the trunk, the branches and the delay cells as laid
+set visit [list $clock_net]
 while {[llength $visit]} {
-    set visit [lassign $visit item]
-    lassign $item net inverted
+    set visit [lassign $visit net]
     foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![string match sg13g2_buf_* $master] && ![string match sg13g2_inv_* $master]} continue
-        set output [lindex [lmap term [$inst getITerms] { expr {[$term isOutputSignal] ? $term : [continue]} }] 0]
-        set next [$output getNet]
-        if {$next eq "NULL"} continue
-        set flipped [expr {[string match sg13g2_inv_* $master] ? !$inverted : $inverted}]
-        lappend visit [list $next $flipped]
-        if {$flipped} continue
-        set places [lmap term [$next getITerms] { lrange [[$term getInst] getLocation] 0 1 }]
-        set pin [get_pins [get_full_name [get_cells [$inst getName]]]/[[$output getMTerm] getName]]
-        lappend taps [list $next [late_arrival $pin] $places]
+        if {![$iterm isInputSignal] || $inst in $heads || $inst in $sram_gates || [$inst findITerm A] eq "NULL"} continue
+        $inst setDoNotTouch 1
+        lappend visit [[cell_output $inst] getNet]
     }
-}
-puts "cts: [llength $taps] taps in the clk tree"
-
-# SRAM clock pin behind a gate
-proc sram_clock {gate} {
-    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { return $iterm }
-    }
-}
-proc sram_arrival {gate} {
-    set iterm [sram_clock $gate]
-    late_arrival [get_pins [get_full_name [get_cells [[$iterm getInst] getName]]]/[[$iterm getMTerm] getName]]
-}
-
-# Count the loads of a net
-proc load_count {net} {
-    llength [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
-}
-
-# Hang each SRAM gate on a branch of its own
-# A buffer beside the gate drives its clock input from a tap with a load to spare under the fanout
-# limit of 8. The branch delay grows with the wire to the tap, so the few taps that promise the
-# aimed arrival are each tried and measured.
-set branch_delay 0.45
-set branch_per_um 0.0004
-set index 0
-foreach gate $sram_gates {
-    lassign [$gate getLocation] gate_x gate_y
-    set ranked {}
-    foreach tap $taps {
-        lassign $tap net arrival places
-        if {[load_count $net] >= 8} continue
-        set distance [tcl::mathfunc::min {*}[lmap place $places {
-            expr {(abs([lindex $place 0] - $gate_x) + abs([lindex $place 1] - $gate_y)) / double($dbu)}
-        }]]
-        set miss [expr {abs($arrival + $branch_delay + $branch_per_um * $distance - $sram_target)}]
-        lappend ranked [list [expr {$miss + $distance / 5000.0}] $net]
-    }
-    set candidates [lmap item [lrange [lsort -real -index 0 $ranked] 0 7] { lindex $item 1 }]
-
-    [$gate findITerm CLK] connect [lindex $candidates 0]
-    set buffer [insert_buffer -buffer_cell sg13g2_buf_4 \
-        -load_pins [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] \
-        -location [list [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}]] \
-        -buffer_name sram_branch$index -net_name sram_branch$index]
-    set input [[$block findInst [get_full_name $buffer]] findITerm A]
-    set best {}
-    foreach net $candidates {
-        $input disconnect
-        $input connect $net
-        estimate_parasitics -placement
-        set miss [expr {abs([sram_arrival $gate] - $sram_target)}]
-        if {$best eq "" || $miss < [lindex $best 0]} { set best [list $miss $net] }
-    }
-    $input disconnect
-    $input connect [lindex $best 1]
-    set_dont_touch $buffer
-    incr index
-}
-estimate_parasitics -placement
-foreach gate $sram_gates {
-    puts [format "cts: SRAM clock %-62s %.3f ns" [[[sram_clock $gate] getInst] getName] [sram_arrival $gate]]
 }
 
 # Time with the built tree
 # The mode constraints are read again, so that the port budgets count from the tree's mean arrival.
 set ::clock_tree_built 1
 read_constraints
-read_wire_values
 add_sram_hold_margin
 estimate_parasitics -placement
 report_corners $stage_dir/7_cts_before_repair.rpt

@@ -7,7 +7,7 @@ add_sram_hold_margin
 # Route on Metal1 to Metal5
 set_routing_layers -signal $signal_layers -clock $clock_trunk_layers
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
     -output_drc $stage_dir/9_droute_drc.rpt -verbose 1
 
 # Check the routes

@@ -3,9 +3,7 @@
 source [file join [file dirname [info script]] backend.tcl]
 open_clocked_stage 9_droute
 add_sram_hold_margin
-foreach corner [dict keys $corner_views] {
-    read_spef -corner $corner $stage_dir/9_droute_$corner.spef
-}
+read_stage_spef 9_droute
 report_corners $stage_dir/9_eco_before.rpt
 set block [ord::get_db_block]
 
@@ -71,7 +69,7 @@ puts "eco: [dict size $changed] cells new, sized or moved; wires taken off $touc
 global_route -end_incremental -congestion_report_file $stage_dir/9_eco_congestion.rpt
 global_connect
 lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
     -output_drc $stage_dir/9_eco_drc.rpt -verbose 1
 set antennas [check_antennas -report_file $stage_dir/9_eco_antennas.rpt]
 
@@ -79,7 +77,7 @@ set antennas [check_antennas -report_file $stage_dir/9_eco_antennas.rpt]
 if {$antennas} {
     repair_antennas sg13g2_antennanp -ratio_margin 10
     global_connect
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
         -output_drc $stage_dir/9_eco_drc.rpt -verbose 1
     set antennas [check_antennas -report_file $stage_dir/9_eco_antennas.rpt]
 }

@@ -18,6 +18,20 @@ repair_antennas $antenna_diode -ratio_margin 10
 check_antennas -report_file $stage_dir/8_groute_antennas.rpt
 global_connect
 
+# Balance the clock again on the routes
+# The routes of the trees differ from the placement's estimates, most where a subtree reaches across
+# a macro row, so the delay cells in front of the heads are set again by the routed wires.
+lassign [clock_heads] heads srams
+set members [clock_members $heads]
+global_route -start_incremental
+for {set round 0} {$round < $clock_balance_rounds} {incr round} {
+    estimate_parasitics -global_routing
+    if {![balance_round $members $srams]} break
+}
+detailed_placement -max_displacement $max_displacement
+global_route -end_incremental -congestion_report_file $stage_dir/8_groute_congestion.rpt
+global_connect
+
 # Report timing on the routes
 estimate_parasitics -global_routing
 report_corners $stage_dir/8_groute_before_repair.rpt

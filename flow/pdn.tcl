@@ -63,54 +63,67 @@ add_pdn_connect -grid sram -layers {Metal5 TopMetal1}
 pdngen -dont_add_pins
 
 # Supply taps
-# Each rail gets TopMetal1 landing pads for the chip's TopMetal2 straps, three on the north edge and
-# two on the south edge, on the strap of that rail nearest each tap site.
+# Each rail gets square TopMetal1 landing pads for the chip's TopMetal2 straps, three on the north edge
+# and two on the south edge, each centred on the strap of its rail nearest the tap site. A pad that
+# would come closer than the clearance to a pad of the other rail moves on to the next strap. Each pad
+# is drawn as metal of its net as well as a pin, since the router's check wants every pin drawn.
 set top_layer [[ord::get_db_tech] findLayer TopMetal1]
-proc strap_spans {net layer} {
-    set spans {}
+proc strap_centres {net layer} {
+    set centres {}
     foreach swire [$net getSWires] {
         foreach wire [$swire getWires] {
             if {[$wire getTechLayer] ne $layer || [$wire isVia]} continue
             if {[$wire getDY] > [$wire getDX]} {
-                lappend spans [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
+                lappend centres [expr {([$wire xMin] + [$wire xMax]) / 2}]
             }
         }
     }
-    return $spans
+    lsort -integer -unique $centres
 }
 set die [$block getDieArea]
-set pad_length [expr {round($tap_pad_length * $dbu)}]
+set pad_size [expr {round($tap_pad_size * $dbu)}]
+set pad_gap [expr {round($tap_pad_clearance * $dbu)}]
+set pads {}
 foreach name {VDD VSS} {
     set net [$block findNet $name]
-    set spans [strap_spans $net $top_layer]
+    set centres [strap_centres $net $top_layer]
     set terminal [odb::dbBTerm_create $net $name]
     $terminal setSigType [$net getSigType]
     $terminal setIoType INOUT
+    set metal [odb::dbSWire_create $net ROUTED]
     set sites {}
     foreach fraction $taps_north { lappend sites $fraction north }
     foreach fraction $taps_south { lappend sites $fraction south }
     foreach {fraction edge} $sites {
         set target [expr {$fraction * [$die xMax]}]
         set best {}
-        foreach span $spans {
-            lassign $span x1 x2 y1 y2
-            set reach [expr {$edge eq "north" ? $y2 == [$die yMax] : $y1 == [$die yMin]}]
-            if {!$reach} continue
-            set distance [expr {abs(($x1 + $x2) / 2.0 - $target)}]
-            if {$best eq "" || $distance < [lindex $best 0]} {
-                set best [list $distance $x1 $x2]
+        foreach centre $centres {
+            set left [expr {$centre - $pad_size / 2}]
+            set right [expr {$left + $pad_size}]
+            if {$left < [$die xMin] || $right > [$die xMax]} continue
+            set clear 1
+            foreach pad $pads {
+                lassign $pad other other_edge other_left other_right
+                if {$other ne $name && $other_edge eq $edge
+                    && $left < $other_right + $pad_gap && $other_left < $right + $pad_gap} { set clear 0 }
             }
+            if {!$clear} continue
+            set distance [expr {abs($centre - $target)}]
+            if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $left $right] }
         }
-        if {$best eq ""} { error "no TopMetal1 strap of $name reaches the $edge edge" }
-        lassign $best distance x1 x2
-        set pin [odb::dbBPin_create $terminal]
+        if {$best eq ""} { error "no TopMetal1 strap of $name takes a pad at the $edge edge" }
+        lassign $best distance left right
+        lappend pads [list $name $edge $left $right]
         if {$edge eq "north"} {
-            odb::dbBox_create $pin $top_layer $x1 [expr {[$die yMax] - $pad_length}] $x2 [$die yMax]
+            set box [list $left [expr {[$die yMax] - $pad_size}] $right [$die yMax]]
         } else {
-            odb::dbBox_create $pin $top_layer $x1 [$die yMin] $x2 [expr {[$die yMin] + $pad_length}]
+            set box [list $left [$die yMin] $right [expr {[$die yMin] + $pad_size}]]
         }
+        set pin [odb::dbBPin_create $terminal]
+        odb::dbBox_create $pin $top_layer {*}$box
         $pin setPlacementStatus FIRM
-        puts [format "tap %s %s at x %.2f um" $name $edge [expr {($x1 + $x2) / 2.0 / $dbu}]]
+        odb::dbSBox_create $metal $top_layer {*}$box STRIPE
+        puts [format "tap %s %s at x %.2f um" $name $edge [expr {($left + $right) / 2.0 / $dbu}]]
     }
 }
 

@@ -9,7 +9,7 @@ set_routing_layers -signal $signal_layers
 # Place the cells
 # Routability is left to the soft blockages at the channel mouths. The layer adjustments come only at
 # global routing, since the placer would read them as congestion and swell the cells.
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -random_seed $placement_seed
 
 # Report
 estimate_parasitics -placement

@@ -20,18 +20,29 @@ set sram_masters {
     bank RM_IHPSG13_1P_64x64_c2_bm_bist
     slt  RM_IHPSG13_1P_256x32_c2_bm_bist
 }
+set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 set site CoreSite
 set row_height 3.78
 set site_width 0.48
 set top_design saluda
 
+# Threads and seeds
+# Every stage runs with the same thread count and seeds, so that a rerun gives the same layout.
+set threads 8
+set placement_seed 1
+set routing_seed 0
+
 # Floorplan outline
-# The die is 1.5 wide to 1 tall and fixed at RTL freeze. It is sized for 52% utilization of the core by
-# the standard cells after scan insertion plus the 786,290 um2 of SRAM. The first synthesis at 32 lanes
-# gave 793,200 um2 of cells and 8,790 flops, and the scan flops add 14.5 um2 each, so the cells come to
-# 920,800 um2 and the core to (786,290 + 920,800) / 0.52 = 3.283 mm2, which is 2,219 x 1,479 um.
-set die_width 2245.32
-set die_height 1496.88
+# The die is 1.5 wide to 1 tall and fixed at RTL freeze, sized for 52% utilization of the core by the
+# standard cells after scan insertion plus the 786,290 um2 of SRAM. The frozen RTL synthesizes to
+# 767,349 um2 of standard cells with 9,003 flops, and the scan flops that replace them add 130,904 um2,
+# so the cells come to 898,253 um2 and the core to (898,253 + 786,290) / 0.52 = 3,239,506 um2. The
+# core lies 8.16 um (17 sites) and 7.56 um (2 rows) inside the die, so a die of 1.5 H by H has a core
+# of (1.5 H - 16.32) by (H - 15.12) um. That area gives a core 1,467.5 um tall, which is 388 rows or
+# 1,466.64 um. The die is then 2,222.64 x 1,481.76 um (3.293 mm2) and the core 2,206.08 x 1,466.64 um
+# (4,596 sites, 3.236 mm2), which puts the starting utilization at 52.1%.
+set die_width 2222.64
+set die_height 1481.76
 set core_margin 8.0
 set target_utilization 52.0
 
@@ -96,13 +107,44 @@ set macro_m5_width 2.0
 set macro_m5_pitch 12.0
 
 # Supply taps on TopMetal1, as fractions of the die width
+# A pad carries up to 40 mA at 1.25 times the peak workload, which leaves the 6 um strap under it at
+# 6.7 mA/um against the 10.5 mA/um that electromigration allows.
 set taps_north {0.1667 0.5 0.8333}
 set taps_south {0.25 0.75}
-set tap_pad_length 10.0
+set tap_pad_size 30.0
+set tap_pad_clearance 10.0
 
 # Placement
 set place_density 0.60
 set max_displacement 500
+
+# Port buffers and fanout trees
+# Case analysis holds the test controls, so the port buffering leaves them out. Resets and test
+# controls get trees of their own, with a buffer size by the span of the loads it drives.
+set case_ports {test_mode scan_en mbist_en}
+set port_buffer sg13g2_buf_8
+set tree_fanout 8
+set tree_buffers {0 sg13g2_buf_4 120 sg13g2_buf_8 500 sg13g2_buf_16}
+set tree_reach 800.0
+
+# Clock tree
+# The trunk and branches are laid by hand, with repeaters at most the reach apart. The registers that
+# no gate drives hang from taps of about the size of a lane group's gate. The builder's leaf clusters
+# keep to a span, so that no leaf wire slows the edge at its registers.
+set clock_trunk_buffer sg13g2_buf_16
+set clock_trunk_reach 800.0
+set clock_tap_size 256
+set clock_cluster_span 100.0
+set clock_buffer_distance 600.0
+
+# Clock balance
+# Delay cells in front of the early gates and taps even out the subtrees that the builder makes, and
+# hold each SRAM clock pin ahead of the registers for hold into the SRAM. The delays are those of the
+# slow corner at a light load, with the slower edge that each cell hands on to the next.
+set clock_delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_2 0.14}
+set clock_balance_tolerance 0.05
+set clock_balance_rounds 8
+set sram_clock_advance 0.5
 
 # Routing
 set signal_layers Metal1-Metal5
