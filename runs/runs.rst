@@ -57,3 +57,13 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router), 0 (DRC deck)
      - 1,822,553
      - first_signoff.rst
+   * - route-2
+     - 449d792 (RTL 20c4786)
+     - GDS, sign-off timing and layout groups
+     - +0.315 (all modes)
+     - 0
+     - +0.066 (shift removal, fast)
+     - 0
+     - 0 (router)
+     - 1,880,000
+     - closure.rst
