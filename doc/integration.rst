@@ -24,8 +24,8 @@ orientation.
    * - Quantity
      - Value
    * - Die width x height
-     - to be measured (core about 2,105 x 1,403 um at the first cut,
-       estimate)
+     - 2,222.64 x 1,481.76 um (3.293 mm2), fixed at RTL freeze; core
+       2,206.08 x 1,466.64 um
    * - Layers used inside
      - Metal1 to Metal5 for signals, Metal1, Metal5 and TopMetal1 for the
        grid

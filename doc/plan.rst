@@ -498,43 +498,46 @@ standard cells after scan insertion plus the macros, over the core area:
 
 ::
 
-    A_std  = A_synth + N_flops x 15 um2 + A_hold
+    A_std  = A_synth + A_scan
     A_core = (A_std + 786,290 um2) / 0.52
-    (1.5 H_die - 2m) (H_die - 2m) = A_core
     W_die  = 1.5 H_die,  W = W_die - 2m,  H = H_die - 2m
 
-``A_synth`` is the synthesized cell area, 15 um2 is the growth of a flip-flop
-into its scan version, ``A_hold`` is the 24,500 um2 of hold cells, ``m`` is
-the core margin of the floorplan settings, and ``W`` and ``H`` are the core
-width and height.
+``A_synth`` is the synthesized cell area of the frozen RTL, ``A_scan`` the
+growth of every flip-flop into its scan version (14.5 um2 each), ``m`` the
+8 um core margin of the floorplan settings, and ``W`` and ``H`` the core
+width and height, rounded to whole rows and sites. Hold cells and the clock
+tree come on top of the 52% and are part of the growth budget.
 
 .. list-table::
    :header-rows: 1
 
    * - Quantity
      - First cut (estimate)
-     - From the first synthesis
+     - At RTL freeze (commit 20c4786)
    * - ``LANES``
      - 32
-     - to be measured
-   * - Cell count after scan
+     - 24
+   * - Cells after synthesis, flip-flops
      - 32,000
-     - to be measured
+     - 42,837, 9,003
    * - ``A_std``
      - 750,000 um2
-     - to be measured
+     - 767,349 + 130,904 = 898,253 um2
    * - ``A_core``
      - 2.954 mm2
-     - to be measured
+     - 3.240 mm2 required, 3.236 mm2 drawn (52.1%)
    * - Core ``W`` x ``H``
      - 2,105 x 1,403 um
-     - to be measured
+     - 2,206.08 x 1,466.64 um (388 rows)
+   * - Die ``W_die`` x ``H_die``
+     - not set
+     - 2,222.64 x 1,481.76 um (3.293 mm2)
    * - Lane band height ``H - 1,104``
      - 299 um
-     - to be measured
+     - 363 um
    * - Corridor width ``(W - 1,669) / 2``
      - 218 um
-     - to be measured
+     - 269 um
 
 The north and south tiers are set by the macros. Any change in the cell area
 therefore goes into the lane band, which is where most of the cells are.
