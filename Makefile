@@ -224,3 +224,12 @@ workload-power: $(FINAL)
 
 grid-report: workload-power
 	@python3 power/grid_report.py $(SIGNOFF_OUT)/ir --def $(LAYOUT_DIR)/10_final.def
+
+# Picture of the routed layout, small enough to commit
+routed-picture: $(LAYOUT_DIR)/routed.png
+
+$(LAYOUT_DIR)/routed.png: flow/picture.tcl $(FINAL)
+	@FLOW_DIR=$(LAYOUT_DIR) FLOW_DEF=$(LAYOUT_DIR)/10_final.def FLOW_PICTURE=$@ FLOW_PICTURE_WIRES=1 \
+		FLOW_PICTURE_WIDTH=1000 THREADS=$(THREADS) $(VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 \
+		|| { tail -n 20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
+	@echo "picture: $@"

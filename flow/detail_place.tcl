@@ -82,12 +82,12 @@ proc strip_repeaters {driver name} {
     set drivers [list $driver]
     set inverted [lmap sink $sinks { expr {[lindex $sink 1] ? [lindex $sink 0] : [continue]} }]
     if {[llength $inverted]} {
-        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] ${name}_invert]
+        set inverter [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_inv_8] ${name}_inverter]
         lassign [[$driver getInst] getLocation] x y
         $inverter setLocation $x $y
         $inverter setPlacementStatus PLACED
         [$inverter findITerm A] connect $net
-        set invert_net [odb::dbNet_create $block ${name}_invert]
+        set invert_net [odb::dbNet_create $block ${name}_inverted]
         [$inverter findITerm Y] connect $invert_net
         foreach iterm $inverted { $iterm connect $invert_net }
         lappend drivers [$inverter findITerm Y]

@@ -10,12 +10,17 @@ foreach {role master} $sram_masters {
 }
 read_def $::env(FLOW_DEF)
 
-# Draw cells, macros, blockages and pins without the wiring
+# Draw cells, macros, blockages and pins, and the wiring where asked
+# The routed picture shows the signal and clock wiring without the grid, at a width small enough to
+# commit.
+set wires [expr {[info exists ::env(FLOW_PICTURE_WIRES)] && $::env(FLOW_PICTURE_WIRES)}]
+set width [expr {[info exists ::env(FLOW_PICTURE_WIDTH)] ? $::env(FLOW_PICTURE_WIDTH) : 2400}]
+set shown [expr {$wires ? "true" : "false"}]
 set options {}
-foreach {control shown} {
-    Nets/Signal false Nets/Clock false Nets/Power false Nets/Ground false
-    Layers/Metal1 false Layers/Metal2 false Layers/Metal3 false Layers/Metal4 false Layers/Metal5 false
-} {
+foreach control {Nets/Signal Nets/Clock Layers/Metal1 Layers/Metal2 Layers/Metal3 Layers/Metal4 Layers/Metal5} {
     lappend options -display_option [list $control $shown]
 }
-save_image -width 2400 {*}$options $::env(FLOW_PICTURE)
+foreach control {Nets/Power Nets/Ground} {
+    lappend options -display_option [list $control false]
+}
+save_image -width $width {*}$options $::env(FLOW_PICTURE)

@@ -33,7 +33,7 @@ name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
 [power]
 mode = "func"
 from_ns = 658800.0
-to_ns = 667640.0
+to_ns = 667600.0
 
 [[inserted]]
 hold = { scan_en = 0 }
