@@ -95,11 +95,11 @@ array on each pad. No other connection to the block's grid is made.
    * - VDD
      - 3 pads, at about 1/6, 1/2 and 5/6 of the width
      - 2 pads, at about 1/4 and 3/4 of the width
-     - to be measured (sized for 40 mA at 1.25 times the peak, estimate)
+     - 12.5 to 32.4 mA at 1.25 times the peak (``runs/grid.rst``)
    * - VSS
      - 3 pads, beside the VDD pads
      - 2 pads, beside the VDD pads
-     - to be measured
+     - 11.4 to 34.6 mA at 1.25 times the peak
 
 Static drops add up through the levels of the hierarchy, so the 2% limit is
 shared between the block and the chip. The block's share is its own limit:
@@ -240,13 +240,13 @@ and are tested by memory BIST.
      - Flip-flops per chain
    * - 0 to 14
      - ``clk``
-     - to be measured
+     - 593 to 596 (8,914 in all)
    * - 15
      - ``pclk``
-     - to be measured
+     - 89
    * - All, total
      -
-     - to be measured
+     - 9,003
 
 Hand-off views
 --------------

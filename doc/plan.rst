@@ -782,15 +782,16 @@ The other parts follow from the same 40 mA:
      - Measured
    * - North, VDD and VSS, 3 each
      - 40 mA
-     - to be measured
+     - 11.4 to 23.7 mA
    * - South, VDD and VSS, 2 each
      - 40 mA
-     - to be measured
+     - 25.6 to 34.6 mA
    * - Worst static drop
      - 24 mV at 1.25 x peak
-     - to be measured
+     - 10.8 mV (VDD), 8.8 mV (VSS)
 
-The IR and current-density maps of the routed block replace these figures.
+The measured figures come from the grid report of the whole sign-off run of
+commit dcf273a (``runs/grid.rst``), with its IR and current-density maps.
 
 Peak workload
 -------------
@@ -834,14 +835,22 @@ mapped as well.
 
    * - Workload
      - Power
-   * - Nominal (``+test=nominal``)
-     - to be measured
+   * - Nominal (``+test=nominal``), frame average
+     - 27.4 mW
+   * - Nominal (``+test=nominal``), pursuit phase
+     - 92.8 mW
    * - Peak (``+test=peak``), pursuit phase
-     - to be measured
+     - 99.4 mW
    * - Peak (``+test=peak``), correlation phase
-     - to be measured
+     - 51.8 mW
    * - Peak as a multiple of nominal
-     - to be measured
+     - 3.63 (peak pursuit over the nominal frame average); 1.07 phase for
+       phase
+
+These figures come from ``power/run_power.sh`` on the final netlist of the
+layout of commit 449d792, with extracted parasitics at the typical corner and
+activity from a simulation of frame 2 of each run. The SRAM power is the
+kit's Liberty data.
 
 Metal5 risk
 -----------
