@@ -67,3 +67,13 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router)
      - 1,880,000
      - closure.rst
+   * - signoff-1
+     - dcf273a (RTL 20c4786)
+     - GDS, whole sign-off (SIGNOFF PASS)
+     - +0.315
+     - 0
+     - +0.066 (shift, fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,882,149
+     - signoff_final.rst, grid.rst
