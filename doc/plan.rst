@@ -848,7 +848,7 @@ mapped as well.
        phase
 
 These figures come from ``power/run_power.sh`` on the final netlist of the
-layout of commit 449d792, with extracted parasitics at the typical corner and
+layouts of commits 449d792 and dcf273a (both gave the same figures), with extracted parasitics at the typical corner and
 activity from a simulation of frame 2 of each run. The SRAM power is the
 kit's Liberty data.
 

@@ -68,9 +68,10 @@ Main figures
 Own checks
 ----------
 
-The scan and BIST checks ran in this run, and the grid report on its IR
-solution. The lane-count and four-state checks ran in the run of commit
-449d792 on the same RTL, and the workload power script on that run's layout.
+Every own check ran in this run after the sign-off command. The make
+target's grid report sized the grid at 1.25 times the own power script's
+peak (99.35 mW) and read TopVia1 at 108.5%; ``runs/grid.rst`` repeats it at
+1.25 times the sign-off power check's 109.81 mW, which gives 119.9%.
 
 ::
 
@@ -78,4 +79,6 @@ solution. The lane-count and four-state checks ran in the run of commit
     MBIST PASS       BIST done after 6,435 cycles on the final netlist, mbist_fail 0
     LANES CHECK PASS short and fullscale at 24 and 40 lanes
     XPROP PASS       no control output unknown 200 cycles after reset
-    GRID FAIL        TopVia1 at 119.9% of the allowed under the south-west VDD pad
+    POWER            peak pursuit 99.35 mW, nominal frame 27.40 mW, ratio 3.63
+    GRID FAIL        TopVia1 at 108.5% of the allowed under the south-west VDD pad
+                     (119.9% at the sign-off power)
