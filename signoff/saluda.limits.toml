@@ -86,3 +86,9 @@ load_ff = 20
 [[goal]]
 figure = "bench_max_estimate_latency_cycles"
 max = 6000
+
+# outline fixed at RTL freeze: 2,222.64 x 1,481.76 um, 1.5:1, 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 3293418
+max = 3293420
