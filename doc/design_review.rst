@@ -7,9 +7,11 @@ below is a fault that a concrete case showed. The plan and the interface
 specification now carry the fixes, and the last two columns name the run that
 covers the case and whether it is covered now.
 
-A run marked *covered* is part of the testbench, which CI runs on every
-landing. A run marked *pending* needs a layout or has not been written yet.
-The layout runs are recorded in ``runs/`` once they have run.
+The testbench runs are part of CI, which runs them on every landing, and the
+whole sign-off runs them again on the RTL and on the synthesized and final
+netlists. The layout cases are covered by the runs recorded in ``runs/`` and
+by the whole sign-off of commit dcf273a (``runs/signoff_final.rst``). Where
+a case is covered only in part, the status says what is left.
 
 .. list-table::
    :header-rows: 1
@@ -116,9 +118,17 @@ The layout runs are recorded in ``runs/`` once they have run.
      - The SRAM clock branches are built about 0.5 ns early, which costs
        only setup margin into the SRAMs. Delay cells repair the rest, with up
        to 1,500 cells in the cell and area budgets.
-     - Layout run in ``runs/``: hold at slow and fast after routing in
-       all modes, with the SRAM clock arrivals
-     - Pending
+     - The closure run and the whole sign-off of commit dcf273a
+       (``runs/closure.rst``, ``runs/signoff_final.rst``): hold after
+       routing in ``func``, ``shift`` and ``mbist`` at slow, typical and
+       fast with extracted parasitics, and the SRAM clock arrivals
+     - Covered. Hold is met at every endpoint, the SRAM pins among them, in
+       every mode and corner. The worst hold slack is +0.089 ns at fast, and
+       removal on ``presetn`` in ``shift`` at fast has +0.066 ns. The SRAM
+       clocks lead their registers by 0.30 to 0.61 ns at slow but only 0.07
+       to 0.29 ns at fast, so the lead is near the planned 0.5 ns at slow
+       only, and delay cells cover the rest. The number of delay cells,
+       against the 1,500 budgeted, is not recorded.
    * - R10
      - The lane registers and adders, drain, writeback heads, pass-through
        stages and repeaters need about 0.43 mm2 in a 0.63 mm2 band, 68 to
@@ -128,25 +138,39 @@ The layout runs are recorded in ``runs/`` once they have run.
      - The writeback heads move into the slice channels, the lane rows
        continue into the north corners, and each tier is budgeted at 55% or
        less before the clock tree.
-     - Layout run in ``runs/``: per-tier density of the trial placement and
-       global-route overflow
-     - Pending
+     - The closure run and the whole sign-off of commit dcf273a
+       (``runs/closure.rst``, ``runs/signoff_final.rst``): per-tier density
+       after detailed placement, global-route overflow, and the sign-off
+       ``routing`` check
+     - Covered. After placement the tiers are at 28.4% (north), 54.8%
+       (centre) and 40.8% (south), within 55%. Global routing leaves 2,873
+       edges over the adjusted capacity, all with free tracks, and detailed
+       routing ends with no violation and no signal above Metal5. The band
+       is 363 um tall at the frozen outline, against 299 um at the first
+       cut. The centre tier has 0.2 points left below 55%.
    * - R11
      - Two banks side by side, a 100 um gap and two 240 um corridors need
        2,149 um in a core about 2,105 um wide.
      - Medium
      - The corridors are (W - 1,669) / 2 wide, 218 um at the first-cut
-       width, and the south-east corridor's contents are checked against
-       that.
-     - The floorplan script and the CI floorplan check, recorded in
-       ``runs/``
-     - Pending
+       width and 269 um at the frozen outline, and the south-east
+       corridor's contents are checked against that.
+     - The floorplan script (``flow/floorplan.tcl``), which places the
+       slice rows with corridors of (W - 1,669) / 2, the CI floorplan check
+       (``flow/check_floorplan.tcl``) and the closure run
+       (``runs/closure.rst``)
+     - Partly covered. Each corridor is 269 um wide, and the floorplan
+       check passes on macro orientation, keep-outs, pin sides and
+       utilization. No check measures the corridors or what is placed in
+       them. The ``pclk`` registers lie at x = 1,693 to 1,998 um, partly
+       outside the south-east corridor, which starts at x = 1,946 um.
+       Timing is met with them there.
    * - R12
      - The header word carries the tap count, so 17 words leave after the
        last pass, more than the 8 cycles budgeted for them.
      - Low
-     - 20 cycles are budgeted for the list. The totals are 5,498 cycles at
-       24 lanes and 4,346 at 32, against 6,000.
+     - 20 cycles are budgeted for the list. The totals are 5,482 cycles at
+       24 lanes and 4,330 at 32, against 6,000.
      - ``FIGURE estimate_latency_cycles`` from ``+test=nominal`` and
        ``+test=peak``
      - Covered
@@ -185,9 +209,13 @@ The layout runs are recorded in ``runs/`` once they have run.
        always arrives first. The payload registers have no reset and hold
        while a request is outstanding.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``, with
-       the reset swept over every cycle of a transfer between clocks, and
-       the sign-off crossing check of the synchronizers. RTL simulation
-       clears all bits of a reset together, so it cannot show the race
-       itself; the structure that removes it is what the crossing check sees
-     - Covered, with the crossing check pending until the first whole
-       sign-off run
+       the reset swept over every cycle of a transfer between clocks, on the
+       RTL and on the synthesized and final netlists, and the sign-off
+       crossing check of the synchronizers (``runs/signoff_final.rst``)
+     - Covered. The crossing check passes in the whole sign-off of commit
+       dcf273a (11 of 11 items), with the toggles behind three synchronizer
+       stages and each domain's synchronized reset behind a two-stage
+       synchronizer in the other domain. The check sees structure only, and
+       both RTL and netlist simulation clear all bits of a reset together,
+       so neither shows the race itself. The crossing check does not search
+       ``shift`` mode.

@@ -6,7 +6,7 @@ the frame header of the DTMB-A signal, estimates the sparse channel from the
 header's pilot block and sends the tap list west to the equalizer. It also
 carries the 136-bit soft-decision bus from the equalizer to the LDPC decoder.
 The core clock is 136.08 MHz (7.348 ns, 18 times the 7.56 MHz symbol rate).
-The block contains 14 single-port SRAMs and about 32,000 standard cells.
+The block contains 14 single-port SRAMs and about 43,000 standard cells.
 
 This plan is the specification of the design behind the ports. What you see
 at the ports and in the registers is given bit for bit in the interface
@@ -98,6 +98,75 @@ processed is discarded, so the processing of two frames never overlaps.
        (``sg13g2_slgcp_1``), ``sync_2ff``, ``reset_sync``
      - With their users
 
+Size
+----
+
+Synthesis of the frozen RTL (commit 20c4786, 24 lanes) gives 42,837 cells,
+which are the 14 SRAMs and 42,823 standard cells, 9,003 of them flip-flops.
+The first cut of this plan estimated 32,000 cells at 32 lanes. The trial
+synthesis of commit f6bf225 found 46,078 cells at 32 lanes and 42,305 at 24
+(``runs/trial_synthesis.rst``).
+
+The estimate fell short in the pursuit, which takes about 19,600 cells on
+its own. The 16 taps and the 12-cycle loop need four slices, each with two
+22 x 8 multipliers, shifters, subtractors, a magnitude unit and the
+eligibility test, and then the four-way and running compare and the 16-entry
+tap list with its 24-bit gain sums. The lanes at 24, the smallest allowed
+count, add about 12,200 cells and the writeback heads about 4,700, so the
+datapath alone passes 36,000 and no allowed lane count comes near 32,000.
+``LANES`` is therefore 24, and the planned size is about 43,000 standard
+cells, the count of the frozen RTL with no function added or removed.
+
+.. list-table:: Standard cells of the frozen RTL by unit
+   :header-rows: 1
+
+   * - Unit
+     - Cells
+     - Flip-flops
+   * - Pursuit, four ``pursuit_slice``
+     - 15,488
+     - 2,032
+   * - Pursuit, ``tap_list``
+     - 2,300
+     - 982
+   * - Pursuit, ``peak_compare``
+     - 1,155
+     - 428
+   * - Pursuit, pass control and ``sidelobe_store``
+     - 661
+     - 204
+   * - ``lane_array`` (six groups of four lanes, ``replica_gen``)
+     - 12,218
+     - 2,594
+   * - ``profile_writeback``
+     - 4,693
+     - 1,302
+   * - ``tracking``
+     - 1,691
+     - 362
+   * - ``mbist_ctrl``
+     - 1,068
+     - 51
+   * - ``tap_link``
+     - 982
+     - 71
+   * - The rest (``capture``, header-store read path, APB, handshake,
+       registers, ``sd_pipe``, synchronizers, ties)
+     - 2,567
+     - 977
+   * - **Total**
+     - **42,823**
+     - **9,003**
+
+The pursuit rows add up to 19,604 cells and 3,646 flip-flops. The counts
+are grouped from the synthesized netlist, which is flat. Flip-flops are
+counted by their instance names. Each unnamed gate is counted with the unit
+whose flip-flops or SRAM pins it feeds, and a gate that feeds several units
+goes to the one it feeds most. Counting each gate with the unit that drives
+it instead gives 19,732 cells for the pursuit and 11,937 for the lanes, while
+up to about 900 cells move between the smaller units, so their counts are
+rough.
+
 Memories
 --------
 
@@ -159,8 +228,9 @@ In pass ``p`` lane ``j`` computes lag ``p * LANES + j``. The pass reads the
 ``p * LANES / 2`` and wrapping within the block, so a pass takes 384 cycles.
 The chip window restarts identically every pass. ``LANES`` is a multiple of 4
 so that the start word is whole and lane ``j`` always writes slice
-``j mod 4``. ``LANES`` is 32 until the first synthesis and is then set to the
-allowed value (24, 28, 32 or 40) whose cell count is nearest 32,000.
+``j mod 4``. ``LANES`` is 24, the smallest of the allowed values (24, 28, 32
+or 40), because every allowed count synthesizes above the first-cut estimate
+of 32,000 cells (see Size).
 
 .. list-table:: Profile time
    :header-rows: 1
@@ -519,7 +589,7 @@ tree come on top of the 52% and are part of the growth budget.
      - 24
    * - Cells after synthesis, flip-flops
      - 32,000
-     - 42,837, 9,003
+     - 42,837 (14 SRAMs and 42,823 standard cells), 9,003
    * - ``A_std``
      - 750,000 um2
      - 767,349 + 130,904 = 898,253 um2
@@ -563,7 +633,7 @@ IHP.
        registers and the read mux. The corners beside it (about 456 um each)
        hold the sample input stage, the clock entry and lane rows.
    * - Centre (lane band)
-     - ``H - 1,104``, about 299
+     - ``H - 1,104`` = 363
      - The lanes across the full width, the broadcast trunk along the middle,
        ``sd_pipe`` stage 1 and the tap link's output registers at the west
        end, stage 2 at the east end.
@@ -579,13 +649,15 @@ A slice is 258.72 um tall: the set A bank on top, a 130 um channel, and the
 set B bank below. Slices 0 and 1 form the northern row (west, east) and
 slices 2 and 3 the southern row. The slice rows are 2 x 784.48 + 100 =
 1,669 um wide, so the corridors on each side are ``(W - 1,669) / 2`` wide,
-218 um at the first-cut width.
+269 um at the frozen outline.
 
 The lane rows continue into the north corners, so the lane logic spreads over
 the band and the corners (about 0.92 mm2 at the first cut). The estimated
 0.43 mm2 of lane registers, adders, drain, pass-through stages and repeaters
 then comes to about 47% before the clock tree. The writeback heads are in the
-slice channels, not in the band.
+slice channels, not in the band. After placement of the frozen RTL the tiers
+are at 28.4% (north), 54.8% (centre) and 40.8% (south), within the 55%
+(``runs/closure.rst``).
 
 Macros
 ~~~~~~
@@ -670,7 +742,7 @@ Pins
 
 At three routing tracks apart (1.26 um), the 203 west pins take 256 um of
 the lane band's edge. The 121 south pins take 174 um of the corridor's
-218 um at three tracks (1.44 um).
+269 um at three tracks (1.44 um).
 
 Power grid
 ----------
@@ -848,25 +920,28 @@ mapped as well.
        phase
 
 These figures come from ``power/run_power.sh`` on the final netlist of the
-layouts of commits 449d792 and dcf273a (both gave the same figures), with extracted parasitics at the typical corner and
-activity from a simulation of frame 2 of each run. The SRAM power is the
-kit's Liberty data.
+layouts of commits 449d792 and dcf273a (both gave the same figures), with
+extracted parasitics at the typical corner and activity from a simulation of
+frame 2 of each run. The SRAM power is the
+kit's Liberty data. The stimulus as handed over, its replay, the power window
+and all phases of both workloads are in ``doc/peak_workload.rst``.
 
 Metal5 risk
 -----------
 
 Metal5 is the block's main physical risk. The SRAMs block Metal1 to Metal4
-over 786,290 um2, about 27% of the core. The 136-bit bus and the sample and
+over 786,290 um2, about 24% of the core. The 136-bit bus and the sample and
 chip broadcast to all lanes must cross the block east-west, and above
 Metal4 the only horizontal signal layer is Metal5, the same layer that the
 grid needs wide for electromigration near the pads.
 
 The plan keeps the two apart. The bus and the broadcast run along the lane
-band on Metal3 and Metal5, where the grid takes only about 4% of Metal5. A
-band of about 300 um has about 700 tracks on each of Metal3 and Metal5. The
-bus, two copies of the broadcast trunk and the four result streams to the
-writeback heads need about 400 of those 1,400 (estimate). Over the
-macro bands Metal5 belongs to the grid, and no signal crosses a macro.
+band on Metal3 and Metal5, where the grid takes only about 4% of Metal5. The
+band, 363 um tall at the frozen outline, has about 860 tracks on each of
+Metal3 and Metal5. The bus, two copies of the broadcast trunk and the four
+result streams to the writeback heads need about 400 of those 1,720
+(estimate). Over the macro bands Metal5 belongs to the grid, and no signal
+crosses a macro.
 
 The risk becomes real in two ways:
 

@@ -1,0 +1,331 @@
+Saluda-SCE peak workload
+========================
+
+The peak workload is the stimulus that sets the power of the block's supply
+grid. It is the ``peak`` case of the testbench, four frames at one sample
+every 18 ``clk`` cycles in which every frame is the same, the pursuit picks
+16 taps in every frame and every bit of ``sd_in`` is inverted in every
+cycle. After the restart frame (frame 0) every frame returns the block to
+the state it started from, but for the frame number, so the lanes, the
+pursuit datapath and the pass-through bus repeat their highest sustained
+switching frame after frame.
+
+The pursuit of a steady frame is the phase of highest power. In the whole
+run of ``make signoff`` at commit dcf273a it draws 99.35 mW at the typical
+corner by ``power/run_power.sh``, which is 3.63 times the nominal workload's
+frame average, and 109.9 mW by the sign-off power check over the window
+that sets the grid's power.
+
+Stimulus
+--------
+
+The stimulus is generated from one parameter file by the reference model's
+case generator. The hex files are never edited by hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File (``tests/cases/``)
+     - Contents
+   * - ``peak.params``
+     - The stimulus parameters below
+   * - ``peak_cfg.hex``
+     - The APB writes after reset, both sidelobe tables and the registers,
+       with ``CTRL.ENABLE`` last
+   * - ``peak_smp.hex``
+     - 5,632 samples, that is three frame periods and the window of the
+       fourth
+   * - ``peak_exp.hex``
+     - The 68 expected tap-link words, a header and 16 taps for each frame
+   * - ``peak.txt``
+     - Summary for debugging: configuration, paths, and the taps and the
+       checksum of the averages of each frame
+
+The file formats are those of every case, given in ``model/README.rst``.
+To regenerate the files, or to check that they match the parameter file,
+run from the repository root::
+
+    python3 model/gen_cases.py
+    python3 model/gen_cases.py --check
+
+The expected words come from the model. The generator refuses a parameter
+set unless every frame has 16 taps, every frame gives the same taps and the
+same averages, and the window never moves.
+
+.. list-table:: Parameters of ``peak.params``
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+     - Sets
+   * - ``seed``
+     - 0x135
+     - ``SEED0`` and ``SEED1`` (equal, so both frame parities use the same
+       chips), the sidelobe tables and ``SL_SHIFT`` (10)
+   * - ``paths``
+     - 25
+     - Paths in the channel, the main path and 24 echoes
+   * - ``spread``
+     - 227
+     - Largest echo delay, in samples
+   * - ``amplitude``
+     - 581
+     - Pilot amplitude
+   * - ``echo``
+     - 2577
+     - Largest echo gain in I and Q, in units of 1/4,096 of the main path
+   * - ``rng``
+     - 3484
+     - Draw of the echo delays and gains
+   * - ``frames``, ``frame_len``
+     - 4, 1536
+     - Frames in the case, ``FRAME_LEN`` (samples a frame period)
+   * - ``win_pos``, ``lead``, ``target``
+     - 0, 8, 32
+     - ``WIN_POS``, header 8 samples into the window, ``TARGET``, so the
+       main path sits at lag 32 and tracking holds the window
+   * - ``body``, ``detect``
+     - 1800, 4096
+     - Amplitude of the data between the headers, ``DETECT``
+
+The first six parameters were evolved (see Construction) and the others are
+fixed. The generator also sets ``FLOOR`` 0, ``STOP`` 0, ``TAP_LIMIT`` 16,
+``ALPHA`` 0, ``STEP`` 64 and ``MISS_LIMIT`` 4, and adds no noise.
+``sd_in`` is not a parameter, because inverting every bit in every cycle is
+already the bus's maximum.
+
+Replaying the workload
+----------------------
+
+Run it as a testbench run from the repository root::
+
+    tb/run.sh peak
+
+The script builds the bench and runs ``+test=peak`` at 7.348 ns. The bench
+applies the writes of ``peak_cfg.hex`` and streams the samples with
+``tap_ready`` high. It checks every tap-link word against ``peak_exp.hex``
+and ``sd_out`` against ``sd_in`` in every cycle, and ends with
+``BENCH PASS``. The line of the run
+gives the worst estimate latency, 5,464 cycles at the frozen RTL.
+``tb/run.sh --four-state peak`` runs it in four states.
+
+The sign-off uses the same run as its power workload.
+``signoff/saluda.limits.toml`` names it (``workload = "test=peak"`` under
+``[power]``), and the ``[power]`` table of ``signoff/saluda.toml`` sets the
+window below.
+
+To replay the workload in a chip-level simulation, write the words of
+``peak_cfg.hex`` in order after both resets, send the samples one every 18
+``clk`` cycles, hold ``tap_ready`` high and invert ``sd_in`` every cycle.
+The tap-link words must then match ``peak_exp.hex``. The case is made for
+18 cycles a sample, and the expected words hold down to 4. Every frame
+period carries the same samples, so you can extend the stimulus by
+repeating them, but only the four-period case has been simulated. The
+window times below hold only for the bench's timing, so a chip-level run
+must find its own phases from the strobes ``corr_start``, ``corr_done``,
+``purs_start`` and ``purs_done``, which keep their register names in the
+netlist.
+
+Construction
+------------
+
+The workload is built the way *Automating the Generation of Programs
+Maximizing the Sustained Switching Activity in Microprocessor Units via
+Evolutionary Techniques* builds stress programs for a processor's units. A
+set of stimulus parameters takes the place of the instruction pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - In the paper
+     - In the peak workload
+   * - Repeatable sequence, whose end state equals its start state
+       (Section III)
+     - One frame. The samples, both seeds and the window are the same in
+       every frame, and ``ALPHA`` 0 makes the averages return to the same
+       values. Only the frame number advances.
+   * - Normalized switching activity, equation (1) of Section III, and the
+       fitness function of Section IV
+     - Toggles per net per cycle in ``u_lane_array``, ``u_pursuit_ctrl``
+       with its slices and ``u_sd_pipe`` (17,476 nets), from an RTL
+       simulation of frame 1. The fitness is the mean of the correlation
+       and pursuit rates.
+   * - Individuals, ranking, selection, crossover and mutation (Section IV)
+       and the loop of Fig. 2, which stops after ``Max`` generations
+       without a better best
+     - ``model/peak_search.py``, with a population of 24, tournaments of 3,
+       uniform crossover, mutation of each parameter with probability 0.3
+       and the best two kept. It stops after 10 generations without a
+       better best, or after 30.
+   * - Population settings (Section V.A)
+     - Smaller settings than the paper's, listed in
+       ``runs/peak_search.rst``
+   * - Constraint set of each target unit (Section V.B)
+     - The generator's own checks. A parameter set that fails them gets
+       fitness 0.
+
+The search ran on the RTL of commit 6d8a709 (``runs/peak_search.rst``). It
+stopped after 14 generations and 285 simulations with a fitness of 0.1275,
+1.1% above the hand-made starting stimulus, and 2.6% above it in the
+pursuit datapath. The lanes gained nothing, because their data nets already
+switch like random data. The bus switches on every net in every cycle.
+
+To repeat the search, start it from a file that holds the hand-made values
+of ``runs/peak_search.rst``, then regenerate the cases and run the model's
+self-test::
+
+    python3 model/peak_search.py --start FILE --write
+    python3 model/gen_cases.py
+    python3 model/test_model.py
+
+The search needs the four-state simulation target of ``tools/sim.mk``. It
+pins four workers to cores 8 to 11 unless you give ``--workers`` and
+``--cores``. ``--write`` replaces ``peak.params`` only when the best beats
+the starting stimulus.
+
+Power window
+------------
+
+The grid is sized from the pursuit of frame 2, the phase of highest
+sustained power. The pursuit reads and writes eight candidate banks and
+reads one sidelobe table every cycle, and its target nets toggle at 0.1300
+against 0.1249 in the correlation. The power confirms the choice (see
+Power).
+
+``signoff/saluda.toml`` sets the window in ``func`` mode from 658,800 ns to
+667,600 ns of the bench run. ``tests/peak/run_window.sh`` binds a phase
+probe into the design, runs ``+test=peak`` and prints the phase windows in
+``clk`` cycles from the release of ``rst_n``, which comes 151.9 ns into the
+run. At the frozen RTL it gives the windows below, which repeat every
+27,648 cycles (1,536 samples of 18 cycles).
+
+.. list-table:: Phase windows of ``+test=peak`` at the frozen RTL
+   :header-rows: 1
+
+   * - Frame and phase
+     - Cycles from the release
+     - Length (cycles)
+     - Time from the release (ns)
+   * - Frame 1, correlation
+     - 57,748 to 61,987
+     - 4,239
+     - 424,332.3 to 455,480.5
+   * - Frame 1, pursuit
+     - 61,988 to 63,192
+     - 1,204
+     - 455,487.8 to 464,334.8
+   * - Frame 2, correlation
+     - 85,396 to 89,635
+     - 4,239
+     - 627,489.8 to 658,638.0
+   * - Frame 2, pursuit
+     - 89,636 to 90,840
+     - 1,204
+     - 658,645.3 to 667,492.3
+   * - Frame 3, pursuit
+     - 117,284 to 118,488
+     - 1,204
+     - 861,802.8 to 870,649.8
+
+Frame 2's pursuit thus runs from 658,797 ns to 667,644 ns of the RTL run.
+In the netlist run of ``power/run_power.sh`` it runs from 658,770 ns to
+667,617 ns. The sign-off window lies inside both, so it covers about 1,198
+of the 1,204 pursuit cycles and nothing of the correlation. After a change
+to the design or to the case, run ``tests/peak/run_window.sh`` again and
+move the window so that it stays inside the pursuit in both runs.
+
+Power
+-----
+
+The figures below are the output of ``power/run_power.sh`` in the whole run
+of ``make signoff`` at commit dcf273a (RTL 20c4786). The script simulates
+frame 2 of each workload on the final netlist without delays and reads the
+activity into the routed layout, with extracted parasitics, at the typical
+corner (1.2 V, 25 C). The layout of commit 449d792 gave the same figures.
+
+.. list-table:: Power by window (``make signoff``, commit dcf273a, typical)
+   :header-rows: 1
+
+   * - Window
+     - Nominal cycles
+     - Nominal (mW)
+     - Peak cycles
+     - Peak (mW)
+     - Peak / nominal
+   * - Correlation
+     - 4,239
+     - 47.79
+     - 4,239
+     - 51.81
+     - 1.08
+   * - Pursuit
+     - 454
+     - 92.75
+     - 1,204
+     - 99.35
+     - 1.07
+   * - Frame
+     - 27,864
+     - 27.40
+     - 27,648
+     - 32.47
+     - 1.19
+
+The peak workload's power is that of its pursuit, 99.35 mW, which is 3.63
+times the nominal workload's frame average of 27.40 mW (both from the run
+above). Phase for phase the peak draws 1.08 times the nominal power in the
+correlation and 1.07 times in the pursuit (same run). The nominal pursuit
+is short (454 cycles for five taps), so the workloads differ more in how
+long the pursuit lasts than in its power.
+
+.. list-table:: Power by group, mW (``make signoff``, commit dcf273a, typical)
+   :header-rows: 1
+
+   * - Window
+     - Registers
+     - Logic
+     - Clock
+     - SRAMs
+   * - Nominal, pursuit
+     - 22.38
+     - 13.48
+     - 21.64
+     - 35.24
+   * - Peak, correlation
+     - 20.27
+     - 10.19
+     - 19.54
+     - 1.81
+   * - Peak, pursuit
+     - 24.84
+     - 16.55
+     - 21.67
+     - 36.29
+
+In the same run the sign-off power check reads 109.9 mW over the window of
+``signoff/saluda.toml``, 10.6% above ``power/run_power.sh``, and the
+sign-off IR check finds a static drop of 0.67% on VDD and 0.59% on VSS at
+the peak, against 1.6%. The grid report scales the sign-off IR solution
+to 1.25 times 109.81 mW and gives the tap currents and current densities
+at that load (``runs/grid.rst``, and the supply section of the integration
+notes).
+
+Limits of the figures
+---------------------
+
+* Both power figures come from simulations without delays, so glitch power
+  is left out.
+* The frame windows carry less SRAM power than their own phases account
+  for. Averaged over the frame, the correlation and pursuit alone give
+  0.85 mW of SRAM power in the nominal frame and 1.86 mW in the peak frame
+  (run above), but the frame windows report 0.16 mW and 0.39 mW. With the
+  nominal frame raised by the missing 0.69 mW the multiple would be 3.54
+  instead of 3.63. The cause has not been traced.
+* The search counted toggles at RTL without delays, and the SRAM power was
+  not part of its fitness. It ran before commit 20c4786 split the multiply
+  and magnitude stages and has not been repeated on the frozen RTL. The
+  ``peak`` case passes on the frozen RTL.
+* The search moves only the parameters that the generator reads, so the two
+  seeds stay equal and the sidelobe tables follow from the seed. The
+  workload is the best stimulus that the search found, not a proven
+  maximum.
