@@ -61,6 +61,7 @@ set table_gap 20.0
 set table_clearance 20.0
 set macro_halo 10.0
 set mouth_depth 30.0
+set apb_region_height 200.0
 
 # Pins by side
 # The samples enter at the north-west corner beside the header store, the clock and reset at the
@@ -95,22 +96,25 @@ set scan_flops {
 # Metal1 rails follow the rows. TopMetal1 carries the supply north to south from the tap sites, and
 # Metal5 spreads it east to west, dense over the macro tiers and sparse over the lane band, whose
 # Metal5 tracks carry the bus and the lane broadcast. The Metal5 pitches are whole row pairs
-# (7.56 um), so that every strap stays on a rail of its own net.
+# (7.56 um), so that every strap stays on a rail of its own net. Metal5 straps are 3 um wide, because
+# TopVia1 needs 0.42 um of TopMetal1 around each cut: a 2 um strap takes one row of cuts where the
+# TopMetal1 strap crosses it, and a 3 um strap takes three.
 set rail_width 0.44
 set strap_top_width 6.0
 set strap_top_pitch 60.0
 set strap_top_offset 15.0
-set strap_m5_width 2.0
+set strap_m5_width 3.0
 set strap_m5_dense_pitch 22.68
 set strap_m5_sparse_pitch 90.72
-set macro_m5_width 2.0
+set macro_m5_width 3.0
 set macro_m5_pitch 12.0
 
 # Supply taps on TopMetal1, as fractions of the die width
-# A pad carries up to 40 mA at 1.25 times the peak workload, which leaves the 6 um strap under it at
-# 6.7 mA/um against the 10.5 mA/um that electromigration allows.
+# The south taps stand in the west and east corridors, over standard-cell rows and the dense Metal5
+# band. Over the bank row that lines the south edge, a pad's current reached the grid only through
+# the SRAM straps and the banks' own Metal4 supply pins, which it overloaded.
 set taps_north {0.1667 0.5 0.8333}
-set taps_south {0.25 0.75}
+set taps_south {0.064 0.936}
 set tap_pad_size 30.0
 set tap_pad_clearance 10.0
 
