@@ -157,7 +157,8 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 
 # The GDS and hand-off folders are named in the back end's make file, which comes below.
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) $(BUILD)/signoff_early
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) $(BUILD)/signoff_early \
+		$(BUILD)/handoff_check $(BUILD)/handoff_check_pin $(BUILD)/handoff_check_size
 
 FORCE:
 
@@ -211,7 +212,7 @@ signoff: layout handoff
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop
+own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop handoff-check
 
 scan-check: $(FINAL)
 	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt

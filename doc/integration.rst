@@ -9,7 +9,10 @@ bus from the equalizer to the decoder. Its signals use Metal1 to Metal5 and
 its grid ends on TopMetal1, so TopMetal2 over the block is yours.
 
 The ports and registers are specified in the interface specification, and
-the design behind them in the plan.
+the design behind them in the plan. Figures that come from a layout name
+their run. *Run dcf273a* is the whole ``make signoff`` of commit dcf273a, and
+the read-back figures come from ``make handoff-check`` on the hand-off views
+of that run's layout.
 
 Placement
 ---------
@@ -32,81 +35,60 @@ orientation.
    * - Free for the chip
      - TopMetal2
 
-The abstract LEF obstructs Metal1 to TopMetal1 over the whole block, except
-the supply pads. Route chip signals around the block, or over it on
-TopMetal2.
+Keep-outs
+~~~~~~~~~
+
+The abstract obstructs each of Metal1 to TopMetal1 over the whole outline,
+the pins included, and has neither a pin nor an obstruction on TopMetal2.
+Route chip signals around the block, or over it on TopMetal2, and put no
+cell and no wire of Metal1 to TopMetal1 inside the outline. Reach each signal
+pin on its own layer from outside the edge, and each supply pad from a
+TopMetal2 strap through TopVia2.
 
 Pins
 ----
 
+Every signal pin is a rectangle at the die edge, 0.2 um wide and 0.72 um
+deep, on the layer given below. The positions are pin centres in the
+abstract of run dcf273a, which the read-back found equal to the final DEF for
+every pin.
+
 .. list-table::
    :header-rows: 1
+   :widths: 10 16 10 40 24
 
    * - Side
      - Neighbour
-     - Ports
-     - Count
+     - Layer
+     - Ports (count)
+     - Position along the edge
    * - North
      - Front end
-     - ``clk``, ``rst_n``, ``smp_i``, ``smp_q``, ``smp_valid``
-     - 27
+     - Metal2
+     - ``smp_i``, ``smp_q``, ``smp_valid`` (25); ``clk``, ``rst_n`` (2)
+     - x = 441.60 to 464.64 um; ``clk`` at 1,757.76, ``rst_n`` at
+       1,837.44 um
    * - West
      - Equalizer
-     - ``tap_data``, ``tap_valid``, ``tap_last``, ``tap_ready``, ``sd_in``
-     - 203
+     - Metal3
+     - ``tap_data``, ``tap_valid``, ``tap_last``, ``tap_ready`` (67);
+       ``sd_in`` (136)
+     - y = 876.12 to 1,067.64 um; y = 966.00 to 1,113.84 um
    * - East
      - LDPC decoder
-     - ``sd_out``
-     - 136
+     - Metal3
+     - ``sd_out`` (136)
+     - y = 967.68 to 1,113.84 um
    * - South
      - APB fabric and test controller
+     - Metal2
      - ``pclk``, ``presetn``, ``apb_*``, ``irq``, ``test_mode``,
        ``scan_en``, ``scan_in``, ``scan_out``, ``mbist_en``,
-       ``mbist_done``, ``mbist_fail``
-     - 121
+       ``mbist_done``, ``mbist_fail`` (121)
+     - x = 1,986.24 to 2,173.44 um
 
 The west and east pins sit along the lane band, a little above the middle of
-the block's height. The south pins sit near the east end of the south edge.
-
-Pass-through
-------------
-
-``sd_out`` equals ``sd_in`` two ``clk`` cycles earlier. The two register
-stages are part of the decoder's fixed latency, so you must not add or remove
-a stage on either side of the block. Stage 1 is placed at the west edge and
-stage 2 at the east edge, and the wire across the block runs between them as
-a full-cycle path. Neither stage has a reset, so ``sd_out`` is unknown for
-two cycles after power-up.
-
-Supply
-------
-
-The block's supply pins are TopMetal1 landing pads, 30 x 30 um, for your
-TopMetal2 straps. Run a VDD and a VSS strap over each pad site and land a via
-array on each pad. No other connection to the block's grid is made.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Rail
-     - North edge
-     - South edge
-     - Current per pad at peak
-   * - VDD
-     - 3 pads, at about 1/6, 1/2 and 5/6 of the width
-     - 2 pads, at about 1/4 and 3/4 of the width
-     - 12.5 to 32.4 mA at 1.25 times the peak (``runs/grid.rst``)
-   * - VSS
-     - 3 pads, beside the VDD pads
-     - 2 pads, beside the VDD pads
-     - 11.4 to 34.6 mA at 1.25 times the peak
-
-Static drops add up through the levels of the hierarchy, so the 2% limit is
-shared between the block and the chip. The block's share is its own limit:
-24 mV (2% of 1.2 V) at 1.25 times its peak-workload power, from its pads to
-any cell, which is 1.6% at the peak itself. The drop from your bumps to the
-block's pads must fit in what remains of your supply budget after those
-24 mV, and you must budget it with the block's per-pad currents.
+the block's height, and the south pins near the east end of the south edge.
 
 Clocks
 ------
@@ -121,28 +103,46 @@ Clocks
    * - ``clk``
      - north
      - 7.348 ns (136.08 MHz, 18 times the symbol rate)
-     - Samples, tap link, pass-through, BIST status
+     - Samples, tap link, pass-through, BIST status, scan chains 0 to 14
    * - ``pclk``
      - south
      - 20 ns (50 MHz), asynchronous to ``clk``
-     - APB, ``irq``
+     - APB, ``irq``, scan chain 15
    * - Scan shift
      - ``clk`` and ``pclk``
-     - 40 ns (25 MHz) from the tester
-     - Scan ports
+     - 40 ns (25 MHz) on both, from the tester
+     - Every port
 
 The crossing between ``clk`` and ``pclk`` is inside the block, so you need
-no phase relation between them. The hand-off Liberty gives the clock
-insertion delay, so that you can balance ``clk`` against the neighbours'
-registers.
+no phase relation between them. Each corner's Liberty model gives the
+insertion delay from the clock pin to the registers, so that you can balance
+``clk`` against the neighbours' registers.
+
+.. list-table:: Clock insertion delay, early to late, run dcf273a (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 2.111 to 3.084
+     - 1.314 to 2.033
+     - 0.887 to 1.423
+   * - ``pclk``
+     - 0.376 to 0.404
+     - 0.242 to 0.269
+     - 0.168 to 0.191
 
 Port budgets
 ~~~~~~~~~~~~
 
 Each budget is your share of the cycle, taken as an external delay from the
 mean clock arrival at the block's registers. The block's share is the period
-less your share and the 0.22 ns setup uncertainty. The sign-off assumes an
-``sg13g2_buf_4`` driving each input and 20 fF on each output.
+less your share and the 0.22 ns setup uncertainty. The budgets assume an
+``sg13g2_buf_4`` driving each input and 20 fF on each output. The minimum
+delays are 0 both ways, so an input may change at the mean clock arrival
+itself, and an output changes no earlier than that.
 
 .. list-table::
    :header-rows: 1
@@ -182,26 +182,102 @@ less your share and the 0.22 ns setup uncertainty. The sign-off assumes an
      - 3.43 ns
      - The test controller samples them on ``clk``.
    * - ``scan_in``, ``scan_out``
+     - a quarter of the chain's clock period each way
+     - 29.78 ns in shift
+     - 10 ns of the 40 ns shift cycle leaves the tester room for its skew
+       and the chain ends room for a buffer to the south edge. Outside
+       shift the quarter is 1.84 ns (``clk``) or 5 ns (``pclk``).
+   * - Every port, in scan shift
      - 10 ns each way
      - 29.78 ns
-     - A quarter of the 40 ns shift cycle leaves the tester room for its skew
-       and the chain ends room for a buffer to the south edge.
+     - The tester drives and samples all ports at 25 MHz.
+
+``rst_n`` and ``presetn`` are timed from their own clock with no external
+delay, and their release path is bounded at one ``clk`` period (7.348 ns)
+with no hold check at the port, because the release passes a synchronizer.
+``test_mode``, ``scan_en`` and ``mbist_en`` are static in each mode and are
+not timed.
 
 Resets
 ------
 
 ``rst_n`` resets the core domain and ``presetn`` the APB domain. Both are
-active low, may assert at any time and are released through synchronizers
-inside the block. At power-up, assert both with both clocks running, hold
-each for at least its minimum length and release them in any order. Either
-reset can also be applied alone at any later time. The minimum lengths, what
-each reset clears and what the first access after a reset does are given in
-the interface specification (*Clocks, resets and reset lengths*). Note that
-APB transfers complete with ``apb_slverr`` and no effect while the core is in
+active low, may assert at any time and are released through two-stage
+synchronizers inside the block.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+   * - ``rst_n``
+     - 16 ``clk`` cycles (118 ns), with ``clk`` and ``pclk`` running
+   * - ``presetn``
+     - 8 ``pclk`` cycles (160 ns), with ``clk`` and ``pclk`` running
+
+At power-up, assert both with both clocks running, hold each for at least
+its minimum length and release them in any order. Either reset can also be
+applied alone at any later time. What each reset clears, why the lengths are
+what they are and what the first access after a reset does are given in the
+interface specification (*Clocks, resets and reset lengths*). Note that APB
+transfers complete with ``apb_slverr`` and no effect while the core is in
 reset, and that the pass-through keeps running through both resets.
 
 With ``test_mode`` high the reset synchronizers are bypassed and the reset
 pins act directly, for the tester.
+
+Pass-through
+------------
+
+``sd_out`` equals ``sd_in`` two ``clk`` cycles earlier, through both resets
+and during memory BIST. The two register stages are part of the decoder's
+fixed latency, so you must not add or remove a stage on either side of the
+block. Stage 1 is placed at the west edge and stage 2 at the east edge, and
+the wire across the block runs between them as a full-cycle path. Neither
+stage has a reset, so ``sd_out`` is unknown for two cycles after power-up.
+Both are scan flip-flops, so while ``scan_en`` is high they shift with their
+chains.
+
+Scan
+----
+
+The block has 16 scan chains, chain ``i`` from ``scan_in[i]`` to
+``scan_out[i]``. Each chain holds flip-flops of one clock, with no inversion
+between them. For shift, hold ``test_mode`` and ``scan_en`` high and
+``mbist_en`` low, and clock both ``clk`` and ``pclk`` at 25 MHz.
+``scan_en`` also opens every clock gate. The SRAMs are not in the chains and
+are tested by memory BIST.
+
+.. list-table:: Scan chains of run dcf273a
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops per chain
+   * - 0, 3, 11
+     - ``clk``
+     - 595
+   * - 1, 2, 4, 5, 6, 9, 10, 12, 13, 14
+     - ``clk``
+     - 594
+   * - 7
+     - ``clk``
+     - 596
+   * - 8
+     - ``clk``
+     - 593
+   * - 15
+     - ``pclk``
+     - 89
+   * - All
+     -
+     - 9,003 (8,914 on ``clk``)
+
+The hand-off file ``saluda_scan_chains.txt`` lists each chain with its ports,
+clock and length, and then its registers in shift order, position 1 next to
+``scan_in``, by their names in the netlist. It is generated from the final
+layout database by tracing each chain through the buffers that the layout put
+on it.
 
 Memory BIST
 -----------
@@ -212,9 +288,10 @@ through the SRAMs' BIST ports. To run it:
 1. Hold ``rst_n`` low and set ``mbist_en`` high. ``mbist_en`` must change
    only while ``rst_n`` is low.
 2. Release ``rst_n`` with ``clk`` at 7.348 ns.
-3. Wait for ``mbist_done``, about 6,700 ``clk`` cycles. ``mbist_fail`` is
-   valid with it, and both stay until the next core reset. ``STATUS`` shows
-   them over APB.
+3. Wait for ``mbist_done``, which rises 6,434 ``clk`` cycles after the
+   core's reset synchronizer releases. Then read ``mbist_fail``, which is
+   high if a BIST read mismatched. Both stay until the next core reset, and
+   ``STATUS`` bits 8 and 9 show them over APB.
 4. To leave BIST, assert ``rst_n``, set ``mbist_en`` low, release ``rst_n``
    and program the registers and both sidelobe tables again. The SRAM
    contents are undefined after BIST.
@@ -222,56 +299,210 @@ through the SRAMs' BIST ports. To run it:
 While ``mbist_en`` is high, APB accesses to the sidelobe tables complete with
 ``apb_slverr`` and the functional core stays idle.
 
-Scan
-----
-
-The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``.
-Each chain holds flip-flops of one clock. Chains 0 to 14 hold the ``clk``
-domain and chain 15 the ``pclk`` domain. For shift, hold ``test_mode`` and
-``scan_en`` high and ``mbist_en`` low, and clock both ``clk`` and ``pclk`` at
-25 MHz. ``scan_en`` opens all clock gates. The SRAMs are not in the chains
-and are tested by memory BIST.
-
 .. list-table::
    :header-rows: 1
 
-   * - Chains
-     - Clock
-     - Flip-flops per chain
-   * - 0 to 14
-     - ``clk``
-     - 593 to 596 (8,914 in all)
-   * - 15
-     - ``pclk``
-     - 89
-   * - All, total
-     -
-     - 9,003
+   * - Pin
+     - Dir
+     - Meaning
+   * - ``mbist_en``
+     - in
+     - Run BIST at the next release of ``rst_n``; static
+   * - ``mbist_done``
+     - out, ``clk``
+     - BIST finished
+   * - ``mbist_fail``
+     - out, ``clk``
+     - A BIST read mismatched; valid while ``mbist_done`` is high
+
+Supply
+------
+
+The block's supply pins are TopMetal1 landing pads, 30 x 30 um, for your
+TopMetal2 straps, three on the north edge and two on the south edge for each
+rail. Run a strap of the right rail over each pad and land a via array on
+it. No other connection to the block's grid is made.
+
+.. list-table:: Supply pads and their currents, run dcf273a
+   :header-rows: 1
+
+   * - Pad
+     - VDD centre x
+     - VDD current
+     - VSS centre x
+     - VSS current
+   * - North, west
+     - 353.16 um
+     - 20.20 mA
+     - 443.16 um
+     - 14.39 mA
+   * - North, middle
+     - 1,133.16 um
+     - 23.69 mA
+     - 1,043.16 um
+     - 23.54 mA
+   * - North, east
+     - 1,853.16 um
+     - 12.49 mA
+     - 1,763.16 um
+     - 11.36 mA
+   * - South, west
+     - 533.16 um
+     - 32.39 mA
+     - 623.16 um
+     - 34.59 mA
+   * - South, east
+     - 1,673.16 um
+     - 25.61 mA
+     - 1,583.16 um
+     - 30.51 mA
+
+The north pads span y = 1,451.76 to 1,481.76 um and the south pads y = 0 to
+30 um. The currents are those of the grid report on the static solution of
+sign-off, scaled to 1.25 times the peak workload (1.25 x 109.81 mW).
+
+Static drops add up through the levels of the hierarchy, so the 2% limit is
+shared between the block and the chip. The block's share is its own limit:
+24 mV (2% of 1.2 V) at 1.25 times its peak-workload power, from its pads to
+any cell, which is 1.6% at the peak itself. The drop from your bumps to the
+block's pads must fit in what remains of your supply budget after those
+24 mV, and you must budget it with the block's per-pad currents.
 
 Hand-off views
 --------------
 
-``make handoff`` builds the views from the routed block.
+``make handoff`` writes the views into ``build/handoff`` from the routed
+database after its timing ECO. Each corner's Liberty and SPEF is written in a
+session of its own, with only that corner's cell and SRAM libraries loaded,
+and so is each mode's SDC.
 
 .. list-table::
    :header-rows: 1
+   :widths: 26 50 24
+
+   * - File
+     - Contents
+     - Made by
+   * - ``saluda.gds``
+     - The routed block, merged with the kit's cell and SRAM layouts; a copy
+       of the GDS that sign-off checks
+     - ``make gds``, copied by ``make handoff``
+   * - ``saluda.lef``
+     - Abstract: size, signal pins, the ten supply pads, obstructions on
+       Metal1 to TopMetal1
+     - ``make handoff``
+   * - ``saluda.v``
+     - The scan-inserted, routed netlist, without filler cells
+     - ``make handoff``
+   * - ``saluda_scan_chains.txt``
+     - Chain ports, clocks, lengths and register order (generated)
+     - ``make handoff``
+   * - ``saluda_slow.lib``, ``saluda_typ.lib``, ``saluda_fast.lib``
+     - Timing models of the block in ``func`` mode at 1.08 V and 125 C,
+       1.2 V and 25 C, and 1.32 V and -40 C (the SRAMs' -55 C view)
+     - ``make handoff``
+   * - ``saluda_slow.spef``, ``saluda_typ.spef``, ``saluda_fast.spef``
+     - Parasitics extracted from the routed block, with capacitance scaled
+       by 1.12, 1.0 and 0.88
+     - ``make handoff``
+   * - ``saluda_func.sdc``, ``saluda_shift.sdc``, ``saluda_mbist.sdc``
+     - The constraints of each mode as the routed layout resolves them, with
+       the port budgets counted from a register near the mean clock arrival
+     - ``make handoff``
+
+The Liberty models are written in ``func`` mode, in which ``test_mode``,
+``scan_en`` and ``mbist_en`` are constant, so these three inputs have no
+timing arcs. The models leave out the path exceptions given with ``-to`` or
+``-through``, which are the bounds of the clock-domain crossings and their
+hold exclusions, so they can be tighter than the block but never looser. For
+``shift`` and ``mbist`` at the chip level, and for flat timing through the
+block, read the netlist with its SPEF and the mode's SDC in place of the
+Liberty model.
+
+Read-back
+~~~~~~~~~
+
+``make handoff-check`` reads the views back and ends with ``HANDOFF PASS`` or
+``HANDOFF FAIL``. ``make handoff-check-fails`` shows it failing on a copy of
+the abstract with one pin moved, and on one with the size changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
 
    * - View
-     - Contents
-   * - GDS
-     - The routed block, merged with the kit's cell and SRAM layouts
+     - Read with
+     - Checked
    * - LEF
-     - Abstract: outline, signal pins on their sides, the TopMetal1 supply
-       pads, obstructions on Metal1 to TopMetal1
+     - The layout tool, beside the kit's technology LEF
+     - Size and every pin (name, direction, layer, rectangle) equal to the
+       final DEF; signal pins at the edges; five 30 um TopMetal1 pads a
+       rail, three north and two south; obstructions over the whole outline
+       on Metal1 to TopMetal1 and nothing on TopMetal2
    * - Liberty
-     - Timing models of the block at the slow and fast corners
+     - The layout tool, one corner a session
+     - Cell ``saluda`` with the LEF's signal pins; clock-to-output of every
+       output arc smaller at fast than at typical, and at typical than at
+       slow
+   * - Netlist, SPEF, SDC
+     - The layout tool's timing commands, each corner's SPEF with each mode's
+       SDC
+     - Every driver annotated; worst setup and hold of each mode and corner
+       reported, not judged
    * - Netlist
-     - The scan-inserted, routed Verilog netlist
-   * - SPEF
-     - Parasitics of the routed block at each corner
-   * - SDC
-     - The block's constraints for each mode (``func``, ``shift``,
-       ``mbist``)
+     - Text
+     - Ports equal to the LEF's signal pins
+   * - Scan chains
+     - Text
+     - 16 chains from ``scan_in[i]`` to ``scan_out[i]``, in the order of the
+       scan stitching, every register in the netlist
+   * - GDS
+     - KLayout
+     - One top cell ``saluda`` with the netlist's 14 SRAMs, outline equal
+       to the LEF's size, no shape on TopMetal2, a label for every pin, and
+       byte for byte the GDS that sign-off reads
 
-For flat timing of the chip through the block, read the netlist with its
-SPEF in place of the Liberty model.
+.. list-table:: Worst slack of the read-back, hand-off views of run dcf273a (ns)
+   :header-rows: 1
+
+   * - Mode
+     - Setup slow
+     - Setup typical
+     - Setup fast
+     - Hold slow
+     - Hold typical
+     - Hold fast
+   * - ``func``
+     - -0.034
+     - +1.800
+     - +2.440
+     - +0.156
+     - +0.137
+     - +0.065
+   * - ``shift``
+     - +22.296
+     - +25.115
+     - +26.696
+     - +0.156
+     - +0.117
+     - +0.055
+   * - ``mbist``
+     - -0.034
+     - +1.800
+     - +2.440
+     - +0.156
+     - +0.137
+     - +0.065
+
+These are the layout tool's figures with the hand-off SPEF. They are within
+0.04 ns of those at the end of the layout's ECO stage, which times both
+corners in one session. Sign-off extracts and times the same layout on its
+own and reads +0.315 ns setup at slow in ``func`` and +0.066 ns hold at fast
+in ``shift`` (*Saluda-SCE*, *Targets and results*), so the layout tool reads
+the hand-off SPEF and SDC up to 0.35 ns more pessimistically at slow than
+sign-off reads the layout.
+
+Not read back: the SPEF is not compared with sign-off's extraction, the
+Liberty models are not checked against flat timing of a chip, the LEF is not
+used by a placer or router, and the SDC is checked only by being read without
+error. The GDS is checked by DRC and LVS in sign-off, not in the read-back.

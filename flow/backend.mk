@@ -80,7 +80,7 @@ $(GDS_DIR)/$(TOP).gds: flow/gds.py flow/gds_layers.map $(FINAL)
 # Every corner's Liberty comes from a session of its own, and so does each mode's SDC.
 HANDOFF_VIEWS = slow typ fast abstract func shift mbist
 
-handoff: $(HANDOFF_DIR)/$(TOP).lef $(GDS_DIR)/$(TOP).gds
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
 
 $(STAMP_DIR)/handoff.hash: flow/handoff.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) FORCE
 	$(hash_stamp)
@@ -92,7 +92,53 @@ $(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.hash
 			FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$view.log 2>&1 \
 			|| { tail -n 20 $(HANDOFF_DIR)/$$view.log; echo "handoff: $$view failed"; exit 1; }; \
 	done
-	@ls $(HANDOFF_DIR)
+	@grep -h "^handoff: [0-9]* chains" $(HANDOFF_DIR)/abstract.log
+
+$(HANDOFF_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP).gds
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $< $@
+	@echo "handoff: $@"
+
+# Read-back of the hand-off views
+# The layout tool reads the abstract, each corner's Liberty, and the netlist with each corner's SPEF
+# and each mode's SDC. The Python part compares the abstract with the final DEF, opens the GDS and
+# gives the verdict. The arguments are the abstract to read and the folder of the read-back.
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_SESSIONS = abstract slow typ fast
+HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
+
+define handoff_check
+	mkdir -p $(2); \
+	rm -f $(2)/lef_shapes.txt $(2)/liberty_*.txt $(2)/handoff_check.rpt; \
+	for session in $(HANDOFF_SESSIONS); do \
+		echo "handoff-check: $$session"; \
+		FLOW_VIEW=$$session FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_HANDOFF_LEF=$(1) FLOW_CHECK=$(2) FLOW_DIR=$(LAYOUT_DIR) \
+			FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/handoff_check.tcl > $(2)/$$session.log 2>&1; \
+		echo $$? > $(2)/$$session.status; \
+	done; \
+	$(HANDOFF_PYTHON) flow/handoff_check.py --handoff $(HANDOFF_DIR) --lef $(1) --check $(2) \
+		--def $(LAYOUT_DIR)/10_final.def --gds $(GDS_DIR)/$(TOP).gds --chains $(LAYOUT_DIR)/scan_chains.txt --top $(TOP) \
+		--sessions $(HANDOFF_SESSIONS) --report $(2)/handoff_check.rpt
+endef
+
+.PHONY: handoff-check handoff-check-fails
+
+handoff-check: handoff
+	@$(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR))
+
+# The read-back must fail on a copy of the abstract with one pin moved, and on one with its size changed
+handoff-check-fails: handoff
+	@for fault in pin size; do \
+		folder=$(HANDOFF_CHECK_DIR)_$$fault; \
+		mkdir -p $$folder; \
+		$(HANDOFF_PYTHON) flow/handoff_break.py --fault $$fault $(HANDOFF_DIR)/$(TOP).lef $$folder/$(TOP).lef || exit 1; \
+		if { $(call handoff_check,$$folder/$(TOP).lef,$$folder); } > $$folder/run.log 2>&1; then \
+			echo "handoff-check passed the LEF with its $$fault changed"; exit 1; \
+		fi; \
+		grep "^FAIL" $$folder/run.log; \
+		grep -x "HANDOFF FAIL" $$folder/run.log || { echo "handoff-check stopped without a verdict"; exit 1; }; \
+		echo "handoff-check failed the LEF with its $$fault changed, as it must"; \
+	done
 
 # Clock arrivals at one checkpoint
 CLOCK_STAGE ?= 10_final
