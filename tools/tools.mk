@@ -22,3 +22,7 @@ EQUIV_JOB = tools/eqcheck/job.yaml
 # Wire estimates of the layout tool from the extraction rules
 # The layout stages source this hook, in place of the platform's fitted wire values, where it is set.
 PNR_WIRE_HOOK = tools/wire_rules.tcl
+
+# Hold repair options of the layout tool
+# The back-end stages source this hook, where it is set, and pass its options to every hold repair.
+PNR_REPAIR_HOOK = tools/repair_rules.tcl
