@@ -148,3 +148,11 @@ clock-report: $(LAYOUT_DIR)/$(CLOCK_STAGE).odb
 		$(PNR) flow/clock_report.tcl > $(LAYOUT_DIR)/clock_report.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/clock_report.log; exit 1; }
 	@cat $(LAYOUT_DIR)/clock_$(CLOCK_STAGE).rpt
+
+# Cells by origin at every checkpoint
+cell-report: $(FINAL)
+	@FLOW_DIR=$(LAYOUT_DIR) FLOW_REPORT=$(LAYOUT_DIR)/cell_report.rpt FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(PNR) flow/cell_report.tcl > $(LAYOUT_DIR)/cell_report.log 2>&1 \
+		|| { grep -h "^CELLS\|^Error" $(LAYOUT_DIR)/cell_report.log; exit 1; }
+	@cat $(LAYOUT_DIR)/cell_report.rpt
+	@grep -h "^CELLS" $(LAYOUT_DIR)/cell_report.log
