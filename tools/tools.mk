@@ -17,7 +17,8 @@ SIM = poppy sim
 # Equivalence
 EQUIV_REFERENCE = gatesyn ref
 EQUIV = eqcheck
-EQUIV_JOB = tools/eqcheck/job.yaml
+EQUIV_JOB = tools/eqcheck/rtl.yaml
+EQUIV_RUN = sh tools/eqcheck/run.sh
 
 # Wire estimates of the layout tool from the extraction rules
 # The layout stages source this hook, in place of the platform's fitted wire values, where it is set.
