@@ -153,7 +153,7 @@ EQUIV_DIR = $(BUILD)/equiv
 equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
 	@EQUIV_DIR=$(EQUIV_DIR) EQUIV_NETLIST=$(EQUIV_NETLIST) SYNTH_DIR=$(SYNTH_DIR) TOP=$(TOP) \
-		RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) sh tools/eqcheck/run.sh
+		RTL_FILES="$(RTL_FILES)" THREADS=$(THREADS) $(EQUIV_RUN)
 
 # The GDS and hand-off folders are named in the back end's make file, which comes below.
 clean:
@@ -203,7 +203,7 @@ xprop: $(SYNTH_NETLIST)
 # checks that it does not make. Every part runs, and the target fails if any part failed.
 SIGNOFF_OUT = $(BUILD)/signoff/saluda
 
-.PHONY: own-checks scan-check gate-bist workload-power grid-report
+.PHONY: own-checks scan-check gate-bist workload-power grid-report grid-report-fails
 
 signoff: layout handoff
 	@status=0; \
@@ -220,11 +220,29 @@ scan-check: $(FINAL)
 gate-bist: $(FINAL)
 	@tests/gate_bist/run_gate_bist.sh --netlist $(LAYOUT_DIR)/$(TOP).v
 
-workload-power: $(FINAL)
-	@power/run_power.sh --netlist $(LAYOUT_DIR)/$(TOP).v --def $(LAYOUT_DIR)/10_final.def
+POWER_DIR = $(BUILD)/verif2/power
+GRID_DIR = $(BUILD)/verif2/grid
+GRID_BROKEN = $(BUILD)/verif2/grid_broken
 
+workload-power: $(FINAL)
+	@power/run_power.sh --netlist $(LAYOUT_DIR)/$(TOP).v --def $(LAYOUT_DIR)/10_final.def --work $(POWER_DIR)
+
+# The grid is sized at the higher of the sign-off power figure and the own workload power.
 grid-report: workload-power
-	@python3 power/grid_report.py $(SIGNOFF_OUT)/ir --def $(LAYOUT_DIR)/10_final.def
+	@python3 power/grid_report.py $(SIGNOFF_OUT)/ir --def $(LAYOUT_DIR)/10_final.def \
+		--signoff-report $(SIGNOFF_OUT)/report.json --power $(POWER_DIR)/power.json --out $(GRID_DIR)
+
+# The report must fail on a copy of the layout with one south pad cut off from the grid
+grid-report-fails: workload-power
+	@python3 power/break_grid.py $(LAYOUT_DIR)/10_final.def $(GRID_BROKEN)/10_final.def --net VDD --pad south-west
+	@python3 power/grid_report.py $(SIGNOFF_OUT)/ir --def $(GRID_BROKEN)/10_final.def --nets VDD \
+		--signoff-report $(SIGNOFF_OUT)/report.json --power $(POWER_DIR)/power.json \
+		--out $(GRID_BROKEN) > $(GRID_BROKEN)/grid.log 2>&1; status=$$?; \
+	tail -n 4 $(GRID_BROKEN)/grid.log; \
+	if [ $$status -ne 0 ] && tail -n 1 $(GRID_BROKEN)/grid.log | grep -qx "GRID FAIL" \
+		&& grep -q "^grid: VDD tap south west .* is connected to nothing" $(GRID_BROKEN)/grid.log; then \
+		echo "grid-report-fails: GRID FAIL on the cut-off pad, as it must"; \
+	else echo "grid-report-fails: the report did not fail on the cut-off pad"; exit 1; fi
 
 # Picture of the routed layout, small enough to commit
 routed-picture: $(LAYOUT_DIR)/routed.png
