@@ -1,12 +1,13 @@
 # Back end of the layout
 
-BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl $(PNR_WIRE_HOOK)
+BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl $(PNR_WIRE_HOOK) $(PNR_REPAIR_HOOK)
 export FLOW_WIRE_HOOK = $(PNR_WIRE_HOOK)
+export FLOW_REPAIR_HOOK = $(PNR_REPAIR_HOOK)
 GDS_DIR = $(BUILD)/gds
 HANDOFF_DIR = $(BUILD)/handoff
 FINAL = $(LAYOUT_DIR)/10_final.odb
 
-.PHONY: cts groute droute eco final gds layout handoff clock-report
+.PHONY: cts groute droute eco final gds layout handoff clock-report cell-report
 
 # Clock tree and timing repair
 cts: $(LAYOUT_DIR)/7_cts.odb

@@ -151,6 +151,17 @@ proc add_sram_hold_margin {} {
     set_mode [lindex $timing_modes 0]
 }
 
+# Repair hold under a margin
+# The layout tool's hook, named by FLOW_REPAIR_HOOK, can add options to every hold repair.
+set hold_repair_options {}
+if {[info exists ::env(FLOW_REPAIR_HOOK)] && $::env(FLOW_REPAIR_HOOK) ne ""} {
+    source $::env(FLOW_REPAIR_HOOK)
+}
+proc repair_hold {margin} {
+    global hold_repair_options
+    repair_timing -hold -hold_margin $margin {*}$hold_repair_options
+}
+
 # Late arrival of a clock pin
 proc late_arrival {pin} {
     set value [get_property $pin arrival_max_rise]

@@ -195,7 +195,7 @@ repair_design
 
 # Repair setup, then hold at both corners
 repair_timing -setup -setup_margin 0.0
-repair_timing -hold -hold_margin 0.0
+repair_hold 0.0
 
 # Legalize
 detailed_placement -max_displacement $max_displacement

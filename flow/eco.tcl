@@ -8,7 +8,7 @@ report_corners $stage_dir/9_eco_before.rpt
 set block [ord::get_db_block]
 
 # Leave a clean block as it is
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= 0 && ![limit_violations]} {
+if {[worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin && ![limit_violations]} {
     puts "eco: no violation, the routed block stays as it is"
     close_stage 9_eco
     exit
@@ -35,11 +35,12 @@ set pins_before [net_pins]
 
 # Repair on the extracted wires
 # Setup is mended by sizing alone. New buffers would split routed nets, whose new halves are
-# only estimated, and a full repair here came out worse once the nets were routed again.
+# only estimated, and a full repair here came out worse once the nets were routed again. Hold is
+# repaired to a margin here only, on the extracted wires, and the earlier stages mend only misses.
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -sequence size
-repair_timing -hold -hold_margin 0.0
+repair_hold $eco_hold_margin
 detailed_placement -max_displacement $max_displacement
 check_placement
 

@@ -42,7 +42,7 @@ if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin 0.0
-    repair_timing -hold -hold_margin 0.0
+    repair_hold 0.0
     detailed_placement -max_displacement $max_displacement
     global_route -end_incremental -congestion_report_file $stage_dir/8_groute_congestion.rpt
     global_connect

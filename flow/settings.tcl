@@ -144,11 +144,19 @@ set clock_buffer_distance 600.0
 # Clock balance
 # Delay cells in front of the early gates and taps even out the subtrees that the builder makes, and
 # hold each SRAM clock pin ahead of the registers for hold into the SRAM. The delays are those of the
-# slow corner at a light load, with the slower edge that each cell hands on to the next.
+# slow corner at a light load, with the slower edge that each cell hands on to the next. The hold check
+# sees far less lead than the balance sets, because the derates act on some 2.5 ns of clock path that
+# the SRAM and its registers do not share: 0.5 ns set at slow left 0.07 to 0.29 ns at fast, and about
+# two delay cells on each SRAM input.
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_2 0.14}
 set clock_balance_tolerance 0.05
 set clock_balance_rounds 8
-set sram_clock_advance 0.5
+set sram_clock_advance 0.8
+
+# Timing ECO
+# The routed block's hold is repaired to a margin on the extracted wires. The margin shrinks by
+# about a quarter when the touched nets are routed again.
+set eco_hold_margin 0.06
 
 # Routing
 set signal_layers Metal1-Metal5
