@@ -756,33 +756,43 @@ Structure
 
    * - Layer
      - Direction
-     - Use (first cut, estimate)
+     - Use
    * - Metal1
      - east-west
-     - Followpins on all rows, joined to TopMetal1 by via stacks at each
-       crossing with a strap of their rail
+     - 0.44 um followpins on all rows, joined to TopMetal1 by via stacks at
+       each crossing with a strap of their rail
    * - Metal5
      - east-west
-     - Dense in the horizontal bands of the macro rows, across the full
-       width: 4.5 um straps in VDD and VSS pairs at a 16 um pitch. Sparse
-       over the lane band and the logic channels: 2 um straps in pairs at a
-       100 um pitch. Via arrays join the dense straps to all Metal4 supply pins
-       of the SRAMs (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS).
+     - 3 um straps, each centred on a Metal1 rail of its own net. Dense over
+       the north and south tiers, a strap of each rail every 22.68 um (three
+       row pairs). Sparse over the lane band, every 90.72 um (twelve row
+       pairs). Over each SRAM a grid of its own, a strap of each rail every
+       12 um, joined by via arrays to all Metal4 supply pins of the SRAM
+       (``VDD!`` and ``VDDARRAY!`` to VDD, ``VSS!`` to VSS).
    * - TopMetal1
      - north-south
-     - 10 um straps in VDD and VSS pairs at a 60 um pitch over the whole core,
-       and the block's supply pins
+     - 6 um straps, a strap of each rail every 60 um over the whole die with
+       VDD and VSS 30 um apart, and the block's supply pins
+
+A Metal5 strap must lie on a rail of its own net, because the rail stacks to
+TopMetal1 of the other net would short to it anywhere else. Its pitches are
+therefore whole row pairs (7.56 um). The lane band gets few straps, because
+its Metal5 tracks carry the bus and the broadcast (see Metal5 risk).
 
 The block's supply pins are TopMetal1 landing pads, 30 x 30 um, each centred
 on a strap of its own rail, for the chip's TopMetal2 straps. Each rail has
 five: three on the north edge at about ``W/6``, ``W/2`` and ``5W/6``, and two
-on the south edge at about ``W/4`` and ``3W/4``. A pad clears the
-neighbouring straps of the other rail by 10 um. The pads are also the
-sources of the IR analysis. TopMetal2 is not used by the block.
+on the south edge in the west and east corridors, at about ``0.064 W`` and
+``0.936 W``. The south pads stand over standard-cell rows and the dense
+Metal5. Over the bank row that lines the south edge, a pad's current would
+reach the grid only through the SRAM straps and the banks' own Metal4 supply
+pins. A pad keeps at least 10 um from every pad of the other rail. The pads
+are also the sources of the IR analysis. TopMetal2 is not used by the block.
 
-TopMetal1 then covers 20 / 60 = 33% of the core, which meets its 25% minimum
-density without fill. The dense Metal5 covers 9 / 16 = 56% of the macro
-bands, under the layer's 60% maximum.
+TopMetal1 then covers 12 / 60 = 20% of the die, under its 25% minimum
+density, which sign-off does not check. The dense Metal5 covers
+6 / 22.68 = 26% of the tiers and the SRAM grids 6 / 12 = 50% of the macros,
+under the layer's 60% maximum.
 
 Limits
 ~~~~~~
@@ -800,6 +810,9 @@ Current density is checked at 1.25 times the peak against 70% of the
    * - Layer
      - LEF limit
      - 70%
+   * - Metal1
+     - 1 mA/um
+     - 0.7 mA/um
    * - Metal5
      - 2 mA/um
      - 1.4 mA/um
@@ -823,47 +836,67 @@ most of it is drawn in the south tier, which has only two pads a rail. If the
 south tier draws 60% of the current, each south pad carries 37.5 mA, so each
 pad is sized for 40 mA (estimate).
 
-A pad lands on one TopMetal1 strap, and the current leaves that strap
-sideways on Metal5 to reach the other straps. At most half the pad current,
-20 mA, flows each way. If all of it turned into the macro row at the edge,
-that row would need 20 / 1.4 = 14.3 um of Metal5 of each rail. The southern
-edge row is the set B banks, 64.36 um tall, which carry four straps a rail:
-4 x 4.5 = 18 um, 26% above the need. The northern edge row is the header
-store, 118.78 um tall, with seven straps a rail (31.5 um). The rest of each
-tier's dense straps share the current, so these figures are an upper bound
-(estimate).
+A pad lands on one TopMetal1 strap at the die edge. The current leaves the
+pad along that strap and turns sideways onto Metal5 at its crossings to
+reach the other straps. At most half the pad current, 20 mA, turns each way.
+If all of it turned into the Metal5 nearest the edge, that band would need
+20 / 1.4 = 14.3 um of Metal5 of each rail, five 3 um straps. The corridor
+pads in the south and the corner pads in the north have five dense straps of
+their rail within 117 um of the edge (15 um). The north-middle pads stand
+over the header store, 118.78 um tall, whose SRAM grid has ten straps a rail
+(30 um). The rest of the grid shares the current, so these figures are an
+upper bound.
 
 The other parts follow from the same 40 mA:
 
-* A TopMetal1 strap leaving a pad carries at most 40 mA, which is 4 mA/um in
-  10 um against the 10.5 mA/um allowed.
-* A crossing of a 10 um TopMetal1 strap and a 4.5 um Metal5 strap holds
-  about 11 x 5 TopVia1 cuts (54 mA). One crossing next to each pad carries
-  the 20 mA that turns each way.
+* A TopMetal1 strap leaving a pad carries at most 40 mA, which is 6.7 mA/um
+  in 6 um against the 10.5 mA/um allowed. The strap carries 63 mA.
+* A TopVia1 cut is 0.42 um at a 0.84 um pitch and needs 0.42 um of
+  TopMetal1 around it inside the crossing. A crossing of a 6 um TopMetal1
+  strap and a 3 um Metal5 strap therefore holds 6 x 3 cuts (17.6 mA), where
+  a 2 um strap would hold only one row of 6 (5.9 mA). Three crossings carry a
+  whole pad, and along a strap a Metal5 strap of its rail follows every
+  22.68 um in the tiers and every 12 um over an SRAM.
 * A 64x64 bank draws at most about 7 mA at the sizing load (a write a cycle,
   50.5 pJ at typical), spread over some 270 crossings of its supply pins
-  with the dense straps, so Via4 is far from its limit.
+  with its SRAM straps, each with 6 x 6 Via4 cuts, so Via4 is far from its
+  limit.
 * The followpins carry only the current of about 30 um of row to the nearest
-  strap of their rail.
+  strap of their rail, at most 0.31 mA in 0.44 um.
 
 .. list-table:: Grid figures at 1.25 times the peak
    :header-rows: 1
 
-   * - Pads
-     - Sized for (estimate)
+   * - Item
+     - Planned (estimate)
      - Measured
-   * - North, VDD and VSS, 3 each
+   * - North pads, VDD and VSS, 3 each
      - 40 mA
-     - 11.4 to 23.7 mA
-   * - South, VDD and VSS, 2 each
+     - 15.9 to 34.4 mA
+   * - South pads, VDD and VSS, 2 each
      - 40 mA
-     - 25.6 to 34.6 mA
+     - 18.8 to 26.8 mA
+   * - TopMetal1, worst
+     - 6.7 mA/um (63% of the allowed)
+     - 4.23 mA/um (40.3%)
+   * - TopVia1, worst
+     - 40 mA over three crossings (76%)
+     - 30.8%
+   * - Metal5, worst
+     - 20 mA over five straps (95%)
+     - 78.1%
    * - Worst static drop
-     - 24 mV at 1.25 x peak
-     - 10.8 mV (VDD), 8.8 mV (VSS)
+     - 24 mV
+     - 14.1 mV (VDD), 12.5 mV (VSS)
 
-The measured figures come from the grid report of the whole sign-off run of
-commit dcf273a (``runs/grid.rst``), with its IR and current-density maps.
+The measured figures are those of the layout of commit 046b140 at 1.25 x
+114.05 mW, by the grid report on that layout's sign-off run (``--only
+power,ir,slack,clocks,crossings``). The peak came out near the top of the
+estimate, but the two south pads of a rail deliver 37% (VDD) and 41% (VSS)
+of its current, not 60%, and the north-middle pads carry the most. The power
+grid notes (*Saluda-SCE power grid*) give every pad, layer and map, how the
+peak was taken, how the IR budget is shared with the chip, and the figures
+of the earlier layout of commit dcf273a.
 
 Peak workload
 -------------
