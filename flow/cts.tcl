@@ -88,7 +88,7 @@ puts [format "cts: trunk of %.0f um from (%.0f, %.0f) to (%.0f, %.0f)" $length $
 
 # Branch to the three tiers
 # Each tier's gates and taps hang below a branch buffer at their centre, through a tree that keeps to
-# the fanout limit. Every tier then gets as many levels as the deepest, so that the gates and taps
+# the branch fanout. Every tier then gets as many levels as the deepest, so that the gates and taps
 # all sit at the same depth below the trunk.
 set by_tier {}
 foreach item [placed_loads [$driver getNet]] {
@@ -98,7 +98,7 @@ set branches {}
 dict for {tier items} $by_tier {
     lassign [group_shape $items] x y span
     set branch [cell_output [buffer_group $items $clock_trunk_buffer $x $y clk_$tier]]
-    dict set branches $tier [list $branch [build_tree $branch clk_$tier $tree_fanout]]
+    dict set branches $tier [list $branch [build_tree $branch clk_$tier $clock_branch_fanout]]
 }
 set depth [tcl::mathfunc::max {*}[lmap {tier branch} $branches { lindex $branch 1 }]]
 dict for {tier branch} $branches {

@@ -7,13 +7,6 @@ read_stage_spef 9_droute
 report_corners $stage_dir/9_eco_before.rpt
 set block [ord::get_db_block]
 
-# Leave a clean block as it is
-if {[worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin && ![limit_violations]} {
-    puts "eco: no violation, the routed block stays as it is"
-    close_stage 9_eco
-    exit
-}
-
 # Record each cell and the pins of each net
 proc cell_places {} {
     set places {}
@@ -33,11 +26,25 @@ proc net_pins {} {
 set places_before [cell_places]
 set pins_before [net_pins]
 
+# Balance the clock subtrees again on the extracted wires
+# The delay cells were chosen on placement estimates, and once routed the smallest taps came out up
+# to 0.5 ns late at slow. One round on the extracted wires takes out or adds cells where a subtree's
+# mean or an SRAM's lead is off by more than the tolerance.
+global_route -start_incremental
+lassign [clock_heads] heads srams
+set balanced [balance_round [clock_members $heads] $srams]
+
+# Leave a clean block as it is
+if {!$balanced && [worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin && ![limit_violations]} {
+    puts "eco: no violation, the routed block stays as it is"
+    close_stage 9_eco
+    exit
+}
+
 # Repair on the extracted wires
 # Setup is mended by sizing alone. New buffers would split routed nets, whose new halves are
 # only estimated, and a full repair here came out worse once the nets were routed again. Hold is
 # repaired to a margin here only, on the extracted wires, and the earlier stages mend only misses.
-global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.0 -sequence size
 repair_hold $eco_hold_margin

@@ -141,6 +141,12 @@ set clock_tap_size 256
 set clock_cluster_span 100.0
 set clock_buffer_distance 600.0
 
+# Clock branch fanout
+# The branch trees above the gates and taps keep one load under the library's limit of 8, so that an
+# antenna diode on a branch net leaves it legal. At 8, a diode made the ECO's repair put an
+# sg13g2_buf_1 into two branches, which made 700 registers 0.4 ns late.
+set clock_branch_fanout 7
+
 # Clock balance
 # Delay cells in front of the early gates and taps even out the subtrees that the builder makes, and
 # hold each SRAM clock pin ahead of the registers for hold into the SRAM. The delays are those of the
