@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 	|| grep -v '^\s*\(#\|//\|$$\)' rtl/files.f 2>/dev/null)
 endif
 
-.PHONY: all synth floorplan place dplace congestion picture ci-flow ci-checks check-floorplan \
+.PHONY: all synth floorplan place dplace congestion picture floorplan-picture ci-flow ci-checks check-floorplan \
 	check-floorplan-fails equiv clean FORCE
 .DELETE_ON_ERROR:
 
@@ -252,3 +252,10 @@ $(LAYOUT_DIR)/routed.png: flow/picture.tcl $(FINAL)
 		FLOW_PICTURE_WIDTH=1000 THREADS=$(THREADS) $(VIEWER) flow/picture.tcl > $(LAYOUT_DIR)/routed_picture.log 2>&1 \
 		|| { tail -n 20 $(LAYOUT_DIR)/routed_picture.log; exit 1; }
 	@echo "picture: $@"
+
+# Floorplan picture by unit, small enough to commit
+floorplan-picture: $(LAYOUT_DIR)/floorplan.png
+
+$(LAYOUT_DIR)/floorplan.png: flow/unit_picture.py flow/settings.tcl power/grid_report.py $(FINAL)
+	@python3 flow/unit_picture.py --def $(LAYOUT_DIR)/10_final.def $(addprefix --lef ,$(GDS_LEFS)) \
+		--settings flow/settings.tcl --out $@
