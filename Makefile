@@ -212,7 +212,7 @@ signoff: layout handoff
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop handoff-check
+own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop handoff-check cell-report floorplan-picture
 
 scan-check: $(FINAL)
 	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt
