@@ -401,7 +401,7 @@ Each gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, and
 ``scan_en`` opens all of them. Idle lanes during the pursuit and an idle
 pursuit during the correlation then draw almost no clock power.
 
-The SRAM clock pins get branches of their own, built about 0.5 ns earlier
+The SRAM clock pins get branches of their own, built about 0.8 ns earlier
 than the flip-flops that drive the SRAM inputs, the wrapper's gate included.
 The margins below show why. Each wrapper's gated clock drives both
 ``A_CLK`` and ``A_BIST_CLK``, so that switching ``A_BIST_EN`` never creates a
@@ -555,6 +555,15 @@ fast. Up to 1,500 delay cells (about 24,500 um2) are budgeted in the channels
 next to the macros, and hold is repaired with a 0.1 ns margin at the SRAM
 pins. The figures after routing are recorded in ``runs/``, with the SRAM
 clock arrivals.
+
+The hold check sees less lead than the tree builds. The 5% derates act on
+some 2.5 ns of clock path that an SRAM and its registers do not share, and
+every delay scales by about 0.43 at fast. With 0.5 ns built at slow, the
+check saw 0.07 to 0.29 ns at fast, and each SRAM input took about two delay
+cells. The lead is therefore 0.8 ns at slow, which the setup into the SRAMs
+can spare. Only the hold paths that miss are repaired before routing, and
+the routed block is repaired to a 0.06 ns margin on extracted wires, so that
+no path that already meets hold is padded.
 
 Floorplan
 ---------
