@@ -68,6 +68,12 @@ output_pct = [0, 25]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=mbist"
 
+# The SRAM watch reaches inside the design, so it runs in a bench of its own.
+[[extra_bench]]
+top = "saluda_tb"
+files = ["tb/saluda_tb_pkg.sv", "tb/saluda_tb.sv", "tb/sram_watch.sv"]
+plusargs = ["+test=mbist +sram_watch", "+test=apb +sram_watch", "+test=nominal +sram_watch", "+test=reset_core +sram_watch"]
+
 [[allow]]
 what = "unread_input"
 names = ["apb_enable", "apb_addr[1]", "apb_addr[0]"]

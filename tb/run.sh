@@ -5,7 +5,7 @@ set -euo pipefail
 cd "$(dirname "$0")/.."
 
 RUNS_ALL="nominal peak mbist reset_core reset_apb reset_both apb overrun search_track fullscale"
-BUILD=build/bench
+BUILD=${BENCH_DIR:-build/bench}
 PERIOD_NS=${PERIOD_NS:-7.348}
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 
@@ -28,7 +28,7 @@ MODELS="$SRAM_MODELS/RM_IHPSG13_1P_core_behavioral_bm_bist.v
         $SRAM_MODELS/RM_IHPSG13_1P_64x64_c2_bm_bist.v
         $SRAM_MODELS/RM_IHPSG13_1P_256x32_c2_bm_bist.v
         tb/sg13g2_slgcp_1.v"
-BENCH="tb/saluda_tb_pkg.sv tb/saluda_tb.sv"
+BENCH="tb/saluda_tb_pkg.sv tb/saluda_tb.sv tb/sram_watch.sv"
 mkdir -p $BUILD
 printf '%s\n' $MODELS $DESIGN $BENCH > $BUILD/files.f
 
@@ -51,7 +51,7 @@ for run in $RUNS; do
   [ $FOUR_STATE -eq 1 ] && log=$BUILD/$run.four-state.log
   echo "run $run"
   begin=$(date +%s.%N)
-  make -s -f tools/sim.mk $TARGET BENCH_DIR=$BUILD RUN_ARGS="+test=$run +period_ns=$PERIOD_NS" > $log 2>&1 || true
+  make -s -f tools/sim.mk $TARGET BENCH_DIR=$BUILD RUN_ARGS="+test=$run +sram_watch +period_ns=$PERIOD_NS" > $log 2>&1 || true
   seconds=$(awk "BEGIN { print $(date +%s.%N) - $begin }")
   verdict=$(grep -E '^BENCH (PASS|FAIL)$' $log | tail -n 1 || true)
   figure=$(grep '^FIGURE' $log | tr '\n' ' ' || true)

@@ -112,6 +112,9 @@ module saluda_tb;
   int error_count = 0;
   int unchecked_count = 0;
   longint cycle = 0;
+  longint sram_gated_cycles = 0;
+  longint sram_running_cycles = 0;
+  int table_write_checks = 0;
 
   function automatic string pick(bit condition, string chosen, string other);
     return condition ? chosen : other;
@@ -133,6 +136,9 @@ module saluda_tb;
   endfunction
 
   function automatic void finish_run();
+    if (sram_gated_cycles > 0)
+      note($sformatf("SRAM clocks checked in %0d idle and %0d BIST cycles, table writes in %0d transfers",
+                     sram_gated_cycles, sram_running_cycles, table_write_checks));
     if (unchecked_count > 0)
       note($sformatf("%0d register checks skipped next to a state change", unchecked_count));
     if (error_count == 0) begin
@@ -266,6 +272,7 @@ module saluda_tb;
   int busy_frame = 0;
   logic [3:0] irq_expect = '0;
   bit bist_done_expect = 1'b0;
+  bit bist_fail_expect = 1'b0;
   int windows_ended = 0;
   int windows_discarded = 0;
   longint status_change_cycle = 0;
@@ -295,6 +302,7 @@ module saluda_tb;
     value[3] = capturing;
     value[7:4] = 4'(miss_count);
     value[8] = bist_done_expect;
+    value[9] = bist_fail_expect;
     return value;
   endfunction
 
@@ -316,6 +324,7 @@ module saluda_tb;
     busy = 1'b0;
     irq_expect = '0;
     bist_done_expect = 1'b0;
+    bist_fail_expect = 1'b0;
     status_change_cycle = cycle;
     count_change_cycle = cycle;
     position_change_cycle = cycle;
@@ -537,6 +546,19 @@ module saluda_tb;
   bit bist_fail_seen = 1'b0;
   bit core_idle = 1'b0;
 
+  // BIST with a faulty cell: elapsed cycle of the read that must find it
+  longint bist_fault_read = -1;
+
+  // SRAM clocks and table writes, from the counts of the bound watch
+  localparam int SRAM_MACROS = 14;
+  localparam int TABLE_MACROS = 2;
+  bit sram_checks = 1'b0;
+  longint sram_edges_seen [0:SRAM_LIMIT-1];
+  longint sram_idle_seen [0:SRAM_LIMIT-1];
+  longint sram_idle_total_seen = 0;
+  int sram_clock_grace = 0;
+  bit sram_watch_sync = 1'b0;
+
   // Gate simulation fills uninitialised variables at random, so clear the
   // bench's own tables first.
   initial begin
@@ -547,6 +569,8 @@ module saluda_tb;
     foreach (list_visible_cycle[index]) list_visible_cycle[index] = 0;
     foreach (list_done_cycle[index]) list_done_cycle[index] = 0;
     foreach (reference_offset[index]) reference_offset[index] = 0;
+    foreach (sram_edges_seen[index]) sram_edges_seen[index] = 0;
+    foreach (sram_idle_seen[index]) sram_idle_seen[index] = 0;
     mirror_core_reset();
   end
 
@@ -743,14 +767,23 @@ module saluda_tb;
         if (failed === 1'b1 && !bist_fail_seen) begin
           bist_fail_seen = 1'b1;
           note($sformatf("mbist_fail rose %0d cycles into the BIST", elapsed));
+          if (bist_fault_read >= 0 && (elapsed < bist_fault_read + BIST_FAIL_LATENCY_MIN || elapsed > bist_fault_read + BIST_FAIL_LATENCY_MAX))
+            fail($sformatf("mbist_fail rose %0d cycles into the BIST, expected %0d to %0d cycles after the read of the faulty cell at %0d",
+                           elapsed, BIST_FAIL_LATENCY_MIN, BIST_FAIL_LATENCY_MAX, bist_fault_read));
         end
         if (done === 1'b1) begin
           note($sformatf("memory BIST done after %0d cycles, mbist_fail %b", elapsed, failed));
           if (elapsed < BIST_MIN_CYCLES || elapsed > BIST_MAX_CYCLES)
             fail($sformatf("memory BIST took %0d cycles, outside %0d to %0d", elapsed, BIST_MIN_CYCLES, BIST_MAX_CYCLES));
-          if (failed !== 1'b0) fail("memory BIST reports a mismatch (mbist_fail high with mbist_done)");
+          if (bist_fault_read >= 0) begin
+            if (failed !== 1'b1) fail("memory BIST missed the faulty cell (mbist_fail low with mbist_done)");
+          end else if (failed !== 1'b0) begin
+            fail("memory BIST reports a mismatch (mbist_fail high with mbist_done)");
+          end
           bist_state = BIST_FINISHED;
           bist_done_expect = 1'b1;
+          bist_fail_expect = failed === 1'b1;
+          sram_clock_grace = 1;
           status_change_cycle = cycle;
         end else if (done !== 1'b0 || (failed !== 1'b0 && failed !== 1'b1)) begin
           fail($sformatf("mbist_done %b, mbist_fail %b while the BIST runs", done, failed));
@@ -764,6 +797,41 @@ module saluda_tb;
           fail($sformatf("mbist_done %b, mbist_fail %b after BIST done, before a core reset", done, failed));
       end
     endcase
+  endfunction
+
+  // Every SRAM clock is gated off while its macro is idle outside the BIST,
+  // and runs in every cycle of the BIST. The cycle in which mbist_done shows
+  // still has the last edge of the BIST.
+  function automatic void sram_clock_step(logic reset_before);
+    longint elapsed;
+    longint edges;
+    longint idle;
+    bit running;
+    bit gated;
+    if (!checks_armed || !sram_checks) return;
+    elapsed = cycle - bist_start_cycle;
+    running = bist_state == BIST_RUNNING && reset_before && elapsed >= BIST_CLOCK_FIRST && !sram_watch_sync;
+    gated = bist_state != BIST_RUNNING && sram_clock_grace == 0 && !sram_watch_sync;
+    if (sram_clock_grace > 0) sram_clock_grace--;
+    if (running) sram_running_cycles++;
+    if (gated) sram_gated_cycles++;
+    sram_watch_sync = 1'b0;
+
+    // Skip the macros while every clock is gated and none rose idle, which
+    // keeps the runs short. The first cycles of each BIST look at all of
+    // them, so the edge counts are fresh when its clock check starts.
+    if (gated && sram_idle_total == sram_idle_total_seen) return;
+    sram_idle_total_seen = sram_idle_total;
+    for (int index = 0; index < sram_count && index < SRAM_LIMIT; index++) begin
+      edges = sram_edges[index] - sram_edges_seen[index];
+      idle = sram_idle_edges[index] - sram_idle_seen[index];
+      sram_edges_seen[index] = sram_edges[index];
+      sram_idle_seen[index] = sram_idle_edges[index];
+      if (running && edges != 1)
+        fail($sformatf("SRAM clock of %s: %0d edges in cycle %0d of the BIST, expected 1", sram_name[index], edges, elapsed));
+      if (gated && idle != 0)
+        fail($sformatf("SRAM clock of %s: %0d edges with the macro idle and no BIST", sram_name[index], idle));
+    end
   endfunction
 
   // Outputs are taken at the falling edge, before any input changes, and
@@ -790,6 +858,7 @@ module saluda_tb;
     sd_step(sd_seen);
     sample_step();
     bist_step(done_seen, failed_seen, reset_before);
+    sram_clock_step(reset_before);
     latency_check();
   end
 
@@ -820,6 +889,7 @@ module saluda_tb;
   bit apb_slverr_seen = 1'b0;
   bit apb_aborted = 1'b0;
   int apb_waits = 0;
+  longint apb_table_writes = 0;
 
   // One transfer at a time through a single process, which keeps the
   // protocol code in one place. A transfer starts at the next falling edge of
@@ -861,6 +931,7 @@ module saluda_tb;
     apb_waits = 0;
     apb_slverr_seen = 1'b0;
     apb_rdata_seen = '0;
+    apb_table_writes = table_writes;
 
     @(pclk_look);
     if (!presetn) begin
@@ -913,9 +984,24 @@ module saluda_tb;
     apb_wdata = $urandom;
     apb_end_time = $realtime;
     apb_end_cycle = cycle;
+    table_write_step();
     apb_busy = 1'b0;
     apb_completions++;
   end
+
+  // A table write that completes writes its SRAM once, and any other transfer
+  // writes none. A transfer cut by a reset may or may not have taken effect.
+  function automatic void table_write_step();
+    longint writes;
+    longint expected;
+    if (!sram_checks || !apb_checks_armed || apb_aborted || core_reset_assert_time >= apb_start_time) return;
+    writes = table_writes - apb_table_writes;
+    expected = (apb_request_write && is_table(apb_request_addr) && !apb_slverr_seen) ? 1 : 0;
+    table_write_checks++;
+    if (writes != expected)
+      fail($sformatf("APB %s at %h%s wrote the sidelobe tables %0d times, expected %0d", pick(apb_request_write, "write", "read"),
+                     apb_request_addr, pick(apb_slverr_seen, " refused", ""), writes, expected));
+  endfunction
 
   task automatic reg_write(logic [11:0] addr, logic [31:0] data);
     apb_transfer(1'b1, addr, data, 40, 1'b0, 1'b1);
@@ -1030,6 +1116,27 @@ module saluda_tb;
   int short_cadence = 5;
   int lists_polled = 0;
 
+  // The SRAM checks count on the watch bound into every macro, which the
+  // main bench leaves out.
+  function automatic void sram_watch_start();
+    int tables;
+    if (!$test$plusargs("sram_watch") && sram_count == 0) begin
+      note("no SRAM watch, so SRAM clocks, table writes and faulty cells are not checked");
+      return;
+    end
+    tables = 0;
+    for (int index = 0; index < sram_count && index < SRAM_LIMIT; index++)
+      if (is_table_macro(index)) tables++;
+    if (sram_count != SRAM_MACROS || tables != TABLE_MACROS) begin
+      fail($sformatf("the SRAM watch sees %0d macros with %0d sidelobe tables, expected %0d and %0d", sram_count, tables,
+                     SRAM_MACROS, TABLE_MACROS));
+      return;
+    end
+    sram_checks = 1'b1;
+    sram_watch_sync = 1'b1;
+    note($sformatf("SRAM watch on %0d macros", sram_count));
+  endfunction
+
   task automatic power_up(bit bist);
     mbist_en = bist;
     fork
@@ -1042,6 +1149,7 @@ module saluda_tb;
     join
     checks_armed = 1'b1;
     apb_checks_armed = 1'b1;
+    sram_watch_start();
     note($sformatf("power-up resets released (rst_n %0d clk, presetn %0d pclk cycles)", CORE_RESET_CYCLES, APB_RESET_CYCLES));
     repeat (4) @(pclk_fall);
   endtask
@@ -1724,6 +1832,62 @@ module saluda_tb;
     stream_finish(1'b1);
     variant_swap = 1'b0;
     cadence_spread = 0;
+
+    // a faulty cell that only the reads of element 2 find, then one that
+    // element 1 finds first
+    if (!sram_checks) begin
+      note("no SRAM watch, so no BIST with a faulty cell");
+      return;
+    end
+    arm_watchdog(4.0 * BIST_MAX_CYCLES * clk_period + 1.0e5);
+    bist_with_fault(FAULT_FIRST_RISE_LOST, 32, 256, GROUP_TABLES, 77, 5, 2);
+    bist_with_fault(FAULT_STUCK_HIGH, 48, 256, GROUP_HEADER, 200, 40, 1);
+  endtask
+
+  // BIST with one faulty cell in the first macro of the given shape
+  task automatic bist_with_fault(fault_kind_t kind, int width, int depth, int group, int word, int bit_index, int element);
+    int macro;
+    macro = -1;
+    for (int index = sram_count - 1; index >= 0; index--)
+      if (index < SRAM_LIMIT && sram_width[index] == width && sram_depth[index] == depth) macro = index;
+    if (macro < 0) begin
+      fail($sformatf("no %0d x %0d macro for a faulty cell", depth, width));
+      return;
+    end
+
+    // enter BIST through a core reset, with the cell armed
+    @(posedge clk);
+    core_reset_request = 1'b1;
+    wait (!rst_n);
+    repeat (2) @(negedge clk);
+    mbist_en = 1'b1;
+    core_idle = 1'b1;
+    fault_kind = kind;
+    fault_macro = macro;
+    fault_word = word;
+    fault_bit = bit_index;
+    fault_taken = 1'b0;
+    bist_fault_read = bist_read_cycle(group, element, word);
+    note($sformatf("BIST with %s at word %0d bit %0d of %s, to be found at cycle %0d", pick(kind == FAULT_STUCK_HIGH, "a cell stuck at 1",
+                   "a cell that loses its first rise"), word, bit_index, sram_name[macro], bist_fault_read));
+    wait (rst_n);
+    wait (bist_state == BIST_FINISHED);
+    if (kind == FAULT_FIRST_RISE_LOST && !fault_taken) fail("the faulty cell was never written with a 1");
+    repeat (8) @(pclk_fall);
+    check_registers("after BIST with a faulty cell");
+
+    // leave BIST through a core reset
+    @(posedge clk);
+    core_reset_request = 1'b1;
+    wait (!rst_n);
+    repeat (2) @(negedge clk);
+    mbist_en = 1'b0;
+    core_idle = 1'b0;
+    fault_kind = FAULT_NONE;
+    bist_fault_read = -1;
+    wait (rst_n);
+    repeat (6) @(pclk_fall);
+    check_registers("after leaving BIST with a faulty cell");
   endtask
 
   task automatic run_reset_core();

@@ -53,6 +53,45 @@ package saluda_tb_pkg;
   localparam int BIST_MIN_CYCLES    = 6434;
   localparam int BIST_MAX_CYCLES    = 6437;
 
+  // March C- schedule in elapsed cycles as above: the first access reaches
+  // the macros in cycle 9, and each group takes ten operations a word over
+  // its largest macro plus eight cycles to switch the BIST enables
+  localparam int BIST_FIRST_OPERATION = 9;
+  localparam int BIST_GROUP_SWITCH    = 8;
+
+  // Every SRAM clock runs from cycle 4 until mbist_done. The wrapper's read
+  // register and the compare put mbist_fail three cycles after the read of
+  // a faulty cell, and one cycle either way is allowed.
+  localparam int BIST_CLOCK_FIRST       = 4;
+  localparam int BIST_FAIL_LATENCY_MIN  = 2;
+  localparam int BIST_FAIL_LATENCY_MAX  = 4;
+
+  // BIST groups in their order
+  localparam int GROUP_HEADER = 0;
+  localparam int GROUP_BANKS_A = 1;
+  localparam int GROUP_BANKS_B = 2;
+  localparam int GROUP_TABLES = 3;
+
+  function automatic int bist_group_words(int group);
+    return (group == GROUP_BANKS_A || group == GROUP_BANKS_B) ? 64 : 256;
+  endfunction
+
+  // elapsed cycle of the read of a word in March element 1 to 5
+  // Element 0 writes once a word, elements 1 to 4 read and write, element 5
+  // reads once, and elements 3 and 4 run downward.
+  function automatic int bist_read_cycle(int group, int element, int word);
+    int elapsed;
+    int words;
+    elapsed = BIST_FIRST_OPERATION;
+    for (int earlier = 0; earlier < group; earlier++) elapsed += 10 * bist_group_words(earlier) + BIST_GROUP_SWITCH;
+    words = bist_group_words(group);
+    elapsed += words + 2 * words * (element - 1);
+    if (element == 3 || element == 4) elapsed += 2 * (words - 1 - word);
+    else if (element == 5) elapsed += word;
+    else elapsed += 2 * word;
+    return elapsed;
+  endfunction
+
   // IRQ_STATUS bits
   localparam int IRQ_LIST_DONE = 0;
   localparam int IRQ_OVERRUN   = 1;
@@ -130,6 +169,56 @@ package saluda_tb_pkg;
     value = position % frame_length;
     if (value < 0) value += frame_length;
     return value;
+  endfunction
+
+  // SRAM macros as the bound watch sees them, in elaboration order
+  localparam int SRAM_LIMIT = 16;
+  int sram_count = 0;
+  int sram_width [0:SRAM_LIMIT-1];
+  int sram_depth [0:SRAM_LIMIT-1];
+  string sram_name [0:SRAM_LIMIT-1];
+  longint sram_edges [0:SRAM_LIMIT-1];
+  longint sram_idle_edges [0:SRAM_LIMIT-1];
+  longint sram_idle_total = 0;
+
+  // functional writes into the sidelobe tables, the only 256 x 32 macros
+  longint table_writes = 0;
+
+  // one faulty cell, armed by the bench
+  typedef enum int {FAULT_NONE, FAULT_STUCK_HIGH, FAULT_FIRST_RISE_LOST} fault_kind_t;
+  fault_kind_t fault_kind = FAULT_NONE;
+  int fault_macro = -1;
+  int fault_word = 0;
+  int fault_bit = 0;
+  bit fault_taken = 1'b0;
+
+  // instance path of a macro from that of the watch inside its array
+  function automatic string macro_path(string path);
+    int dots;
+    dots = 0;
+    for (int index = path.len() - 1; index > 0; index--) begin
+      if (path[index] == ".") dots++;
+      if (dots == 2) return path.substr(0, index - 1);
+    end
+    return path;
+  endfunction
+
+  function automatic int sram_register(int width, int depth, string path);
+    int index;
+    index = sram_count;
+    if (index < SRAM_LIMIT) begin
+      sram_width[index] = width;
+      sram_depth[index] = depth;
+      sram_name[index] = macro_path(path);
+      sram_edges[index] = 0;
+      sram_idle_edges[index] = 0;
+    end
+    sram_count++;
+    return index;
+  endfunction
+
+  function automatic bit is_table_macro(int index);
+    return sram_width[index] == 32 && sram_depth[index] == 256;
   endfunction
 
 endpackage
