@@ -115,20 +115,18 @@ a case is covered only in part, the status says what is left.
        flip-flop beside its pin has -0.64 ns of hold slack, on about 860
        address and data pins.
      - High
-     - The SRAM clock branches are built about 0.5 ns early, which costs
+     - The SRAM clock branches are built about 0.8 ns early, which costs
        only setup margin into the SRAMs. Delay cells repair the rest, with up
        to 1,500 cells in the cell and area budgets.
-     - The closure run and the whole sign-off of commit dcf273a
-       (``runs/closure.rst``, ``runs/signoff_final.rst``): hold after
-       routing in ``func``, ``shift`` and ``mbist`` at slow, typical and
-       fast with extracted parasitics, and the SRAM clock arrivals
+     - The release run (``runs/release.rst``) and the hold record
+       (``runs/margins.rst``): hold after routing in ``func``, ``shift``
+       and ``mbist`` at slow, typical and fast with extracted parasitics,
+       the SRAM clock arrivals and the cell report's count of hold cells
      - Covered. Hold is met at every endpoint, the SRAM pins among them, in
-       every mode and corner. The worst hold slack is +0.089 ns at fast, and
-       removal on ``presetn`` in ``shift`` at fast has +0.066 ns. The SRAM
-       clocks lead their registers by 0.30 to 0.61 ns at slow but only 0.07
-       to 0.29 ns at fast, so the lead is near the planned 0.5 ns at slow
-       only, and delay cells cover the rest. The number of delay cells,
-       against the 1,500 budgeted, is not recorded.
+       every mode and corner. At 0.5 ns the check saw only 0.07 to 0.29 ns of
+       lead at fast and 1,364 hold cells stood on SRAM inputs (commit
+       dcf273a). Built at 0.8 ns, the clock lead is 0.25 to 0.37 ns at fast and 632
+       hold cells stand on SRAM inputs, within the 1,500 budgeted.
    * - R10
      - The lane registers and adders, drain, writeback heads, pass-through
        stages and repeaters need about 0.43 mm2 in a 0.63 mm2 band, 68 to

@@ -560,7 +560,7 @@ The hold check sees less lead than the tree builds. The 5% derates act on
 some 2.5 ns of clock path that an SRAM and its registers do not share, and
 every delay scales by about 0.43 at fast. With 0.5 ns built at slow, the
 check saw 0.07 to 0.29 ns at fast, and each SRAM input took about two delay
-cells. The lead is therefore 0.8 ns at slow, which the setup into the SRAMs
+cells. The SRAM clock lead is therefore 0.8 ns at slow, which the setup into the SRAMs
 can spare. Only the hold paths that miss are repaired before routing, and
 the routed block is repaired to a 0.06 ns margin on extracted wires, so that
 no path that already meets hold is padded.
