@@ -77,3 +77,73 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router), 0 (DRC deck)
      - 1,882,149
      - signoff_final.rst, grid.rst
+   * - grid-1
+     - 912e989 with 3 um Metal5
+     - GDS, sign-off power, ir, slack
+     - +0.347
+     - 0
+     - +0.072 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - grid_closure.rst
+   * - grid-2
+     - 655384d
+     - GDS, sign-off power, ir, slack
+     - +0.208
+     - 0
+     - +0.067 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - grid_closure.rst
+   * - apb-1
+     - 046b140
+     - GDS, sign-off power, ir, slack, clocks, crossings
+     - +0.503
+     - 0
+     - +0.084 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - margins.rst
+   * - hold-1
+     - d4d5b28
+     - GDS, sign-off power, ir, slack, clocks, electrical, crossings
+     - +0.332
+     - 0
+     - +0.082 (fast)
+     - 0
+     - 0 (router)
+     - 1,858,118
+     - margins.rst
+   * - balance-1
+     - d4d5b28 with the ECO balance
+     - GDS, sign-off power, ir, slack, clocks, electrical
+     - +0.340
+     - 0
+     - +0.081 (fast)
+     - 0
+     - 0 (router)
+     - not recorded
+     - margins.rst
+   * - balance-2
+     - fa00f0d
+     - GDS, sign-off power, ir, slack, clocks, electrical
+     - +0.327
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (router)
+     - 1,857,143
+     - margins.rst, grid_closure.rst
+   * - release-1
+     - 7fd1c18 (RTL 20c4786)
+     - GDS, whole sign-off (SIGNOFF PASS) and release run (SIGNOFF PASS)
+     - +0.327
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,857,143
+     - release.rst, grid.rst
