@@ -10,9 +10,9 @@ its grid ends on TopMetal1, so TopMetal2 over the block is yours.
 
 The ports and registers are specified in the interface specification, and
 the design behind them in the plan. Figures that come from a layout name
-their run. *Run dcf273a* is the whole ``make signoff`` of commit dcf273a, and
-the read-back figures come from ``make handoff-check`` on the hand-off views
-of that run's layout.
+their run. *Run 7fd1c18* is the whole ``make signoff`` of commit 7fd1c18
+(release 1.0), and the read-back figures come from ``make handoff-check``,
+which that run ran on its own hand-off views.
 
 Placement
 ---------
@@ -50,7 +50,7 @@ Pins
 
 Every signal pin is a rectangle at the die edge, 0.2 um wide and 0.72 um
 deep, on the layer given below. The positions are pin centres in the
-abstract of run dcf273a, which the read-back found equal to the final DEF for
+abstract of run 7fd1c18, which the read-back found equal to the final DEF for
 every pin.
 
 .. list-table::
@@ -118,7 +118,7 @@ no phase relation between them. Each corner's Liberty model gives the
 insertion delay from the clock pin to the registers, so that you can balance
 ``clk`` against the neighbours' registers.
 
-.. list-table:: Clock insertion delay, early to late, run dcf273a (ns)
+.. list-table:: Clock insertion delay, early to late, run 7fd1c18 (ns)
    :header-rows: 1
 
    * - Clock
@@ -126,13 +126,13 @@ insertion delay from the clock pin to the registers, so that you can balance
      - Typical
      - Fast
    * - ``clk``
-     - 2.111 to 3.084
-     - 1.314 to 2.033
-     - 0.887 to 1.423
+     - 2.124 to 3.279
+     - 1.336 to 2.102
+     - 0.902 to 1.427
    * - ``pclk``
-     - 0.376 to 0.404
-     - 0.242 to 0.269
-     - 0.168 to 0.191
+     - 0.342 to 0.382
+     - 0.222 to 0.253
+     - 0.156 to 0.177
 
 Port budgets
 ~~~~~~~~~~~~
@@ -248,22 +248,19 @@ between them. For shift, hold ``test_mode`` and ``scan_en`` high and
 ``scan_en`` also opens every clock gate. The SRAMs are not in the chains and
 are tested by memory BIST.
 
-.. list-table:: Scan chains of run dcf273a
+.. list-table:: Scan chains of run 7fd1c18
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0, 3, 11
+   * - 0, 3, 7, 8, 11
      - ``clk``
      - 595
-   * - 1, 2, 4, 5, 6, 9, 10, 12, 13, 14
+   * - 1, 2, 4, 5, 6, 10, 12, 13, 14
      - ``clk``
      - 594
-   * - 7
-     - ``clk``
-     - 596
-   * - 8
+   * - 9
      - ``clk``
      - 593
    * - 15
@@ -323,7 +320,7 @@ TopMetal2 straps, three on the north edge and two on the south edge for each
 rail. Run a strap of the right rail over each pad and land a via array on
 it. No other connection to the block's grid is made.
 
-.. list-table:: Supply pads and their currents, run dcf273a
+.. list-table:: Supply pads and their currents, run 7fd1c18
    :header-rows: 1
 
    * - Pad
@@ -333,33 +330,36 @@ it. No other connection to the block's grid is made.
      - VSS current
    * - North, west
      - 353.16 um
-     - 20.20 mA
+     - 25.65 mA
      - 443.16 um
-     - 14.39 mA
+     - 19.20 mA
    * - North, middle
      - 1,133.16 um
-     - 23.69 mA
+     - 32.55 mA
      - 1,043.16 um
-     - 23.54 mA
+     - 34.06 mA
    * - North, east
      - 1,853.16 um
-     - 12.49 mA
+     - 15.75 mA
      - 1,763.16 um
-     - 11.36 mA
+     - 16.39 mA
    * - South, west
-     - 533.16 um
-     - 32.39 mA
-     - 623.16 um
-     - 34.59 mA
+     - 113.16 um
+     - 25.09 mA
+     - 203.16 um
+     - 26.57 mA
    * - South, east
-     - 1,673.16 um
-     - 25.61 mA
-     - 1,583.16 um
-     - 30.51 mA
+     - 2,093.16 um
+     - 18.58 mA
+     - 2,003.16 um
+     - 21.40 mA
 
 The north pads span y = 1,451.76 to 1,481.76 um and the south pads y = 0 to
-30 um. The currents are those of the grid report on the static solution of
-sign-off, scaled to 1.25 times the peak workload (1.25 x 109.81 mW).
+30 um. The currents are those of the grid report, which solves the extracted
+grid with the instance powers of sign-off scaled to 1.25 times the peak
+workload (1.25 x 112.92 mW). The power grid notes (*Saluda-SCE power grid*)
+give the currents at the peak itself and the drop and current density of
+every layer.
 
 Static drops add up through the levels of the hierarchy, so the 2% limit is
 shared between the block and the chip. The block's share is its own limit:
@@ -462,7 +462,7 @@ the abstract with one pin moved, and on one with the size changed.
        to the LEF's size, no shape on TopMetal2, a label for every pin, and
        byte for byte the GDS that sign-off reads
 
-.. list-table:: Worst slack of the read-back, hand-off views of run dcf273a (ns)
+.. list-table:: Worst slack of the read-back, hand-off views of run 7fd1c18 (ns)
    :header-rows: 1
 
    * - Mode
@@ -473,34 +473,36 @@ the abstract with one pin moved, and on one with the size changed.
      - Hold typical
      - Hold fast
    * - ``func``
-     - -0.034
-     - +1.800
-     - +2.440
-     - +0.156
-     - +0.137
-     - +0.065
+     - +0.006
+     - +1.630
+     - +2.399
+     - +0.069
+     - +0.072
+     - +0.053
    * - ``shift``
-     - +22.296
-     - +25.115
-     - +26.696
-     - +0.156
-     - +0.117
-     - +0.055
+     - +22.716
+     - +25.323
+     - +26.791
+     - +0.069
+     - +0.072
+     - +0.053
    * - ``mbist``
-     - -0.034
-     - +1.800
-     - +2.440
-     - +0.156
-     - +0.137
-     - +0.065
+     - +0.006
+     - +1.630
+     - +2.399
+     - +0.069
+     - +0.072
+     - +0.053
 
-These are the layout tool's figures with the hand-off SPEF. They are within
-0.04 ns of those at the end of the layout's ECO stage, which times both
-corners in one session. Sign-off extracts and times the same layout on its
-own and reads +0.315 ns setup at slow in ``func`` and +0.066 ns hold at fast
-in ``shift`` (*Saluda-SCE*, *Targets and results*), so the layout tool reads
-the hand-off SPEF and SDC up to 0.35 ns more pessimistically at slow than
-sign-off reads the layout.
+These are the layout tool's figures with the hand-off SPEF. Setup at slow
+and fast and hold at slow are within 0.01 ns of those at the end of the
+layout's ECO stage, which times both corners in one session. Hold at fast
+reads +0.053 ns here against +0.006 ns at the end of the ECO stage. Sign-off
+extracts and times the same layout on its own and reads +0.327 ns setup at
+slow in ``func`` and +0.085 ns hold at fast in ``shift`` and ``func``
+(*Saluda-SCE*, *Targets and results*), so the layout tool reads the hand-off
+SPEF and SDC about 0.32 ns more pessimistically at slow than sign-off reads
+the layout.
 
 Not read back: the SPEF is not compared with sign-off's extraction, the
 Liberty models are not checked against flat timing of a chip, the LEF is not

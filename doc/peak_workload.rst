@@ -11,10 +11,10 @@ pursuit datapath and the pass-through bus repeat their highest sustained
 switching frame after frame.
 
 The pursuit of a steady frame is the phase of highest power. In the whole
-run of ``make signoff`` at commit dcf273a it draws 99.35 mW at the typical
-corner by ``power/run_power.sh``, which is 3.63 times the nominal workload's
-frame average, and 109.9 mW by the sign-off power check over the window
-that sets the grid's power.
+run of ``make signoff`` of commit 7fd1c18 (release 1.0) it draws 102.33 mW
+at the typical corner by ``power/run_power.sh``, which is 3.52 times the
+nominal workload's frame average, and 112.92 mW by the sign-off power check
+over the window that sets the grid's power.
 
 Stimulus
 --------
@@ -229,21 +229,23 @@ run. At the frozen RTL it gives the windows below, which repeat every
 
 Frame 2's pursuit thus runs from 658,797 ns to 667,644 ns of the RTL run.
 In the netlist run of ``power/run_power.sh`` it runs from 658,770 ns to
-667,617 ns. The sign-off window lies inside both, so it covers about 1,198
-of the 1,204 pursuit cycles and nothing of the correlation. After a change
-to the design or to the case, run ``tests/peak/run_window.sh`` again and
-move the window so that it stays inside the pursuit in both runs.
+667,617 ns (``make signoff`` of commit 7fd1c18). The sign-off window lies
+inside both, so it covers about 1,198 of the 1,204 pursuit cycles and
+nothing of the correlation. After a change to the design or to the case,
+run ``tests/peak/run_window.sh`` again and move the window so that it stays
+inside the pursuit in both runs.
 
 Power
 -----
 
 The figures below are the output of ``power/run_power.sh`` in the whole run
-of ``make signoff`` at commit dcf273a (RTL 20c4786). The script simulates
-frame 2 of each workload on the final netlist without delays and reads the
-activity into the routed layout, with extracted parasitics, at the typical
-corner (1.2 V, 25 C). The layout of commit 449d792 gave the same figures.
+of ``make signoff`` of commit 7fd1c18 (release 1.0, RTL 20c4786). The script
+simulates frame 2 of each workload on the final netlist without delays and
+reads the activity into the routed layout, with extracted parasitics, at the
+typical corner (1.2 V, 25 C). On the layout of commit dcf273a the same script
+read 99.35 mW in the peak pursuit and 27.40 mW in the nominal frame.
 
-.. list-table:: Power by window (``make signoff``, commit dcf273a, typical)
+.. list-table:: Power by window (``make signoff``, commit 7fd1c18, typical)
    :header-rows: 1
 
    * - Window
@@ -254,31 +256,31 @@ corner (1.2 V, 25 C). The layout of commit 449d792 gave the same figures.
      - Peak / nominal
    * - Correlation
      - 4,239
-     - 47.79
+     - 48.71
      - 4,239
-     - 51.81
+     - 52.61
      - 1.08
    * - Pursuit
      - 454
-     - 92.75
+     - 95.80
      - 1,204
-     - 99.35
+     - 102.33
      - 1.07
    * - Frame
      - 27,864
-     - 27.40
+     - 29.05
      - 27,648
-     - 32.47
-     - 1.19
+     - 34.04
+     - 1.17
 
-The peak workload's power is that of its pursuit, 99.35 mW, which is 3.63
-times the nominal workload's frame average of 27.40 mW (both from the run
+The peak workload's power is that of its pursuit, 102.33 mW, which is 3.52
+times the nominal workload's frame average of 29.05 mW (both from the run
 above). Phase for phase the peak draws 1.08 times the nominal power in the
 correlation and 1.07 times in the pursuit (same run). The nominal pursuit
 is short (454 cycles for five taps), so the workloads differ more in how
 long the pursuit lasts than in its power.
 
-.. list-table:: Power by group, mW (``make signoff``, commit dcf273a, typical)
+.. list-table:: Power by group, mW (``make signoff``, commit 7fd1c18, typical)
    :header-rows: 1
 
    * - Window
@@ -287,28 +289,28 @@ long the pursuit lasts than in its power.
      - Clock
      - SRAMs
    * - Nominal, pursuit
-     - 22.38
-     - 13.48
-     - 21.64
-     - 35.24
+     - 23.09
+     - 13.16
+     - 24.28
+     - 35.26
    * - Peak, correlation
-     - 20.27
-     - 10.19
-     - 19.54
+     - 20.24
+     - 9.99
+     - 20.57
      - 1.81
    * - Peak, pursuit
-     - 24.84
-     - 16.55
-     - 21.67
-     - 36.29
+     - 25.55
+     - 16.17
+     - 24.31
+     - 36.31
 
-In the same run the sign-off power check reads 109.9 mW over the window of
-``signoff/saluda.toml``, 10.6% above ``power/run_power.sh``, and the
-sign-off IR check finds a static drop of 0.67% on VDD and 0.59% on VSS at
-the peak, against 1.6%. The grid report scales the sign-off IR solution
-to 1.25 times 109.81 mW and gives the tap currents and current densities
-at that load (``runs/grid.rst``, and the supply section of the integration
-notes).
+In the same run the sign-off power check reads 112.92 mW over the window of
+``signoff/saluda.toml``, 10.3% above ``power/run_power.sh``, and the
+sign-off IR check finds a static drop of 0.87% on VDD and 0.78% on VSS at
+the peak, against 1.6%. The grid report scales the sign-off instance powers
+to 1.25 times 112.92 mW, solves the grid and gives the tap currents and
+current densities at that load (*Saluda-SCE power grid*, and the supply
+section of the integration notes).
 
 Limits of the figures
 ---------------------
@@ -319,8 +321,8 @@ Limits of the figures
   for. Averaged over the frame, the correlation and pursuit alone give
   0.85 mW of SRAM power in the nominal frame and 1.86 mW in the peak frame
   (run above), but the frame windows report 0.16 mW and 0.39 mW. With the
-  nominal frame raised by the missing 0.69 mW the multiple would be 3.54
-  instead of 3.63. The cause has not been traced.
+  nominal frame raised by the missing 0.69 mW the multiple would be 3.44
+  instead of 3.52. The cause has not been traced.
 * The search counted toggles at RTL without delays, and the SRAM power was
   not part of its fitness. It ran before commit 20c4786 split the multiply
   and magnitude stages and has not been repeated on the frozen RTL. The

@@ -881,26 +881,26 @@ The other parts follow from the same 40 mA:
      - Measured
    * - North pads, VDD and VSS, 3 each
      - 40 mA
-     - 15.9 to 34.4 mA
+     - 15.8 to 34.1 mA
    * - South pads, VDD and VSS, 2 each
      - 40 mA
-     - 18.8 to 26.8 mA
+     - 18.6 to 26.6 mA
    * - TopMetal1, worst
      - 6.7 mA/um (63% of the allowed)
-     - 4.23 mA/um (40.3%)
+     - 4.18 mA/um (39.8%)
    * - TopVia1, worst
      - 40 mA over three crossings (76%)
-     - 30.8%
+     - 30.5%
    * - Metal5, worst
      - 20 mA over five straps (95%)
-     - 78.1%
+     - 77.3%
    * - Worst static drop
      - 24 mV
-     - 14.1 mV (VDD), 12.5 mV (VSS)
+     - 14.0 mV (VDD), 12.3 mV (VSS)
 
-The measured figures are those of the layout of commit 046b140 at 1.25 x
-114.05 mW, by the grid report on that layout's sign-off run (``--only
-power,ir,slack,clocks,crossings``). The peak came out near the top of the
+The measured figures come from ``make signoff`` of commit 7fd1c18 (release
+1.0) at 1.25 x 112.92 mW, by the grid report that it runs on the sign-off
+IR folder and the final DEF. The peak came out near the top of the
 estimate, but the two south pads of a rail deliver 37% (VDD) and 41% (VSS)
 of its current, not 60%, and the north-middle pads carry the most. The power
 grid notes (*Saluda-SCE power grid*) give every pad, layer and map, how the
@@ -950,19 +950,19 @@ mapped as well.
    * - Workload
      - Power
    * - Nominal (``+test=nominal``), frame average
-     - 27.4 mW
+     - 29.0 mW
    * - Nominal (``+test=nominal``), pursuit phase
-     - 92.8 mW
+     - 95.8 mW
    * - Peak (``+test=peak``), pursuit phase
-     - 99.4 mW
+     - 102.3 mW
    * - Peak (``+test=peak``), correlation phase
-     - 51.8 mW
+     - 52.6 mW
    * - Peak as a multiple of nominal
-     - 3.63 (peak pursuit over the nominal frame average); 1.07 phase for
+     - 3.52 (peak pursuit over the nominal frame average); 1.07 phase for
        phase
 
-These figures come from ``power/run_power.sh`` on the final netlist of the
-layouts of commits 449d792 and dcf273a (both gave the same figures), with
+These figures come from ``power/run_power.sh`` on the final netlist of
+``make signoff`` of commit 7fd1c18 (release 1.0), with
 extracted parasitics at the typical corner and activity from a simulation of
 frame 2 of each run. The SRAM power is the
 kit's Liberty data. The stimulus as handed over, its replay, the power window

@@ -10,7 +10,8 @@ to nothing else inside the outline. The grid is sized for 1.25 times the
 power of the peak workload (*Saluda-SCE peak workload*).
 
 Every figure below names its run. The grid itself has been unchanged since
-commit 655384d, and the figures come from the layout of commit 046b140.
+commit 655384d, and the figures come from ``make signoff`` of commit 7fd1c18
+(release 1.0) unless a figure names another run.
 
 .. list-table::
    :header-rows: 1
@@ -18,17 +19,20 @@ commit 655384d, and the figures come from the layout of commit 046b140.
 
    * - Run
      - What was run
-   * - *Run 046b140*
-     - The layout of commit 046b140, the sign-off run
-       ``--only power,ir,slack,clocks,crossings`` on it, and
-       ``power/grid_report.py`` on that run's ``ir`` folder and the layout's
-       final DEF, with the default macro model (``terminal``)
+   * - *Run 7fd1c18*
+     - ``make signoff`` of commit 7fd1c18 (release 1.0) from a clean
+       checkout, with the whole sign-off and ``power/grid_report.py`` on that
+       run's ``ir`` folder and the final DEF, with the default macro model
+       (``terminal``)
    * - *Run 046b140, spread*
-     - The same inputs to the grid report, with ``--macro-load spread``
+     - The layout of commit 046b140, the sign-off run
+       ``--only power,ir,slack,clocks,crossings`` on it, and the grid report
+       on that run's ``ir`` folder and the layout's final DEF, with
+       ``--macro-load spread``
    * - *Run dcf273a*
      - The whole ``make signoff`` of commit dcf273a, with 2 um Metal5 straps
        and the south pads over the bank row, and the grid report of that
-       time (*Power grid: per-tap currents, current density and IR drop*)
+       time (*Grid closure: current density at the supply taps*, old method)
 
 Grid structure
 --------------
@@ -151,24 +155,25 @@ The peak is the higher of two figures for the pursuit of ``+test=peak``, the
 phase of highest sustained power, at the typical corner (1.2 V, 25 C):
 
 * the sign-off power check, over the power window of the sign-off
-  configuration, 114.05 mW (run 046b140), and
-* ``power/run_power.sh``, over the pursuit of frame 2, 99.35 mW (run
-  dcf273a, not repeated on the layout of commit 046b140).
+  configuration, 112.92 mW (run 7fd1c18), and
+* ``power/run_power.sh``, over the pursuit of frame 2, 102.33 mW (run
+  7fd1c18).
 
-The grid is therefore sized for 1.25 x 114.05 = 142.56 mW, which is
-118.80 mA a rail at 1.2 V. The grid report scales the instance powers of the
+The grid is therefore sized for 1.25 x 112.92 = 141.15 mW, which is
+117.62 mA a rail at 1.2 V. The grid report scales the instance powers of the
 sign-off run by one factor to that total, so the spread of power over the die
 is the sign-off workload's. On the layout of commit dcf273a the sign-off
 power check read 109.9 mW, and the grid record of that run sized for
-1.25 x 109.81 mW.
+1.25 x 109.81 mW. On the layout of commit 046b140 it read 114.05 mW, and the
+spread run below sized for 1.25 x 114.05 = 142.56 mW.
 
 Pads and straps
 ~~~~~~~~~~~~~~~
 
-* **Pads.** Five pads share a rail's 118.8 mA, 23.8 mA each on average. The
+* **Pads.** Five pads share a rail's 117.6 mA, 23.5 mA each on average. The
   share follows where the load lies, so each pad and the grid under it are
   sized for 40 mA, 1.7 times the mean. The most heavily loaded pad carries
-  34.4 mA (VSS, north middle).
+  34.1 mA (VSS, north middle).
 * **TopMetal1.** A pad sits on one strap at the die edge, so its whole
   current leaves on that 6 um strap towards the core. The strap carries
   6 x 10.5 = 63 mA, and 40 mA puts it at 6.7 mA/um, 63% of the allowed.
@@ -186,7 +191,7 @@ Pads and straps
   The corner pads in the north and the corridor pads in the south meet five
   dense straps of their rail within 117 um, and the north-middle pads, which
   stand over the header store, meet ten SRAM straps within its 118.78 um.
-* **Via4.** A 64x64 bank draws 4.5 mA at the sizing load (run 046b140) and
+* **Via4.** A 64x64 bank draws 4.5 mA at the sizing load (run 7fd1c18) and
   has 276 Via4 arrays on VDD, so Via4 is far from its limit.
 * **Followpins.** A 0.44 um rail carries 0.31 mA. It meets a via stack of
   its rail every 60 um, so it carries the current of at most 30 um of row
@@ -195,7 +200,7 @@ Pads and straps
 Supply pads
 -----------
 
-.. list-table:: Supply pads and their currents (mA), run 046b140
+.. list-table:: Supply pads and their currents (mA), run 7fd1c18
    :header-rows: 1
 
    * - Pad
@@ -207,46 +212,46 @@ Supply pads
      - VSS at 1.25 x peak
    * - North, west
      - 353.16
-     - 20.69
-     - 25.86
+     - 20.52
+     - 25.65
      - 443.16
-     - 15.49
-     - 19.37
+     - 15.36
+     - 19.20
    * - North, middle
      - 1,133.16
-     - 26.33
-     - 32.91
+     - 26.04
+     - 32.55
      - 1,043.16
-     - 27.51
-     - 34.39
+     - 27.25
+     - 34.06
    * - North, east
      - 1,853.16
-     - 12.74
-     - 15.93
+     - 12.60
+     - 15.75
      - 1,763.16
-     - 13.26
-     - 16.58
+     - 13.11
+     - 16.39
    * - South, west
      - 113.16
-     - 20.25
-     - 25.31
+     - 20.07
+     - 25.09
      - 203.16
-     - 21.44
-     - 26.80
+     - 21.26
+     - 26.57
    * - South, east
      - 2,093.16
-     - 15.03
-     - 18.79
+     - 14.87
+     - 18.58
      - 2,003.16
-     - 17.32
-     - 21.66
+     - 17.12
+     - 21.40
    * - All five
      -
-     - 95.04
-     - 118.80
+     - 94.10
+     - 117.62
      -
-     - 95.04
-     - 118.80
+     - 94.10
+     - 117.62
 
 Every pad is 30 x 30 um on TopMetal1 at the die edge, from its centre x
 minus 15 um to plus 15 um. The north pads span y = 1,451.76 to 1,481.76 um
@@ -259,7 +264,9 @@ pad moves on to the next VSS strap, so the pads of the two rails stand
 row of south signal pins (Metal2, x = 1,986.24 to 2,173.44 um).
 
 With the spread model (run 046b140, spread) the currents shift between pads
-by up to 6.2 mA, and no pad carries more than 34.4 mA either way.
+by up to 6.2 mA against the terminal model on the same layout, and no pad
+carries more than 34.4 mA with either model there. The spread model was not
+run on the layout of commit 7fd1c18.
 
 Landing TopMetal2
 ~~~~~~~~~~~~~~~~~
@@ -268,8 +275,8 @@ Land a TopVia2 array on each pad from a TopMetal2 strap of its rail. TopVia2
 cuts are 0.9 um at a 1.96 um pitch with 0.5 um of enclosure, so a pad takes
 15 x 15 cuts. Use the whole array. Each cut allows 7 mA at 70% of the LEF
 limit, so five cuts would carry the largest pad current, but each cut is
-2.2 ohms. The full array is 9.8 milliohms, 0.34 mV at 34.4 mA. The TopMetal2
-that feeds a pad needs at least 3.1 um of width for 34.4 mA at 11.2 mA/um,
+2.2 ohms. The full array is 9.8 milliohms, 0.33 mV at 34.1 mA. The TopMetal2
+that feeds a pad needs at least 3.0 um of width for 34.1 mA at 11.2 mA/um,
 more where a strap feeds several pads.
 
 The pads of both rails share the same 30 um band along each edge, so a
@@ -300,18 +307,18 @@ measured drop changes with the layout.
      - VDD
      - VSS
      - Limit
-   * - Run 046b140, sign-off ``ir`` check
-     - peak, 114.05 mW
-     - 10.48 mV (0.87%)
-     - 9.44 mV (0.79%)
+   * - Run 7fd1c18, sign-off ``ir`` check
+     - peak, 112.92 mW
+     - 10.40 mV (0.87%)
+     - 9.40 mV (0.78%)
      - 19.2 mV
-   * - Run 046b140, grid report
-     - 1.25 x peak, 142.56 mW
-     - 14.10 mV (1.18%)
-     - 12.52 mV (1.04%)
+   * - Run 7fd1c18, grid report
+     - 1.25 x peak, 141.15 mW
+     - 14.00 mV (1.17%)
+     - 12.35 mV (1.03%)
      - 24 mV
    * - Run 046b140, spread, grid report
-     - 1.25 x peak, 142.56 mW
+     - 1.25 x 114.05 mW
      - 18.68 mV (1.56%)
      - 15.98 mV (1.33%)
      - 24 mV
@@ -326,16 +333,18 @@ measured drop changes with the layout.
      - 8.83 mV
      - 24 mV
 
-In run 046b140 the worst drop lies around the sidelobe tables in the middle
-of the south tier, the part of the die farthest from any pad. On VDD it is
-at (989.5, 381.6) um by the grid report and at (996.4, 381.4) um by
-sign-off, and on VSS at (766.8, 378.2) um and (668.9, 491.8) um. It is
-higher than in run dcf273a because the south pads now stand in the
-corridors, farther from the middle of the south tier, and because the
-sign-off power rose from 109.9 to 114.05 mW. At the peak itself the grid
-report reads 11.28 mV (VDD) and 10.01 mV (VSS), 6 to 8% above the sign-off
-solver on the same instance powers. The spread model keeps the current of
-each SRAM on its own ports, and so it gives the upper bound.
+In run 7fd1c18 the worst drop lies in the middle of the south tier, the
+part of the die farthest from any pad. On VDD it is at (989.5, 381.6) um by
+the grid report and at (996.4, 381.4) um by sign-off, in the pursuit hub
+below the west sidelobe table. On VSS it is at (840.2, 181.7) um by the grid
+report, in the channel of slice 2, and at (668.9, 491.8) um by sign-off,
+beside the west sidelobe table. It is higher than in run dcf273a because the
+south pads now stand in the corridors, farther from the middle of the south
+tier, and because the sign-off power rose from 109.9 to 112.92 mW. At the
+peak itself the grid report reads 11.20 mV (VDD) and 9.88 mV (VSS), 5 to 8%
+above the sign-off solver on the same instance powers. The spread model
+keeps the current of each SRAM on its own ports, and so it gives the upper
+bound.
 
 Current density
 ---------------
@@ -347,23 +356,23 @@ Current density
    * - Layer
      - Run dcf273a, VDD
      - Run dcf273a, VSS
-     - Run 046b140, VDD
-     - Run 046b140, VSS
+     - Run 7fd1c18, VDD
+     - Run 7fd1c18, VSS
    * - Metal1
      - 163.0% in 22 rail stretches that reach no via, 72.4% elsewhere
      - 70.4%
-     - 66.3%
-     - 64.4%
+     - 65.7%
+     - 63.4%
    * - Via1
      - not reported
      - not reported
      - 8.7%
-     - 7.7%
+     - 7.6%
    * - Metal2
      - not reported
      - not reported
+     - 4.0%
      - 4.1%
-     - 4.2%
    * - Via2
      - not reported
      - not reported
@@ -377,46 +386,46 @@ Current density
    * - Via3
      - not reported
      - not reported
-     - 7.6%
+     - 7.5%
      - 7.1%
    * - Metal4 (grid)
      - not reported
      - not reported
      - 4.6%
-     - 4.3%
+     - 4.2%
    * - Metal4 (SRAM supply pins)
      - 50.8% at 1.25 x 99.35 mW
      - 80.5% at 1.25 x 99.35 mW
-     - 84.0%
-     - 87.6%
+     - 83.0%
+     - 86.8%
    * - Via4
      - not reported
      - not reported
-     - 19.3%
-     - 11.9%
+     - 19.1%
+     - 11.8%
    * - Metal5
      - 97.5%
      - 93.3%
-     - 78.1%
-     - 59.8%
+     - 77.3%
+     - 59.1%
    * - TopVia1
      - 119.9%, one cut over
      - 87.4%
-     - 30.3%
-     - 30.8%
+     - 30.0%
+     - 30.5%
    * - TopMetal1
      - 43.7%
      - 32.8%
-     - 40.3%
-     - 38.7%
+     - 39.8%
+     - 38.3%
 
-Run 046b140 has no item over the limit on any layer. The figures of run
+Run 7fd1c18 has no item over the limit on any layer. The figures of run
 dcf273a come from the earlier grid report, which scaled the sign-off
 solver's own branch currents to 1.25 x 109.81 mW instead of solving the
 grid. Those currents did not meet Kirchhoff's law on short rail stretches,
 which gave the Metal1 items over the limit. The present report solves the
-extracted grid directly, and its worst residual is 1.8e-12 A, 1.5e-11 of the
-load (run 046b140). The SRAM pin figures of run dcf273a were recorded at
+extracted grid directly, and its worst residual is 1.6e-12 A, 1.4e-11 of the
+load (run 7fd1c18). The SRAM pin figures of run dcf273a were recorded at
 1.25 times the own power figure, and at 1.25 x 109.81 mW they would be 56%
 and 89%.
 
@@ -428,21 +437,22 @@ the corridors, over standard-cell rows and the dense Metal5. Over the bank
 row a south pad's current reached the grid only through the SRAM straps and
 the banks' own Metal4 supply pins. The south pads carried 58.0 mA (VDD)
 and 65.1 mA (VSS) of each rail's 114.4 mA in run dcf273a, and they carry
-44.1 mA and 48.5 mA of 118.8 mA in run 046b140.
+43.7 mA and 48.0 mA of 117.6 mA in run 7fd1c18.
 
 The highest figures are now those of the header store's Metal4 supply pins
-under the north-middle pads (84.0% on VDD at (1,126.8, 1,443.0) um, 87.6% on
-VSS at (1,045.0, 1,416.6) um). The header store draws nothing in the power
-window. Its pins carry current from the pad towards the logic around it,
-because the terminal model joins the ports of each SRAM pin inside the
-macro. With the spread model, in which the ports are joined only through the
-grid, those pins read 24.3% and 24.6%. Metal5 then reads 63.7% and 59.3%,
-TopVia1 20.9% and 28.1%, and Metal1 72.9% and 59.7% (run 046b140, spread).
+under the north-middle pads (83.0% on VDD at (1,126.8, 1,443.0) um, 86.8% on
+VSS at (1,045.0, 1,416.6) um, run 7fd1c18). The header store draws nothing
+in the power window. Its pins carry current from the pad towards the logic
+around it, because the terminal model joins the ports of each SRAM pin
+inside the macro. With the spread model, in which the ports are joined only
+through the grid, those pins read 24.3% and 24.6% on the layout of commit
+046b140. Metal5 then reads 63.7% and 59.3%, TopVia1 20.9% and 28.1%, and
+Metal1 72.9% and 59.7% (run 046b140, spread).
 
 Maps
 ----
 
-The maps are drawn by ``power/grid_report.py`` in run 046b140 and copied
+The maps are drawn by ``power/grid_report.py`` in run 7fd1c18 and copied
 into ``runs/grid``. North is up. Each pad is outlined and labelled with its
 current at 1.25 x peak, and the worst spot is ringed.
 
@@ -450,27 +460,27 @@ current at 1.25 x peak, and the worst spot is ringed.
    :width: 100%
    :alt: VDD static drop map at 1.25 x peak
 
-   VDD static drop at 1.25 x peak, 0 to 24 mV (run 046b140)
+   VDD static drop at 1.25 x peak, 0 to 24 mV (run 7fd1c18)
 
 .. figure:: ../runs/grid/ir_VSS.png
    :width: 100%
    :alt: VSS static drop map at 1.25 x peak
 
-   VSS static drop at 1.25 x peak, 0 to 24 mV (run 046b140)
+   VSS static drop at 1.25 x peak, 0 to 24 mV (run 7fd1c18)
 
 .. figure:: ../runs/grid/em_VDD.png
    :width: 100%
    :alt: VDD current density map at 1.25 x peak
 
    VDD worst current density of any layer, in % of the allowed, at
-   1.25 x peak (run 046b140)
+   1.25 x peak (run 7fd1c18)
 
 .. figure:: ../runs/grid/em_VSS.png
    :width: 100%
    :alt: VSS current density map at 1.25 x peak
 
    VSS worst current density of any layer, in % of the allowed, at
-   1.25 x peak (run 046b140)
+   1.25 x peak (run 7fd1c18)
 
 To draw them again, run the grid report on the ``ir`` folder of a sign-off
 run and the routed DEF of the same layout, as given in *Workload power and
@@ -480,12 +490,11 @@ supply grid* (*Grid report*), and copy ``ir_VDD.png``, ``ir_VSS.png``,
 Not checked
 -----------
 
-* Run 046b140 ran only the sign-off groups named above, so the layout of
-  commit 046b140 has not been through DRC, LVS or the sign-off ``grid``
-  check.
-* The own power figure was not measured again on that layout. It is lower
-  than the sign-off figure on both layouts, so it does not set the sizing
-  load.
+* The spread model was run only on the layout of commit 046b140, which went
+  through the sign-off groups named above but not through DRC, LVS or the
+  sign-off ``grid`` check. Run 7fd1c18 went through all of them.
+* The own power figure is lower than the sign-off figure on the layouts of
+  commits dcf273a and 7fd1c18, so it does not set the sizing load.
 * Density of Metal1 to TopMetal1 is not checked (see *Grid structure*).
 * Only static drop is analysed. Dynamic drop and the decoupling it needs are
   not.
