@@ -45,6 +45,18 @@ cell and no wire of Metal1 to TopMetal1 inside the outline. Reach each signal
 pin on its own layer from outside the edge, and each supply pad from a
 TopMetal2 strap through TopVia2.
 
+Fill
+~~~~
+
+The block's GDS carries filler cells but no metal, Activ or GatPoly fill, so
+the chip's fill step must fill over the block on the merged GDS. The kit's
+density rules, run by hand on the GDS of ``make signoff`` of commit 7fd1c18
+(``run_drc.py --density_only``, 7 minutes), find only minimum-density misses
+and no maximum-density miss. The block's own densities are Metal2 15.1%,
+Metal3 22.0%, Metal4 16.4%, Metal5 33.8% and TopMetal1 20.2%, against the
+minima of 35% (Metal1 to Metal5) and 25% (TopMetal1), and the 800 x 800 um
+coverage rules of Metal2 to Metal4 and the global Activ rule miss as well.
+
 Pins
 ----
 

@@ -117,8 +117,10 @@ of the macro, the TopVia1 array is narrower (1 to 5 columns).
 TopMetal1 covers 20% of the die (12 um in every 60 um), which is under the
 layer's 25% minimum density. Metal5 covers 26% of the tiers outside the
 SRAMs and 50% over them before signal wires, against its 35% minimum and 60%
-maximum. The sign-off DRC does not check density, so no density figure has
-been checked.
+maximum. The sign-off DRC does not check density. The kit's density rules,
+run by hand on the GDS of run 7fd1c18, read TopMetal1 at 20.2% and Metal5 at
+33.8% over the whole die, with only minima missed, so the chip's fill must
+cover the block.
 
 Sizing
 ------
@@ -495,7 +497,7 @@ Not checked
   sign-off ``grid`` check. Run 7fd1c18 went through all of them.
 * The own power figure is lower than the sign-off figure on the layouts of
   commits dcf273a and 7fd1c18, so it does not set the sizing load.
-* Density of Metal1 to TopMetal1 is not checked (see *Grid structure*).
+* The sign-off checks no density; the kit's density rules were run by hand only (see *Grid structure*).
 * Only static drop is analysed. Dynamic drop and the decoupling it needs are
   not.
 * The TopMetal2 and TopVia2 figures above follow from the LEF and have not

@@ -150,5 +150,5 @@ Not checked
 -----------
 
 The TopMetal1 straps cover 20% of the die against the layer's 25% minimum
-density, and the sign-off DRC run did not check density. The chip cannot fill
-TopMetal1 over the block, since the abstract blocks the layer.
+density. The sign-off DRC runs no density rules; the kit's own density run on
+the release GDS is in ``release.rst``, and the fill is left to the chip.

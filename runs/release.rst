@@ -192,5 +192,14 @@ are left out.
 Not checked
 -----------
 
-The DRC density rules were not run (TopMetal1 covers 20% of the die against
-a 25% minimum). The SRAMs are black boxes to DRC and LVS.
+The sign-off DRC runs no density rules. The kit's density rules, run by hand
+on this GDS (``run_drc.py --density_only``, 430 s), report only minimum
+densities, because the block carries no fill::
+
+    Violated rules are : {'M2Fil.h', 'TM2.c', 'M2.j', 'M4.j', 'M5.j', 'AFil.g',
+                          'M3Fil.h', 'M4Fil.h', 'TM1.c', 'M1.j', 'M3.j'}
+    TopMetal1  Density % = 20.19%  [Min = 25.00%,  Max = 70.00%]
+    Metal5     Density % = 33.82%  [Min = 35.00%,  Max = 60.00%]
+
+No maximum-density rule is broken. The fill is left to the chip. The SRAMs
+are black boxes to DRC and LVS.
