@@ -578,6 +578,12 @@ reads back as written even where part of its range acts like another value
      - RW
      - 1
      - Replica seed for odd frames
+   * - 0x03C
+     - ``LIST_INFO``
+     - 4:0 ``TAPS``, 8 ``DETECTED``, 31:12 ``PEAK``
+     - RO
+     - 0
+     - The last list's figures (added in release 1.1, see below)
    * - 0x400-0x7FC
      - ``SLTAB0``
      - word ``(addr >> 2) & 255``
@@ -590,6 +596,40 @@ reads back as written even where part of its range acts like another value
      - RW
      - undefined
      - Sidelobe table 1
+
+``LIST_INFO`` (added in release 1.1; in release 1.0 the address 0x03C is not
+listed, so it reads 0 and completes with ``apb_slverr``) holds the figures of
+the last list sent:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - 4:0
+     - ``TAPS``
+     - The list's tap count, as in its header word (bits 36:32)
+   * - 8
+     - ``DETECTED``
+     - The header word's Detected bit (bit 40)
+   * - 31:12
+     - ``PEAK``
+     - ``mag(res[k0]) >> 2`` of tap 0 at its pick, the value compared with
+       ``DETECT``; 0 when the list has no tap
+
+The register takes a list's figures in the cycle in which that list's last
+word is transferred (``tap_valid``, ``tap_ready`` and ``tap_last`` high), the
+list-done event. So a read after the list-done interrupt returns the list
+that raised it, and while ``tap_ready`` holds a list the register keeps the
+previous list's figures. A list cut short by a core reset leaves no figures;
+a core reset clears the register to 0, so the first read after it returns 0
+until the next list is done. The core samples a register for an APB read in
+the ``clk`` cycle in which the read's command arrives from the handshake; a
+read sampled in the cycle of the list-done event returns the previous list's
+figures, and one sampled in any later cycle the new ones. As for every
+register, a write to it completes without effect and an access during core
+reset completes with ``apb_slverr``.
 
 ``IRQ_STATUS`` events: list done when a list's last word is transferred;
 overrun when a window is skipped or discarded; lock and lost on the mode
@@ -638,7 +678,10 @@ Where requests meet
      - That window is discarded with overrun; the list is sent whole later
    * - Core reset during a list
      - The list ends without ``tap_last``; the next list starts with a header
-       word
+       word; ``LIST_INFO`` reads 0 until a list is done
+   * - ``LIST_INFO`` read sampled in the cycle of the list-done event
+     - Returns the previous list's figures (0 after a core reset); the next
+       read returns the new list's
 
 Memory BIST
 -----------
