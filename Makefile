@@ -165,6 +165,9 @@ FORCE:
 # Back end: clock tree, routing, GDS and hand-off views
 include flow/backend.mk
 
+# Functional ECO 1 on the routed database
+include flow/eco1.mk
+
 # Continuous integration
 # Sources, bench and mutants by sign-off, the model's own checks, the flow through placement with its
 # checks and equivalence, and the early sign-off of the placed design's constraints.

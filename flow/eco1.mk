@@ -1,0 +1,75 @@
+# Functional ECO 1: LIST_INFO on the routed release 1.0 database
+
+ECO1_DIR = $(BUILD)/eco1
+ECO1_SRC = $(ECO1_DIR)/src
+ECO1_SYNTH_DIR = $(ECO1_DIR)/synth
+ECO1_SYNTH = $(ECO1_SYNTH_DIR)/$(TOP).v
+ECO1_LAYOUT = $(ECO1_DIR)/layout
+ECO1_FINAL = $(ECO1_LAYOUT)/10_final.odb
+ECO1_GDS_DIR = $(ECO1_DIR)/gds
+ECO1_PATCHES = $(sort $(wildcard eco/*.patch))
+ECO1_COPIED = rtl model tb tests constraints
+ECO1_RTL = $(addprefix $(ECO1_SRC)/,$(RTL_FILES))
+ECO1_CONFIG = signoff/saluda_eco1.toml
+ECO1_SIGNOFF = signoff run $(ECO1_CONFIG)
+ECO1_SIGNOFF_OUT = $(BUILD)/signoff/saluda_eco1
+
+.PHONY: eco1-src eco1-synth eco1 eco1-gds eco1-signoff eco1-own-checks ci-eco1
+
+# Patched copy of the sources
+# The patches apply to a copy, so that rtl/, model/ and tb/ stay those of release 1.0. The model's
+# cases are generated again in the copy, since the patched model writes the register's figures too.
+eco1-src: $(ECO1_SRC)/.done
+
+$(STAMP_DIR)/eco1_src.hash: STAMP_TEXT = $(ECO1_PATCHES)
+$(STAMP_DIR)/eco1_src.hash: $(ECO1_PATCHES) $(shell find $(ECO1_COPIED) -type f 2>/dev/null | sort) FORCE
+	$(hash_stamp)
+
+$(ECO1_SRC)/.done: $(STAMP_DIR)/eco1_src.hash
+	@rm -rf $(ECO1_SRC) && mkdir -p $(ECO1_SRC)
+	@cp -r $(ECO1_COPIED) $(ECO1_SRC)/
+	@for patch in $(ECO1_PATCHES); do \
+		echo "eco1: applying $$patch"; \
+		patch -s -p1 -d $(ECO1_SRC) --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	@echo "eco1: cases from the patched model"
+	@cd $(ECO1_SRC) && python3 model/gen_cases.py > gen_cases.log 2>&1 || { tail -n 20 gen_cases.log; exit 1; }
+	@touch $@
+
+# Synthesis of the patched copy, with the block's own script and constraints
+eco1-synth: $(ECO1_SYNTH)
+
+$(ECO1_SYNTH): $(ECO1_SRC)/.done tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
+	@mkdir -p $(ECO1_SYNTH_DIR)
+	@echo "eco1: synthesis of the patched copy"
+	@printf '%s\n' $(ECO1_RTL) > $(ECO1_SYNTH_DIR)/files.txt
+	@$(SYNTH) -top $(TOP) -files $(ECO1_SYNTH_DIR)/files.txt -sdc $(FLOW_SDC) -out $(ECO1_SYNTH_DIR) -threads $(THREADS) \
+		> $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
+	@grep -h "^cells\|^area\|worst slack" $(ECO1_SYNTH_DIR)/results.txt
+
+# The ECO on the routed, timing-ECO'd database of release 1.0
+eco1: $(ECO1_FINAL)
+
+$(STAMP_DIR)/eco1.hash: flow/eco1.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) $(ECO1_SYNTH) FORCE
+	$(hash_stamp)
+$(ECO1_FINAL): $(STAMP_DIR)/eco1.hash
+	@mkdir -p $(ECO1_LAYOUT)
+	@echo "layout: eco1"
+	@FLOW_DIR=$(ECO1_LAYOUT) FLOW_START_DIR=$(LAYOUT_DIR) FLOW_NETLIST=$(ECO1_SYNTH) FLOW_SDC=$(FLOW_SDC) \
+		THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/eco1.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 \
+		|| { tail -n 30 $(ECO1_LAYOUT)/eco1.log; echo "layout: eco1 failed, see $(ECO1_LAYOUT)/eco1.log"; exit 1; }
+	@grep -h "^eco1:\|^timing" $(ECO1_LAYOUT)/eco1.log
+
+# GDS of the ECO
+eco1-gds: $(ECO1_GDS_DIR)/$(TOP).gds
+
+$(ECO1_GDS_DIR)/$(TOP).gds: flow/gds.py flow/gds_layers.map $(ECO1_FINAL)
+	@mkdir -p $(ECO1_GDS_DIR)
+	@python3 flow/gds.py --def $(ECO1_LAYOUT)/10_final.def --map flow/gds_layers.map --top $(TOP) --out $@ \
+		$(addprefix --lef ,$(GDS_LEFS)) $(addprefix --gds ,$(GDS_CELLS)) > $(ECO1_GDS_DIR)/gds.log 2>&1 \
+		|| { cat $(ECO1_GDS_DIR)/gds.log; exit 1; }
+	@grep "^gds:" $(ECO1_GDS_DIR)/gds.log
+
+# Sources, bench and mutants of the ECO's configuration, for CI
+ci-eco1: eco1-src
+	@$(ECO1_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_ci_eco1
