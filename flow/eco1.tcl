@@ -119,6 +119,11 @@ proc leave_net {term} {
     if {$held} { $net setDoNotTouch 1 }
 }
 
+# Name an instance as the database names those read from the netlist, with escaped brackets
+proc escaped {name} {
+    string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]
+}
+
 # Take in the patch
 # The patch file holds the cones of the new and changed registers from the patched netlist, with
 # their boundaries named by register pin or port of the frozen design.
@@ -134,7 +139,7 @@ while {[gets $patch line] >= 0} {
     switch [lindex $words 0] {
         register {
             lassign $words - name master
-            set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flops $master]] $name]
+            set inst [odb::dbInst_create $block [$db findMaster [dict get $scan_flops $master]] [escaped $name]]
             lappend new_registers $inst
             lappend new_cells $inst
         }
@@ -148,7 +153,7 @@ while {[gets $patch line] >= 0} {
         }
         share {
             lassign $words - name pin
-            dict set shared $name $pin [lrange $words 3 end]
+            dict set shared [escaped $name] $pin [lrange $words 3 end]
         }
         rewire {
             lassign $words - name pin kind
@@ -198,9 +203,6 @@ while {[llength $nets]} {
 }
 set removed [lsort -unique $removed]
 puts "eco1: [llength $removed] dead gates removed"
-set report [open $stage_dir/eco1_removed.txt w]
-puts $report [join $removed "\n"]
-close $report
 
 # Place each new cell at the centre of what it connects to
 # On a new net that is every other pin, and on a net of the frozen design only its driver, so that a
@@ -260,12 +262,18 @@ set unchanged [lmap name $old_insts { expr {[$block findInst $name] ne "NULL" ? 
 set statuses {}
 foreach name $unchanged { dict set statuses $name [[$block findInst $name] getPlacementStatus] }
 proc legalize_new {} {
-    global unchanged statuses block max_displacement
+    global unchanged statuses block max_displacement places_before
     lock_cells $unchanged LOCKED
     global_connect
     detailed_placement -max_displacement $max_displacement
     dict for {name status} $statuses { [$block findInst $name] setPlacementStatus $status }
     check_placement
+    foreach name $unchanged {
+        set inst [$block findInst $name]
+        if {[list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]] ne [dict get $places_before $name]} {
+            puts "eco1: moved [$inst getName] [dict get $statuses $name] [dict get $places_before $name] to [$inst getLocation]"
+        }
+    }
 }
 legalize_new
 
@@ -502,8 +510,8 @@ extract_all eco1_routed
 report_corners $stage_dir/eco1_routed.rpt
 
 # Repair on the extracted wires
-# Every unchanged cell is held, so that only new cells are sized and the frozen placement and tree
-# stay as they were. The new read path spans the spread configuration registers, and sizing alone
+# Every unchanged cell is held and locked, so that only new cells are sized and the frozen placement
+# and tree stay as they were; repair legalizes its buffers and would otherwise nudge neighbours. The new read path spans the spread configuration registers, and sizing alone
 # left its long wires 0.1 ns short at slow, so repair may also buffer; the new buffers are new cells.
 # A round routes what it changed and extracts again.
 set eco_repair_rounds 3
@@ -520,6 +528,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     set places_repair [cell_places]
     set pins_repair [net_pins]
     global_route -start_incremental
+    lock_cells $unchanged LOCKED
     repair_design
     repair_timing -setup -setup_margin 0.0
     repair_hold $eco_hold_margin
@@ -540,11 +549,32 @@ set markers [detailed_route_num_drvs]
 set antennas [check_antennas -report_file $stage_dir/10_final_antennas.rpt]
 puts "eco1: final, $markers router violations, $antennas antenna violations"
 
-# Count the change
+# Count the change, fillers aside
 set places_after [cell_places]
-set added [llength [lmap name [dict keys $places_after] { expr {[dict exists $places_before $name] ? [continue] : $name} }]]
-set gone [llength [lmap name [dict keys $places_before] { expr {[dict exists $places_after $name] ? [continue] : $name} }]]
-puts "eco1: cells $added added, $gone removed (fillers included), [llength $rerouted] nets rerouted"
+set fillers {}
+foreach place [list $places_before $places_after] {
+    dict for {name value} $place {
+        if {[lindex $value 0] in $filler_cells} { dict set fillers $name 1 }
+    }
+}
+set added {}
+dict for {name value} $places_after {
+    if {![dict exists $places_before $name] && ![dict exists $fillers $name]} { dict lappend added [lindex $value 0] $name }
+}
+set gone [lmap name [dict keys $places_before] {
+    expr {[dict exists $places_after $name] || [dict exists $fillers $name] ? [continue] : $name}
+}]
+set moved [lmap name [dict keys $places_before] {
+    expr {[dict exists $places_after $name] && ![dict exists $fillers $name]
+        && [lrange [dict get $places_before $name] 1 end] ne [lrange [dict get $places_after $name] 1 end] ? $name : [continue]}
+}]
+set count 0
+dict for {master names} $added { incr count [llength $names] }
+puts "eco1: cells $count added, [llength $gone] removed, [llength $moved] moved, [llength $rerouted] nets rerouted"
+dict for {master names} $added { puts "eco1: added [llength $names] $master" }
+set report [open $stage_dir/eco1_removed.txt w]
+puts $report [join [lsort $gone] "\n"]
+close $report
 
 # Write the layout, netlist and constraints
 close_stage 10_final
