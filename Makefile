@@ -157,8 +157,9 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 
 # The GDS and hand-off folders are named in the back end's make file, which comes below.
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) $(BUILD)/signoff_early \
-		$(BUILD)/handoff_check $(BUILD)/handoff_check_pin $(BUILD)/handoff_check_size
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) $(HANDOFF_1_0_DIR) \
+		$(BUILD)/signoff_early $(BUILD)/handoff_check $(BUILD)/handoff_check_1.0 $(BUILD)/handoff_check_pin \
+		$(BUILD)/handoff_check_size $(BUILD)/eco1
 
 FORCE:
 
@@ -177,7 +178,7 @@ CI_GROUPS = lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff ci-model ci-early signoff model-check
 
-ci: ci-model ci-signoff ci-flow ci-early
+ci: ci-model ci-signoff ci-eco1 ci-flow ci-early
 
 ci-model: model-check
 
@@ -202,20 +203,32 @@ lanes:
 xprop: $(SYNTH_NETLIST)
 	@tests/xprop/run_xprop.sh --netlist $(SYNTH_NETLIST)
 
-# Whole sign-off: the layout to GDS with its ECO, the hand-off views, the sign-off command and the own
-# checks that it does not make. Every part runs, and the target fails if any part failed.
+# Whole sign-off of release 1.1: release 1.0's layout to GDS with its timing ECO, the functional ECO on
+# it, both sets of hand-off views, the sign-off command on both configurations and the own checks that
+# it does not make on both layouts. Every part runs, and the target fails if any part failed.
 SIGNOFF_OUT = $(BUILD)/signoff/saluda
 
-.PHONY: own-checks scan-check gate-bist workload-power grid-report grid-report-fails
+.PHONY: own-checks scan-check gate-bist workload-power grid-report grid-report-fails release-1.0
 
-signoff: layout handoff
+signoff: layout handoff-1.0 eco1-gds handoff
 	@status=0; \
-	echo "signoff: whole run into $(SIGNOFF_OUT)"; \
+	echo "signoff: release 1.0 into $(SIGNOFF_OUT)"; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	echo "signoff: release 1.1 into $(ECO1_SIGNOFF_OUT)"; \
+	$(ECO1_SIGNOFF) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks eco1-own-checks || status=1; \
+	exit $$status
+
+# Release 1.0 alone, as it was signed off
+release-1.0: layout handoff-1.0
+	@status=0; \
+	echo "signoff: release 1.0 into $(SIGNOFF_OUT)"; \
 	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop handoff-check cell-report floorplan-picture
+own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop handoff-check-1.0 cell-report \
+	floorplan-picture
 
 scan-check: $(FINAL)
 	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt

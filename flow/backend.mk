@@ -7,7 +7,7 @@ GDS_DIR = $(BUILD)/gds
 HANDOFF_DIR = $(BUILD)/handoff
 FINAL = $(LAYOUT_DIR)/10_final.odb
 
-.PHONY: cts groute droute eco final gds layout handoff clock-report cell-report
+.PHONY: cts groute droute eco final gds layout clock-report cell-report
 
 # Clock tree and timing repair
 cts: $(LAYOUT_DIR)/7_cts.odb
@@ -78,33 +78,43 @@ $(GDS_DIR)/$(TOP).gds: flow/gds.py flow/gds_layers.map $(FINAL)
 	@grep "^gds:" $(GDS_DIR)/gds.log
 
 # Hand-off views
-# Every corner's Liberty comes from a session of its own, and so does each mode's SDC.
+# Every corner's Liberty comes from a session of its own, and so does each mode's SDC. The arguments
+# are the layout folder and the hand-off folder. Release 1.1's views come from the ECO's layout, in
+# flow/eco1.mk, and release 1.0's from the layout here.
 HANDOFF_VIEWS = slow typ fast abstract func shift mbist
 
-handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
-
-$(STAMP_DIR)/handoff.hash: flow/handoff.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) FORCE
-	$(hash_stamp)
-$(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.hash
-	@mkdir -p $(HANDOFF_DIR)
+define write_handoff
+	@mkdir -p $(2)
 	@for view in $(HANDOFF_VIEWS); do \
 		echo "handoff: $$view"; \
-		FLOW_VIEW=$$view FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_DIR=$(LAYOUT_DIR) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
-			FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/handoff.tcl > $(HANDOFF_DIR)/$$view.log 2>&1 \
-			|| { tail -n 20 $(HANDOFF_DIR)/$$view.log; echo "handoff: $$view failed"; exit 1; }; \
+		FLOW_VIEW=$$view FLOW_HANDOFF=$(2) FLOW_DIR=$(1) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
+			FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/handoff.tcl > $(2)/$$view.log 2>&1 \
+			|| { tail -n 20 $(2)/$$view.log; echo "handoff: $$view failed"; exit 1; }; \
 	done
-	@grep -h "^handoff: [0-9]* chains" $(HANDOFF_DIR)/abstract.log
+	@grep -h "^handoff: [0-9]* chains" $(2)/abstract.log
+endef
 
-$(HANDOFF_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP).gds
-	@mkdir -p $(HANDOFF_DIR)
+HANDOFF_1_0_DIR = $(BUILD)/handoff_1.0
+
+.PHONY: handoff-1.0
+
+handoff-1.0: $(HANDOFF_1_0_DIR)/$(TOP).lef $(HANDOFF_1_0_DIR)/$(TOP).gds
+
+$(STAMP_DIR)/handoff_1.0.hash: flow/handoff.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) FORCE
+	$(hash_stamp)
+$(HANDOFF_1_0_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff_1.0.hash
+	$(call write_handoff,$(LAYOUT_DIR),$(HANDOFF_1_0_DIR))
+
+$(HANDOFF_1_0_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP).gds
+	@mkdir -p $(HANDOFF_1_0_DIR)
 	@cp $< $@
 	@echo "handoff: $@"
 
 # Read-back of the hand-off views
 # The layout tool reads the abstract, each corner's Liberty, and the netlist with each corner's SPEF
 # and each mode's SDC. The Python part compares the abstract with the final DEF, opens the GDS and
-# gives the verdict. The arguments are the abstract to read and the folder of the read-back.
-HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+# gives the verdict. The arguments are the abstract to read, the folder of the read-back, the
+# hand-off folder, the layout folder and the GDS.
 HANDOFF_SESSIONS = abstract slow typ fast
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
@@ -113,33 +123,19 @@ define handoff_check
 	rm -f $(2)/lef_shapes.txt $(2)/liberty_*.txt $(2)/handoff_check.rpt; \
 	for session in $(HANDOFF_SESSIONS); do \
 		echo "handoff-check: $$session"; \
-		FLOW_VIEW=$$session FLOW_HANDOFF=$(HANDOFF_DIR) FLOW_HANDOFF_LEF=$(1) FLOW_CHECK=$(2) FLOW_DIR=$(LAYOUT_DIR) \
+		FLOW_VIEW=$$session FLOW_HANDOFF=$(3) FLOW_HANDOFF_LEF=$(1) FLOW_CHECK=$(2) FLOW_DIR=$(4) \
 			FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/handoff_check.tcl > $(2)/$$session.log 2>&1; \
 		echo $$? > $(2)/$$session.status; \
 	done; \
-	$(HANDOFF_PYTHON) flow/handoff_check.py --handoff $(HANDOFF_DIR) --lef $(1) --check $(2) \
-		--def $(LAYOUT_DIR)/10_final.def --gds $(GDS_DIR)/$(TOP).gds --chains $(LAYOUT_DIR)/scan_chains.txt --top $(TOP) \
+	$(HANDOFF_PYTHON) flow/handoff_check.py --handoff $(3) --lef $(1) --check $(2) \
+		--def $(4)/10_final.def --gds $(5) --chains $(4)/scan_chains.txt --top $(TOP) \
 		--sessions $(HANDOFF_SESSIONS) --report $(2)/handoff_check.rpt
 endef
 
-.PHONY: handoff-check handoff-check-fails
+.PHONY: handoff-check-1.0
 
-handoff-check: handoff
-	@$(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR))
-
-# The read-back must fail on a copy of the abstract with one pin moved, and on one with its size changed
-handoff-check-fails: handoff
-	@for fault in pin size; do \
-		folder=$(HANDOFF_CHECK_DIR)_$$fault; \
-		mkdir -p $$folder; \
-		$(HANDOFF_PYTHON) flow/handoff_break.py --fault $$fault $(HANDOFF_DIR)/$(TOP).lef $$folder/$(TOP).lef || exit 1; \
-		if { $(call handoff_check,$$folder/$(TOP).lef,$$folder); } > $$folder/run.log 2>&1; then \
-			echo "handoff-check passed the LEF with its $$fault changed"; exit 1; \
-		fi; \
-		grep "^FAIL" $$folder/run.log; \
-		grep -x "HANDOFF FAIL" $$folder/run.log || { echo "handoff-check stopped without a verdict"; exit 1; }; \
-		echo "handoff-check failed the LEF with its $$fault changed, as it must"; \
-	done
+handoff-check-1.0: handoff-1.0
+	@$(call handoff_check,$(HANDOFF_1_0_DIR)/$(TOP).lef,$(BUILD)/handoff_check_1.0,$(HANDOFF_1_0_DIR),$(LAYOUT_DIR),$(GDS_DIR)/$(TOP).gds)
 
 # Clock arrivals at one checkpoint
 CLOCK_STAGE ?= 10_final

@@ -88,3 +88,72 @@ $(ECO1_GDS_DIR)/$(TOP).gds: flow/gds.py flow/gds_layers.map $(ECO1_FINAL)
 # Sources, bench and mutants of the ECO's configuration, for CI
 ci-eco1: eco1-src
 	@$(ECO1_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_ci_eco1
+
+# Hand-off views of release 1.1, from the ECO's layout
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
+
+$(STAMP_DIR)/handoff.hash: flow/handoff.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(ECO1_FINAL) FORCE
+	$(hash_stamp)
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.hash
+	$(call write_handoff,$(ECO1_LAYOUT),$(HANDOFF_DIR))
+
+$(HANDOFF_DIR)/$(TOP).gds: $(ECO1_GDS_DIR)/$(TOP).gds
+	@mkdir -p $(HANDOFF_DIR)
+	@cp $< $@
+	@echo "handoff: $@"
+
+# Read-back of release 1.1's views
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+
+.PHONY: handoff handoff-check handoff-check-fails
+
+handoff-check: handoff
+	@$(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR),$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds)
+
+# The read-back must fail on a copy of the abstract with one pin moved, and on one with its size changed
+handoff-check-fails: handoff
+	@for fault in pin size; do \
+		folder=$(HANDOFF_CHECK_DIR)_$$fault; \
+		mkdir -p $$folder; \
+		$(HANDOFF_PYTHON) flow/handoff_break.py --fault $$fault $(HANDOFF_DIR)/$(TOP).lef $$folder/$(TOP).lef || exit 1; \
+		if { $(call handoff_check,$$folder/$(TOP).lef,$$folder,$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds); } \
+			> $$folder/run.log 2>&1; then \
+			echo "handoff-check passed the LEF with its $$fault changed"; exit 1; \
+		fi; \
+		grep "^FAIL" $$folder/run.log; \
+		grep -x "HANDOFF FAIL" $$folder/run.log || { echo "handoff-check stopped without a verdict"; exit 1; }; \
+		echo "handoff-check failed the LEF with its $$fault changed, as it must"; \
+	done
+
+# Own checks on the ECO's layout
+# The bench, its cases and the constraints come from the patched copy.
+ECO1_VERIF = $(ECO1_DIR)/verif
+
+.PHONY: eco1-scan-check eco1-gate-bist eco1-workload-power eco1-grid-report eco1-clock-report eco1-xprop
+
+eco1-own-checks: eco1-scan-check eco1-gate-bist eco1-workload-power eco1-grid-report eco1-clock-report eco1-xprop \
+	handoff-check
+
+eco1-scan-check: $(ECO1_FINAL)
+	@tests/scan/run_scan.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --chains $(ECO1_LAYOUT)/scan_chains.txt \
+		--work $(ECO1_VERIF)/scan
+
+eco1-gate-bist: $(ECO1_FINAL) eco1-src
+	@tests/gate_bist/run_gate_bist.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --sources $(ECO1_SRC) --work $(ECO1_VERIF)/gate_bist
+
+eco1-workload-power: $(ECO1_FINAL) eco1-src
+	@power/run_power.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --def $(ECO1_LAYOUT)/10_final.def --sources $(ECO1_SRC) \
+		--work $(ECO1_VERIF)/power
+
+eco1-grid-report: eco1-workload-power
+	@python3 power/grid_report.py $(ECO1_SIGNOFF_OUT)/ir --def $(ECO1_LAYOUT)/10_final.def \
+		--signoff-report $(ECO1_SIGNOFF_OUT)/report.json --power $(ECO1_VERIF)/power/power.json --out $(ECO1_VERIF)/grid
+
+eco1-clock-report: $(ECO1_FINAL)
+	@FLOW_STAGE=10_final FLOW_DIR=$(ECO1_LAYOUT) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(PNR) flow/clock_report.tcl > $(ECO1_LAYOUT)/clock_report.log 2>&1 \
+		|| { tail -n 20 $(ECO1_LAYOUT)/clock_report.log; exit 1; }
+	@cat $(ECO1_LAYOUT)/clock_10_final.rpt
+
+eco1-xprop: $(ECO1_SYNTH)
+	@tests/xprop/run_xprop.sh --netlist $(ECO1_SYNTH) --work $(ECO1_VERIF)/xprop

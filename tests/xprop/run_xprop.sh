@@ -3,7 +3,7 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: tests/xprop/run_xprop.sh [--rtl | --netlist FILE] [--skip-reset]"
+  echo "usage: tests/xprop/run_xprop.sh [--rtl | --netlist FILE] [--skip-reset] [--work DIR]"
 }
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
@@ -12,16 +12,17 @@ netlist="build/synth/saluda.v"
 named=0
 use_rtl=0
 plusargs=""
+work="build/verif/xprop"
 while [ $# -gt 0 ]; do
   case "$1" in
     --rtl) use_rtl=1; shift ;;
     --netlist) netlist="$2"; named=1; shift 2 ;;
     --skip-reset) plusargs="+skip_reset"; shift ;;
+    --work) work="$2"; shift 2 ;;
     *) usage; exit 2 ;;
   esac
 done
 
-work="build/verif/xprop"
 mkdir -p "$work"
 log="$work/xprop.log"
 
