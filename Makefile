@@ -159,7 +159,7 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) $(HANDOFF_1_0_DIR) \
 		$(BUILD)/signoff_early $(BUILD)/handoff_check $(BUILD)/handoff_check_1.0 $(BUILD)/handoff_check_pin \
-		$(BUILD)/handoff_check_size $(BUILD)/eco1
+		$(BUILD)/handoff_check_size $(BUILD)/handoff_check_slack $(BUILD)/eco1
 
 FORCE:
 

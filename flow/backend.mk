@@ -78,6 +78,7 @@ $(GDS_DIR)/$(TOP).gds: flow/gds.py flow/gds_layers.map $(FINAL)
 	@grep "^gds:" $(GDS_DIR)/gds.log
 
 # Hand-off views
+# The parasitics view extracts the final DEF as sign-off does, and the other views read its SPEF.
 # Every corner's Liberty comes from a session of its own, and so does each mode's SDC. The arguments
 # are the layout folder and the hand-off folder. Release 1.1's views come from the ECO's layout, in
 # flow/eco1.mk, and release 1.0's from the layout here.
@@ -85,6 +86,10 @@ HANDOFF_VIEWS = slow typ fast abstract func shift mbist
 
 define write_handoff
 	@mkdir -p $(2)
+	@echo "handoff: parasitics"
+	@FLOW_VIEW=parasitics FLOW_HANDOFF=$(2) FLOW_DIR=$(1) THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(EXTRACT) flow/handoff.tcl > $(2)/parasitics.log 2>&1 \
+		|| { tail -n 20 $(2)/parasitics.log; echo "handoff: parasitics failed"; exit 1; }
 	@for view in $(HANDOFF_VIEWS); do \
 		echo "handoff: $$view"; \
 		FLOW_VIEW=$$view FLOW_HANDOFF=$(2) FLOW_DIR=$(1) FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \
@@ -100,7 +105,7 @@ HANDOFF_1_0_DIR = $(BUILD)/handoff_1.0
 
 handoff-1.0: $(HANDOFF_1_0_DIR)/$(TOP).lef $(HANDOFF_1_0_DIR)/$(TOP).gds
 
-$(STAMP_DIR)/handoff_1.0.hash: flow/handoff.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) FORCE
+$(STAMP_DIR)/handoff_1.0.hash: flow/handoff.tcl flow/timing_setup.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) FORCE
 	$(hash_stamp)
 $(HANDOFF_1_0_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff_1.0.hash
 	$(call write_handoff,$(LAYOUT_DIR),$(HANDOFF_1_0_DIR))
@@ -112,15 +117,15 @@ $(HANDOFF_1_0_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP).gds
 
 # Read-back of the hand-off views
 # The layout tool reads the abstract, each corner's Liberty, and the netlist with each corner's SPEF
-# and each mode's SDC. The Python part compares the abstract with the final DEF, opens the GDS and
-# gives the verdict. The arguments are the abstract to read, the folder of the read-back, the
-# hand-off folder, the layout folder and the GDS.
+# and each mode's SDC. The Python part compares the abstract with the final DEF and the timing with
+# a sign-off run's, opens the GDS and gives the verdict. The arguments are the abstract to read, the
+# folder of the read-back, the hand-off folder, the layout folder, the GDS and the sign-off report.
 HANDOFF_SESSIONS = abstract slow typ fast
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
 define handoff_check
 	mkdir -p $(2); \
-	rm -f $(2)/lef_shapes.txt $(2)/liberty_*.txt $(2)/handoff_check.rpt; \
+	rm -f $(2)/lef_shapes.txt $(2)/liberty_*.txt $(2)/timing_*.rpt $(2)/handoff_check.rpt; \
 	for session in $(HANDOFF_SESSIONS); do \
 		echo "handoff-check: $$session"; \
 		FLOW_VIEW=$$session FLOW_HANDOFF=$(3) FLOW_HANDOFF_LEF=$(1) FLOW_CHECK=$(2) FLOW_DIR=$(4) \
@@ -129,13 +134,13 @@ define handoff_check
 	done; \
 	$(HANDOFF_PYTHON) flow/handoff_check.py --handoff $(3) --lef $(1) --check $(2) \
 		--def $(4)/10_final.def --gds $(5) --chains $(4)/scan_chains.txt --top $(TOP) \
-		--sessions $(HANDOFF_SESSIONS) --report $(2)/handoff_check.rpt
+		--sessions $(HANDOFF_SESSIONS) --signoff $(6) --report $(2)/handoff_check.rpt
 endef
 
 .PHONY: handoff-check-1.0
 
 handoff-check-1.0: handoff-1.0
-	@$(call handoff_check,$(HANDOFF_1_0_DIR)/$(TOP).lef,$(BUILD)/handoff_check_1.0,$(HANDOFF_1_0_DIR),$(LAYOUT_DIR),$(GDS_DIR)/$(TOP).gds)
+	@$(call handoff_check,$(HANDOFF_1_0_DIR)/$(TOP).lef,$(BUILD)/handoff_check_1.0,$(HANDOFF_1_0_DIR),$(LAYOUT_DIR),$(GDS_DIR)/$(TOP).gds,$(SIGNOFF_OUT)/report.json)
 
 # Clock arrivals at one checkpoint
 CLOCK_STAGE ?= 10_final

@@ -92,7 +92,7 @@ ci-eco1: eco1-src
 # Hand-off views of release 1.1, from the ECO's layout
 handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
 
-$(STAMP_DIR)/handoff.hash: flow/handoff.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(ECO1_FINAL) FORCE
+$(STAMP_DIR)/handoff.hash: flow/handoff.tcl flow/timing_setup.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(ECO1_FINAL) FORCE
 	$(hash_stamp)
 $(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.hash
 	$(call write_handoff,$(ECO1_LAYOUT),$(HANDOFF_DIR))
@@ -102,21 +102,25 @@ $(HANDOFF_DIR)/$(TOP).gds: $(ECO1_GDS_DIR)/$(TOP).gds
 	@cp $< $@
 	@echo "handoff: $@"
 
-# Read-back of release 1.1's views
+# Read-back of release 1.1's views, against the ECO's sign-off run
 HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_SIGNOFF = $(ECO1_SIGNOFF_OUT)/report.json
 
 .PHONY: handoff handoff-check handoff-check-fails
 
 handoff-check: handoff
-	@$(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR),$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds)
+	@$(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR),$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds,$(HANDOFF_SIGNOFF))
 
-# The read-back must fail on a copy of the abstract with one pin moved, and on one with its size changed
+# The read-back must fail on a copy of the abstract with one pin moved, on one with its size changed,
+# and on a copy of the sign-off report with one slack moved by 50 ps
+HANDOFF_FAULT_FIGURE = setup_slack_func_slow_1p08V_125C_ns
+
 handoff-check-fails: handoff
 	@for fault in pin size; do \
 		folder=$(HANDOFF_CHECK_DIR)_$$fault; \
 		mkdir -p $$folder; \
 		$(HANDOFF_PYTHON) flow/handoff_break.py --fault $$fault $(HANDOFF_DIR)/$(TOP).lef $$folder/$(TOP).lef || exit 1; \
-		if { $(call handoff_check,$$folder/$(TOP).lef,$$folder,$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds); } \
+		if { $(call handoff_check,$$folder/$(TOP).lef,$$folder,$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds,$(HANDOFF_SIGNOFF)); } \
 			> $$folder/run.log 2>&1; then \
 			echo "handoff-check passed the LEF with its $$fault changed"; exit 1; \
 		fi; \
@@ -124,6 +128,17 @@ handoff-check-fails: handoff
 		grep -x "HANDOFF FAIL" $$folder/run.log || { echo "handoff-check stopped without a verdict"; exit 1; }; \
 		echo "handoff-check failed the LEF with its $$fault changed, as it must"; \
 	done
+	@folder=$(HANDOFF_CHECK_DIR)_slack; \
+	mkdir -p $$folder; \
+	$(HANDOFF_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"][sys.argv[3]] += 0.05; \
+		json.dump(report, open(sys.argv[2], "w"), indent=1)' $(HANDOFF_SIGNOFF) $$folder/report.json $(HANDOFF_FAULT_FIGURE) || exit 1; \
+	if { $(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$$folder,$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds,$$folder/report.json); } \
+		> $$folder/run.log 2>&1; then \
+		echo "handoff-check passed the sign-off report with $(HANDOFF_FAULT_FIGURE) moved by 50 ps"; exit 1; \
+	fi; \
+	grep "^FAIL" $$folder/run.log; \
+	grep -x "HANDOFF FAIL" $$folder/run.log || { echo "handoff-check stopped without a verdict"; exit 1; }; \
+	echo "handoff-check failed the sign-off report with $(HANDOFF_FAULT_FIGURE) moved by 50 ps, as it must"
 
 # Own checks on the ECO's layout
 # The bench, its cases and the constraints come from the patched copy.

@@ -1,22 +1,47 @@
 # Hand-off views
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] timing_setup.tcl]
 set view $::env(FLOW_VIEW)
 set handoff_dir $::env(FLOW_HANDOFF)
 file mkdir $handoff_dir
 
-# Read one corner alone
+# Extract the final DEF for every corner
+# This view runs in OpenROAD, whose extraction sign-off uses too. With the same rules the layout
+# tool's own extraction finds 2.2% more wire capacitance, which cost 0.12 ns of setup at slow against
+# sign-off. The other views read the files written here.
+if {$view eq "parasitics"} {
+    read_lef $tech_lef
+    read_lef $cell_lef
+    foreach {role master} $sram_masters {
+        read_lef [kit_view lef sg13g2_sram $master.lef]
+    }
+    read_def $stage_dir/10_final.def
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $rcx_rules
+    foreach corner [dict keys $corner_capacitance] {
+        write_corner_spef $handoff_dir/${top_design}_$corner.spef $corner
+        puts "handoff: SPEF at $corner"
+    }
+    exit
+}
+
+# Read the corners of the view
 # With several corners loaded, the fast timing view takes the slow clock-to-output and hides hold
-# misses at the chip level. The views of the layout and of the modes are taken at slow.
-set views [dict merge $corner_views [list typ $typical_views]]
-set corner [expr {[dict exists $views $view] ? $view : "slow"}]
-lassign [dict get $views $corner] cell_view sram_view
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib
-foreach {role master} $sram_masters {
-    read_liberty $kit/sg13g2_sram/lib/${master}_$sram_view.lib
+# misses at the chip level, so each timing view reads one corner alone. The abstract is taken at
+# slow, and the constraints of a mode at every corner.
+set corners [dict keys $corner_capacitance]
+if {$view in $corners} {
+    set corners [list $view]
+} elseif {$view eq "abstract"} {
+    set corners slow
+}
+foreach corner $corners {
+    foreach file [signoff_libraries $corner] {
+        read_liberty $file
+    }
 }
 read_db $stage_dir/10_final.odb
-set ::clock_tree_built 1
 
 # Cells on a scan path
 # Repair puts buffers, delay cells and inverter pairs between a flop and the next one's scan input,
@@ -134,18 +159,16 @@ proc write_chains {file} {
 
 switch $view {
     slow - typ - fast {
-        # Extract the routes for this corner
-        extract_parasitics -ext_model_file $rcx_rules
-        write_corner_spef $handoff_dir/${top_design}_$corner.spef $corner
-        read_spef $handoff_dir/${top_design}_$corner.spef
+        read_spef $handoff_dir/${top_design}_$view.spef
+        set ::clock_tree_built 1
 
         # Read the functional constraints without driving cells
         # A driving cell on the clock port would be counted into every arc of the model.
         proc set_driving_cell {args} {}
         read_sdc $::env(FLOW_SDC)
-        write_timing_model -library_name ${top_design}_$corner -cell_name $top_design \
-            $handoff_dir/${top_design}_$corner.lib
-        puts "handoff: Liberty and SPEF at $corner"
+        write_timing_model -library_name ${top_design}_$view -cell_name $top_design \
+            $handoff_dir/${top_design}_$view.lib
+        puts "handoff: Liberty at $view"
     }
     abstract {
         # Write the abstract, the netlist and its scan chains
@@ -156,10 +179,30 @@ switch $view {
     }
     default {
         # Write the constraints of one mode as the routed layout resolves them
-        # The budgets count from the routed tree, so the routes are extracted first.
-        extract_parasitics -ext_model_file $rcx_rules -for_timing
-        read_sdc constraints/$view.sdc
-        write_sdc -no_timestamp $handoff_dir/${top_design}_$view.sdc
+        # The budgets count from the register nearest the mean clock arrival at every corner, which
+        # the SDC's budget helper finds once each corner has its scene and extracted wires. Taken at
+        # slow alone, that register lay 13 to 22 ps before the mean at typical and fast, and the input
+        # paths there read as much better than at sign-off, which takes the register nearest the mean
+        # at each corner. The first reading, before the tree counts as built, only makes the mode.
+        read_sdc -mode $view constraints/$view.sdc
+        foreach corner $corners {
+            define_scene ${view}_$corner -mode $view -liberty [signoff_libraries $corner]
+            read_spef -corner ${view}_$corner $handoff_dir/${top_design}_$corner.spef
+        }
+        set ::clock_tree_built 1
+        read_sdc -mode $view constraints/$view.sdc
+        set sdc_file $handoff_dir/${top_design}_$view.sdc
+        write_sdc -no_timestamp $sdc_file
+
+        # Take the library name off the driving cells
+        # With every corner loaded, write_sdc names the slow library on each driving cell, which a
+        # session of another corner does not have.
+        set in [open $sdc_file]
+        set text [read $in]
+        close $in
+        set out [open $sdc_file w]
+        puts -nonewline $out [regsub -all -line {^set_driving_cell -library \S+ } $text {set_driving_cell }]
+        close $out
         puts "handoff: constraints of mode $view"
     }
 }

@@ -3,6 +3,8 @@
 
 import argparse
 import filecmp
+import hashlib
+import json
 import os
 import re
 import sys
@@ -15,6 +17,7 @@ parser.add_argument("--check", required=True, help="folder of the layout tool's 
 parser.add_argument("--def", dest="def_file", required=True, help="final DEF")
 parser.add_argument("--chains", required=True, help="chain order written at scan stitching")
 parser.add_argument("--gds", required=True, help="GDS of the layout that sign-off reads")
+parser.add_argument("--signoff", required=True, help="report.json of a sign-off run with timing on the same DEF")
 parser.add_argument("--map", default="flow/gds_layers.map")
 parser.add_argument("--top", required=True)
 parser.add_argument("--sessions", nargs="+", required=True)
@@ -27,6 +30,9 @@ ABSTRACT_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"
 FREE_LAYER = "TopMetal2"
 SUPPLY_PAD_UM = 30.0
 SUPPLY_PADS = {"north": 3, "south": 2}
+SIGNOFF_CORNERS = {"slow": "slow_1p08V_125C", "typ": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
+SETUP_TOLERANCE = 0.020
+HOLD_TOLERANCE = 0.010
 
 report = open(args.report, "w")
 failures = []
@@ -414,24 +420,68 @@ def check_chains(instances):
         fail(f"chains: {len(heads)} chains, not 16")
 
 
-# Timing of the netlist with each corner's SPEF and each mode's SDC
+# Sign-off's worst slacks, from a run on the same DEF
+def read_signoff():
+    try:
+        report = json.load(open(args.signoff))
+    except (OSError, ValueError) as error:
+        fail(f"timing: no sign-off figures to compare with: {error}")
+        return {}
+    digest = hashlib.sha256(open(args.def_file, "rb").read()).hexdigest()
+    inputs = report.get("inputs", {})
+    if digest not in inputs.values():
+        fail(f"timing: {args.signoff} comes from a run on another layout than {args.def_file}")
+    figures = report.get("figures", {})
+    slacks = {}
+    for mode in MODES:
+        for corner, name in SIGNOFF_CORNERS.items():
+            for side in ("setup", "hold"):
+                key = f"{side}_slack_{mode}_{name}_ns"
+                if key in figures:
+                    slacks[(mode, corner, side)] = float(figures[key])
+                else:
+                    fail(f"timing: {args.signoff} has no figure {key}")
+    return slacks
+
+
+# Timing of the netlist with each corner's SPEF and each mode's SDC, against sign-off
 def check_timing(logs):
-    say("timing: netlist with each corner's SPEF and each mode's SDC, in the layout tool (not judged here)")
-    say(f"  {'mode':6s} {'corner':6s} {'setup wns':>10s} {'tns':>9s} {'hold wns':>10s} {'tns':>9s}")
+    signoff = read_signoff()
+    say(f"timing: netlist with each corner's SPEF and each mode's SDC in the layout tool, against {args.signoff}")
+    say(f"  setup within {SETUP_TOLERANCE * 1000:.0f} ps and hold within {HOLD_TOLERANCE * 1000:.0f} ps of sign-off (ns)")
+    say(f"  {'mode':6s} {'corner':6s} {'setup':>8s} {'sign-off':>8s} {'diff':>7s}  {'hold':>8s} {'sign-off':>8s} {'diff':>7s}")
+    unloaded = {}
     for corner in CORNERS:
         text = logs.get(corner, "")
-        for count in re.findall(r"Found (\d+) (?:partially )?unannotated drivers", text):
-            if int(count):
-                fail(f"timing: {corner} SPEF leaves {count} drivers without parasitics")
-        if len(re.findall(r"Found \d+ (?:partially )?unannotated drivers", text)) != 2:
+        match = re.search(rf"^check: parasitics {corner} unannotated (\d+) partial (-?\d+) unloaded \d+(.*)$", text, re.M)
+        if not match:
             fail(f"timing: no parasitic annotation count in the {corner} session")
+        else:
+            unannotated, partial = int(match.group(1)), int(match.group(2))
+            if unannotated or partial:
+                fail(f"timing: {corner} SPEF leaves {unannotated} drivers without parasitics and {partial} in part")
+            unloaded[corner] = match.group(3).split()
         for mode in MODES:
             match = re.search(rf"^check: timing {mode} {corner} setup (\S+) tns (\S+) hold (\S+) tns (\S+)$", text, re.M)
             if not match:
                 fail(f"timing: no result for {mode} at {corner}")
                 continue
-            say(f"  {mode:6s} {corner:6s} {float(match.group(1)):+10.3f} {float(match.group(2)):9.3f} "
-                f"{float(match.group(3)):+10.3f} {float(match.group(4)):9.3f}")
+            views = {"setup": float(match.group(1)), "hold": float(match.group(3))}
+            cells = []
+            for side, tolerance in (("setup", SETUP_TOLERANCE), ("hold", HOLD_TOLERANCE)):
+                reference = signoff.get((mode, corner, side))
+                if reference is None:
+                    cells.append(f"{views[side]:+8.3f} {'-':>8s} {'-':>7s}")
+                    continue
+                difference = views[side] - reference
+                cells.append(f"{views[side]:+8.3f} {reference:+8.3f} {difference * 1000:+5.1f}ps")
+                if abs(difference) > tolerance:
+                    fail(f"timing: {side} of {mode} at {corner} reads {views[side]:+.4f} ns with the views and "
+                         f"{reference:+.4f} ns at sign-off, {difference * 1000:+.1f} ps apart (limit {tolerance * 1000:.0f} ps)")
+            say(f"  {mode:6s} {corner:6s} {cells[0]}  {cells[1]}")
+    for names in sorted(set(" ".join(names) for names in unloaded.values() if names)):
+        corners = ", ".join(corner for corner in CORNERS if " ".join(unloaded.get(corner, [])) == names)
+        say(f"  ports that drive no pin and have no parasitics ({corners}): {names}")
 
 
 # GDS in KLayout

@@ -1,6 +1,7 @@
 # Hand-off read-back
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] timing_setup.tcl]
 set view $::env(FLOW_VIEW)
 set handoff_dir $::env(FLOW_HANDOFF)
 set check_dir $::env(FLOW_CHECK)
@@ -57,12 +58,7 @@ close $out
 puts "check: Liberty $model has cell $top_design with [llength [get_lib_pins -of_objects $cells]] ports"
 
 # Read the cells of this corner, the netlist and its parasitics
-set views [dict merge $corner_views [list typ $typical_views]]
-lassign [dict get $views $view] cell_view sram_view
-set libraries [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_view.lib]
-foreach {role master} $sram_masters {
-    lappend libraries $kit/sg13g2_sram/lib/${master}_$sram_view.lib
-}
+set libraries [signoff_libraries $view]
 foreach file $libraries {
     read_liberty $file
 }
@@ -79,12 +75,43 @@ foreach mode $timing_modes {
 }
 
 # Count the drivers without parasitics
-report_parasitic_annotation
+# A port that drives no pin has no wire, so the extraction writes no net for it, and it is listed
+# apart from the drivers whose loads go without parasitics.
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set unannotated {}
+set unloaded {}
+set partial -1
+set listing 0
+foreach line [split $annotation \n] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> partial]} {
+        set listing 0
+    } elseif {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set listing 1
+    } elseif {$listing && [string trim $line] ne ""} {
+        set name [string trim $line]
+        set driver [get_ports -quiet $name]
+        if {![llength $driver]} { set driver [get_pins -quiet $name] }
+        set net [get_nets -quiet -of_objects $driver]
+        set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] : 0}]
+        if {$loads} { lappend unannotated $name } else { lappend unloaded $name }
+    }
+}
+puts "check: parasitics $view unannotated [llength $unannotated] partial $partial unloaded [llength $unloaded] [join $unloaded]"
+foreach name $unannotated {
+    puts "check: no parasitics at $name"
+}
 
-# Report the worst slack of each mode
+# Report the worst slack and path of each mode
+set report $check_dir/timing_$view.rpt
+file delete $report
 foreach mode $timing_modes {
     set scene ${mode}_$view
-    puts [format "check: timing %s %s setup %+.3f tns %.3f hold %+.3f tns %.3f" $mode $view \
+    puts [format "check: timing %s %s setup %+.4f tns %.4f hold %+.4f tns %.4f" $mode $view \
         [worst_slack -max -scene $scene] [total_negative_slack -max -scene $scene] \
         [worst_slack -min -scene $scene] [total_negative_slack -min -scene $scene]]
+    foreach side {max min} {
+        report_checks -scenes $scene -path_delay $side -format full_clock_expanded -fields {slew cap fanout} \
+            -digits 4 >> $report
+    }
 }
