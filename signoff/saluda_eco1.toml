@@ -7,6 +7,29 @@ synth = "build/eco1/synth/saluda.v"
 def = "build/eco1/layout/10_final.def"
 gds = "build/eco1/gds/saluda.gds"
 
+# Targets of the ECO, from the size of the patch
+# The patch copies 272 gates and 26 new flops from the patched netlist, and the stage adds 8 buffers
+# for the new flops' reset and scan enable: 306 cells. Repair may add as many again, since the new read
+# path spans the spread configuration registers. The patch leaves 112 gates of the frozen netlist
+# dead; the database may hold repair buffers and diodes on them too, half as many again. Each new cell
+# drives a new net, and about as many nets of the frozen design gain or lose a pin, so three nets a
+# patch cell are rerouted at most. No cell of the frozen design moves.
+[[goal]]
+figure = "cells_added"
+max = 612
+
+[[goal]]
+figure = "cells_removed"
+max = 168
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 918
+
 # The routed, timing-ECO'd database of release 1.0
 [frozen]
 start = "build/layout/10_final.def"
@@ -72,9 +95,16 @@ modes = ["shift"]
 input_pct = [0, 25]
 output_pct = [0, 25]
 
+# The bench reads the patched copy, which make eco1-src writes again after a fault is planted.
 [[fault]]
-patch = "tests/faults/eco1_sram_stuck_bit.patch"
+patch = "tests/faults/sram_stuck_bit.patch"
+build = "make eco1-src"
 fails = "bench:run/test=mbist"
+
+[[fault]]
+patch = "tests/faults/eco1_list_info.patch"
+build = "make eco1-src"
+fails = "bench:run/test=list_info"
 
 # The SRAM watch reaches inside the design, so it runs in a bench of its own.
 [[extra_bench]]
