@@ -75,6 +75,17 @@ $(ECO1_FINAL): $(STAMP_DIR)/eco1.hash
 		|| { tail -n 30 $(ECO1_LAYOUT)/eco1.log; echo "layout: eco1 failed, see $(ECO1_LAYOUT)/eco1.log"; exit 1; }
 	@grep -h "^eco1:\|^timing" $(ECO1_LAYOUT)/eco1.log
 
+# Exceptions of the frozen check
+# The configuration lists the new flops and the removed cells of the ECO stage; make eco1-except
+# writes them there from the stage's run, and the check fails when a run removes other cells.
+.PHONY: eco1-except eco1-except-check
+
+eco1-except: $(ECO1_FINAL)
+	@python3 flow/eco1_except.py --config $(ECO1_CONFIG) --patch $(ECO1_PATCH) --removed $(ECO1_LAYOUT)/eco1_removed.txt
+
+eco1-except-check: $(ECO1_FINAL)
+	@python3 flow/eco1_except.py --config $(ECO1_CONFIG) --patch $(ECO1_PATCH) --removed $(ECO1_LAYOUT)/eco1_removed.txt --check
+
 # GDS of the ECO
 eco1-gds: $(ECO1_GDS_DIR)/$(TOP).gds
 
@@ -146,8 +157,8 @@ ECO1_VERIF = $(ECO1_DIR)/verif
 
 .PHONY: eco1-scan-check eco1-gate-bist eco1-workload-power eco1-grid-report eco1-clock-report eco1-xprop
 
-eco1-own-checks: eco1-scan-check eco1-gate-bist eco1-workload-power eco1-grid-report eco1-clock-report eco1-xprop \
-	handoff-check
+eco1-own-checks: eco1-except-check eco1-scan-check eco1-gate-bist eco1-workload-power eco1-grid-report \
+	eco1-clock-report eco1-xprop handoff-check
 
 eco1-scan-check: $(ECO1_FINAL)
 	@tests/scan/run_scan.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --chains $(ECO1_LAYOUT)/scan_chains.txt \
