@@ -222,30 +222,70 @@ set xs [lmap inst $anchors { lindex [$inst getLocation] 0 }]
 set ys [lmap inst $anchors { lindex [$inst getLocation] 1 }]
 set centre [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 foreach inst $new_cells { $inst setLocation {*}$centre }
-for {set round 0} {$round < 20} {incr round} {
-    foreach inst $new_cells {
-        set sum_x 0
-        set sum_y 0
-        set count 0
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            if {[dict exists $new_nets [$net getName]]} {
-                set others [$net getITerms]
-            } else {
-                set others [net_driver $net]
+proc settle {cells} {
+    global new_nets
+    for {set round 0} {$round < 20} {incr round} {
+        foreach inst $cells {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+                if {[dict exists $new_nets [$net getName]]} {
+                    set others [$net getITerms]
+                } else {
+                    set others [net_driver $net]
+                }
+                foreach other $others {
+                    if {[$other getInst] eq $inst} continue
+                    lassign [[$other getInst] getLocation] x y
+                    set sum_x [expr {$sum_x + $x}]
+                    set sum_y [expr {$sum_y + $y}]
+                    incr count
+                }
             }
-            foreach other $others {
-                if {[$other getInst] eq $inst} continue
-                lassign [[$other getInst] getLocation] x y
-                set sum_x [expr {$sum_x + $x}]
-                set sum_y [expr {$sum_y + $y}]
-                incr count
-            }
+            if {$count} { $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
         }
-        if {$count} { $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}] }
     }
 }
+settle $new_cells
+
+# Nearest net among those of some pins, below a fanout
+proc nearest_net {inst iterms limit} {
+    lassign [$inst getLocation] x y
+    set best ""
+    set best_distance 1e18
+    foreach iterm $iterms {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? 1 : [continue]} }]] >= $limit} continue
+        lassign [pin_place $iterm] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+# Clock the new flops from the nearest leaf with room
+# Each flop joins the nearest clock leaf that its peers in the patched netlist use, so the tree keeps
+# its cells and gets only new sinks. The flop then moves among that leaf's registers, because a leaf
+# stretched to a flop 100 um away broke the clock slew limit at typical, and the gates settle again.
+foreach inst $new_registers {
+    set name [$inst getName]
+    set peers [lmap peer [dict get $shared $name CLK] { [find_inst $peer] findITerm CLK }]
+    set net [nearest_net $inst $peers $eco_fanout]
+    if {$net eq ""} { error "eco1: no clock leaf of the peers of $name has room" }
+    set sinks [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }]
+    join_net [$inst findITerm CLK] $net
+    set xs [lmap sink $sinks { lindex [$sink getLocation] 0 }]
+    set ys [lmap sink $sinks { lindex [$sink getLocation] 1 }]
+    $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+}
+settle [lmap inst $new_cells { expr {$inst in $new_registers ? [continue] : $inst} }]
+
 foreach inst $new_cells { $inst setPlacementStatus PLACED }
 
 # Legalize the new cells with every unchanged cell locked
@@ -276,35 +316,6 @@ proc legalize_new {} {
     }
 }
 legalize_new
-
-# Nearest net among those of some pins, below a fanout
-proc nearest_net {inst iterms limit} {
-    lassign [$inst getLocation] x y
-    set best ""
-    set best_distance 1e18
-    foreach iterm $iterms {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [llength [lmap load [$net getITerms] { expr {[$load isInputSignal] ? 1 : [continue]} }]] >= $limit} continue
-        lassign [pin_place $iterm] px py
-        set distance [expr {abs($px - $x) + abs($py - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
-# Clock the new flops from the nearest leaf with room
-# Each flop joins the nearest clock leaf that its peers in the patched netlist use, so the tree keeps
-# its cells and gets only new sinks.
-foreach inst $new_registers {
-    set name [$inst getName]
-    set peers [lmap peer [dict get $shared $name CLK] { [find_inst $peer] findITerm CLK }]
-    set net [nearest_net $inst $peers $eco_fanout]
-    if {$net eq ""} { error "eco1: no clock leaf of the peers of $name has room" }
-    join_net [$inst findITerm CLK] $net
-}
 
 # Nets of a buffer tree above some pins, through buffers
 proc tree_nets {iterms} {
