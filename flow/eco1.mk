@@ -65,7 +65,7 @@ $(ECO1_PATCH): flow/eco_patch.py $(SYNTH_NETLIST) $(ECO1_SYNTH)
 # The ECO on the routed, timing-ECO'd database of release 1.0
 eco1: $(ECO1_FINAL)
 
-$(STAMP_DIR)/eco1.hash: flow/eco1.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) $(ECO1_PATCH) FORCE
+$(STAMP_DIR)/eco1.hash: flow/eco1.tcl flow/timing_setup.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) $(ECO1_PATCH) FORCE
 	$(hash_stamp)
 $(ECO1_FINAL): $(STAMP_DIR)/eco1.hash
 	@mkdir -p $(ECO1_LAYOUT)

@@ -1,6 +1,7 @@
 # Functional ECO 1 on the routed block
 
 source [file join [file dirname [info script]] backend.tcl]
+source [file join [file dirname [info script]] timing_setup.tcl]
 set start_dir $::env(FLOW_START_DIR)
 set patch_file $stage_dir/eco1_patch.txt
 set block_name $top_design
@@ -11,6 +12,13 @@ set block_name $top_design
 set eco_fanout 8
 set eco_tree_buffer sg13g2_buf_4
 set eco_prefix eco1_
+
+# Time with the cell views that sign-off reads
+# The release 1.0 stages read the kit's cell Liberty, whose pin capacitance ranges cost 0.2 ns of
+# setup at slow against sign-off. The ECO repairs against the views of sign-off instead.
+proc corner_libraries {corner} {
+    signoff_libraries $corner
+}
 
 # Open the release 1.0 database
 read_corners
@@ -521,13 +529,15 @@ extract_all eco1_routed
 report_corners $stage_dir/eco1_routed.rpt
 
 # Repair on the extracted wires
-# Every unchanged cell is held and locked, so that only new cells are sized and the frozen placement
-# and tree stay as they were; repair legalizes its buffers and would otherwise nudge neighbours. The new read path spans the spread configuration registers, and sizing alone
-# left its long wires 0.1 ns short at slow, so repair may also buffer; the new buffers are new cells.
-# A round routes what it changed and extracts again.
+# Setup is mended by sizing and hold by buffers. Sizing aims at a margin, because the extraction here
+# reads about 0.12 ns of setup worse than sign-off's and a zero target left the new read path the
+# worst of the block. Every unchanged cell is held and locked, so that
+# only new cells are sized and the frozen placement and tree stay as they were; repair legalizes its
+# buffers and would otherwise nudge neighbours. A round routes what it changed and extracts again.
 set eco_repair_rounds 3
+set eco_setup_margin 0.3
 for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
-    if {[worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin - 0.01 && ![limit_violations]} break
+    if {[worst_slack -max] >= $eco_setup_margin && [worst_slack -min] >= $eco_hold_margin - 0.01 && ![limit_violations]} break
     set held {}
     foreach name $unchanged {
         set inst [$block findInst $name]
@@ -541,7 +551,7 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     global_route -start_incremental
     lock_cells $unchanged LOCKED
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $eco_setup_margin -sequence size
     repair_hold $eco_hold_margin
     legalize_new
     foreach inst $held { $inst setDoNotTouch 0 }
