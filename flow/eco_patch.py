@@ -166,6 +166,30 @@ def main():
         copied |= new.cone(name)[0]
     print(f"eco_patch: {len(copied)} combinational cells to copy")
 
+    # Estimate the gates left dead in the frozen netlist
+    # These are the old cones of the changed registers that no other register, port or macro reads.
+    old_cone = set()
+    for name in changed:
+        old_cone |= old.cone(name)[0]
+    live = set()
+    nets = [net for name, (master, pins) in old.cells.items()
+            if old.is_boundary(name) and name not in changed
+            for pin, net in pins.items() if directions[master][pin] != "OUTPUT"]
+    nets += [net for net in old.outputs]
+    seen = set()
+    while nets:
+        net = nets.pop()
+        if net in seen or net not in old.drivers:
+            continue
+        seen.add(net)
+        cell = old.drivers[net][0]
+        if old.is_boundary(cell) or cell in live:
+            continue
+        live.add(cell)
+        nets.extend(old.cells[cell][1][pin] for pin in old.cells[cell][1]
+                    if directions[old.cells[cell][0]][pin] != "OUTPUT")
+    print(f"eco_patch: {len(old_cone - live)} gates of the frozen netlist left dead")
+
     # Name the nets of the patch
     def net_ref(net):
         boundary = new.source(net)
