@@ -169,6 +169,9 @@ include flow/backend.mk
 # Functional ECO 1 on the routed database
 include flow/eco1.mk
 
+# Metal fill on a copy of the final layout, its timing and its density
+include flow/fill.mk
+
 # Continuous integration
 # Sources, bench and mutants by sign-off, the model's own checks, the flow through placement with its
 # checks and equivalence, and the early sign-off of the placed design's constraints.
