@@ -213,12 +213,16 @@ SIGNOFF_OUT = $(BUILD)/signoff/saluda
 
 .PHONY: own-checks scan-check gate-bist workload-power grid-report grid-report-fails release-1.0
 
+# The two sign-off runs go side by side, each with its log, and the own checks follow.
 signoff: layout handoff-1.0 eco1-gds handoff
 	@status=0; \
-	echo "signoff: release 1.0 into $(SIGNOFF_OUT)"; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
-	echo "signoff: release 1.1 into $(ECO1_SIGNOFF_OUT)"; \
-	$(ECO1_SIGNOFF) --out $(ECO1_SIGNOFF_OUT) || status=1; \
+	mkdir -p $(BUILD)/signoff; \
+	echo "signoff: release 1.0 into $(SIGNOFF_OUT), release 1.1 into $(ECO1_SIGNOFF_OUT)"; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/saluda.log 2>&1 & first=$$!; \
+	$(ECO1_SIGNOFF) --out $(ECO1_SIGNOFF_OUT) > $(BUILD)/signoff/saluda_eco1.log 2>&1 & second=$$!; \
+	wait $$first || status=1; \
+	wait $$second || status=1; \
+	cat $(BUILD)/signoff/saluda.log $(BUILD)/signoff/saluda_eco1.log; \
 	$(MAKE) --no-print-directory -k own-checks eco1-own-checks || status=1; \
 	exit $$status
 
