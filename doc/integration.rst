@@ -9,10 +9,14 @@ bus from the equalizer to the decoder. Its signals use Metal1 to Metal5 and
 its grid ends on TopMetal1, so TopMetal2 over the block is yours.
 
 The ports and registers are specified in the interface specification, and
-the design behind them in the plan. Figures that come from a layout name
-their run. *Run 7fd1c18* is the whole ``make signoff`` of commit 7fd1c18
-(release 1.0), and the read-back figures come from ``make handoff-check``,
-which that run ran on its own hand-off views.
+the design behind them in the plan. These notes are for release 1.1, which
+adds the register ``LIST_INFO`` to release 1.0 by an ECO on its layout
+(``eco/README.rst``); pins, outline, placement of the 1.0 cells, clock tree
+and supply are those of release 1.0. Figures that come from a layout name
+their run. *Run 52b0d8f* is the whole ``make signoff`` of commit 52b0d8f
+(release 1.1), and the read-back figures come from ``make handoff-check``,
+which that run ran on the views of release 1.1. *Run 7fd1c18* is release
+1.0's, which ``make release-1.0`` rebuilds.
 
 Placement
 ---------
@@ -48,14 +52,102 @@ TopMetal2 strap through TopVia2.
 Fill
 ~~~~
 
-The block's GDS carries filler cells but no metal, Activ or GatPoly fill, so
-the chip's fill step must fill over the block on the merged GDS. The kit's
-density rules, run by hand on the GDS of ``make signoff`` of commit 7fd1c18
-(``run_drc.py --density_only``, 7 minutes), find only minimum-density misses
-and no maximum-density miss. The block's own densities are Metal2 15.1%,
-Metal3 22.0%, Metal4 16.4%, Metal5 33.8% and TopMetal1 20.2%, against the
-minima of 35% (Metal1 to Metal5) and 25% (TopMetal1), and the 800 x 800 um
-coverage rules of Metal2 to Metal4 and the global Activ rule miss as well.
+The block's GDS carries filler cells in its rows but no metal, Activ or
+GatPoly fill, and the block is timed and signed off without fill. Your chip's
+fill step fills over the block on the merged GDS. The block's timing allows
+for that fill if the fill keeps to the kit's fill rules:
+
+* On Metal1 to Metal5, shapes of 1 to 5 um, at least 0.42 um from drawn metal
+  and from each other (MFil.a1, a2, b and c).
+* On TopMetal1 and TopMetal2, shapes of 5 to 10 um, at least 3 um from drawn
+  metal and from each other (TM1Fil and TM2Fil a, a1, b and c).
+* No fill inside the outlines of the 14 SRAMs (the ``RM_IHPSG13_*`` cells of
+  the GDS) on Metal1 to Metal4, which their abstracts obstruct. The kit's fill
+  script does not know them, so cover each outline with the kit's nofill
+  layers of Metal1 to Metal4 before you run it.
+* The fill is floating. Tie no fill shape to a supply.
+
+Activ and GatPoly fill leave the block's timing unchanged, because its
+extraction has no layer below Metal1, so add them as the chip needs.
+
+.. list-table:: Timing allowance for fill, release 1.0 layout (ns)
+   :header-rows: 1
+
+   * - Figure
+     - Setup, slow (``func``, ``mbist``)
+     - Hold, fast
+   * - Sign-off margin without fill
+     - +0.327
+     - +0.085
+   * - Allowance for fill
+     - 0.053
+     - 0 (hold gains 0.004)
+   * - Margin left with fill
+     - +0.274
+     - +0.085
+   * - Bound with the same fill grounded
+     - 0.100
+     - 0.010
+
+The allowance was measured with fill at the rules' closest spacing to the
+block's wires, 1 um squares 0.42 um from them, extracted as floating metal by the layout tool and timed
+at each corner in every mode (*Fill on the final layout: timing and density*).
+Fill that follows the kit's own script, which is sparser, costs 0.010 ns of
+setup. Sign-off's timing does not see floating fill, so the allowance is not
+in the sign-off figures and you must budget it yourself at the chip level.
+Grounded fill costs more than a quarter of the setup margin, which is why the
+fill must stay floating.
+
+The kit's fill script alone does not bring the block to the kit's density
+rules. It leaves Metal2 to Metal4 under the minimum of 25% in 28 of the
+800 um windows that lie over the block, so over the block your fill must be
+denser than the script's pattern. Fill to the rules above passes every window
+rule.
+
+.. list-table:: Density of the block by the kit's deck
+   :header-rows: 1
+
+   * - Layer
+     - Minimum, global
+     - Without fill
+     - With fill to the rules above
+   * - Activ
+     - 35%
+     - 33.3%
+     - 33.3% (no Activ fill)
+   * - Metal1
+     - 35%
+     - 28.8%
+     - 31.5%
+   * - Metal2
+     - 35%
+     - 15.1%
+     - 30.2%
+   * - Metal3
+     - 35%
+     - 22.0%
+     - 30.6%
+   * - Metal4
+     - 35%
+     - 16.4%
+     - 37.3%
+   * - Metal5
+     - 35%
+     - 33.8%
+     - 44.6%
+   * - TopMetal1
+     - 25%
+     - 20.2%
+     - 43.7%
+   * - TopMetal2
+     - 25%
+     - 0%
+     - 56.1%
+
+The global minima of Activ and Metal1 to Metal3 are rules of the whole chip.
+The block stays under them even when filled, because its rails and lane
+routing leave few gaps wide enough for fill, so the rest of the chip must make
+up the difference. No maximum density is reached.
 
 Pins
 ----
@@ -260,7 +352,7 @@ between them. For shift, hold ``test_mode`` and ``scan_en`` high and
 ``scan_en`` also opens every clock gate. The SRAMs are not in the chains and
 are tested by memory BIST.
 
-.. list-table:: Scan chains of run 7fd1c18
+.. list-table:: Scan chains of run 52b0d8f
    :header-rows: 1
 
    * - Chains
@@ -269,9 +361,13 @@ are tested by memory BIST.
    * - 0, 3, 7, 8, 11
      - ``clk``
      - 595
-   * - 1, 2, 4, 5, 6, 10, 12, 13, 14
+   * - 1, 2, 4, 6, 10, 12, 13, 14
      - ``clk``
      - 594
+   * - 5
+     - ``clk``
+     - 620, with the 26 ``LIST_INFO`` flops of release 1.1 behind
+       ``cfg_target[7]``
    * - 9
      - ``clk``
      - 593
@@ -280,7 +376,7 @@ are tested by memory BIST.
      - 89
    * - All
      -
-     - 9,003 (8,914 on ``clk``)
+     - 9,029 (8,940 on ``clk``)
 
 The hand-off file ``saluda_scan_chains.txt`` lists each chain with its ports,
 clock and length, and then its registers in shift order, position 1 next to
@@ -383,10 +479,15 @@ block's pads must fit in what remains of your supply budget after those
 Hand-off views
 --------------
 
-``make handoff`` writes the views into ``build/handoff`` from the routed
-database after its timing ECO. Each corner's Liberty and SPEF is written in a
-session of its own, with only that corner's cell and SRAM libraries loaded,
-and so is each mode's SDC.
+``make handoff`` writes the views of release 1.1 into ``build/handoff`` from
+the database of the ECO, and ``make handoff-1.0`` those of release 1.0 into
+``build/handoff_1.0``. The SPEF of each corner comes from OpenROAD's
+extraction of the final DEF, the extraction that sign-off runs. Each corner's
+Liberty model is written in a session of its own, with only that corner's
+cell and SRAM libraries loaded, the cell libraries being the layout
+platform's copy that sign-off reads. Each mode's SDC counts its port budgets
+from the register nearest the mean clock arrival at all three corners. The
+LEF of release 1.1 equals that of release 1.0 in size and pins.
 
 .. list-table::
    :header-rows: 1
@@ -414,8 +515,8 @@ and so is each mode's SDC.
        1.2 V and 25 C, and 1.32 V and -40 C (the SRAMs' -55 C view)
      - ``make handoff``
    * - ``saluda_slow.spef``, ``saluda_typ.spef``, ``saluda_fast.spef``
-     - Parasitics extracted from the routed block, with capacitance scaled
-       by 1.12, 1.0 and 0.88
+     - Parasitics extracted from the final DEF by OpenROAD with the kit's
+       rules, with capacitance scaled by 1.12, 1.0 and 0.88
      - ``make handoff``
    * - ``saluda_func.sdc``, ``saluda_shift.sdc``, ``saluda_mbist.sdc``
      - The constraints of each mode as the routed layout resolves them, with
@@ -435,8 +536,12 @@ Read-back
 ~~~~~~~~~
 
 ``make handoff-check`` reads the views back and ends with ``HANDOFF PASS`` or
-``HANDOFF FAIL``. ``make handoff-check-fails`` shows it failing on a copy of
-the abstract with one pin moved, and on one with the size changed.
+``HANDOFF FAIL``. It compares the timing of the views with the
+``report.json`` of a sign-off run on the same layout, which ``make signoff``
+writes before it runs the read-back. ``make handoff-check-fails`` shows the
+read-back failing on a copy of the abstract with one pin moved, on one with
+the size changed, and on a copy of the sign-off report with one setup slack
+moved by 50 ps.
 
 .. list-table::
    :header-rows: 1
@@ -458,9 +563,10 @@ the abstract with one pin moved, and on one with the size changed.
        slow
    * - Netlist, SPEF, SDC
      - The layout tool's timing commands, each corner's SPEF with each mode's
-       SDC
-     - Every driver annotated; worst setup and hold of each mode and corner
-       reported, not judged
+       SDC and the cell views that sign-off reads
+     - Parasitics on every driver that has a load; worst setup within 20 ps
+       and worst hold within 10 ps of the sign-off run, in every mode and
+       corner
    * - Netlist
      - Text
      - Ports equal to the LEF's signal pins
@@ -474,49 +580,75 @@ the abstract with one pin moved, and on one with the size changed.
        to the LEF's size, no shape on TopMetal2, a label for every pin, and
        byte for byte the GDS that sign-off reads
 
-.. list-table:: Worst slack of the read-back, hand-off views of run 7fd1c18 (ns)
+To time the block flat as sign-off does, read the netlist with the layout
+platform's standard-cell Liberty (revision 0.1.3) and the kit's SRAM views,
+then each corner's SPEF and each mode's SDC. The kit's own standard-cell
+Liberty (revision 0.1.4) gives each input pin a range of capacitance, and
+the timer takes its top on late paths and its bottom on early ones. With
+that copy the block reads about 0.2 ns less setup at slow and 0.03 ns less
+hold at fast. The SPEF files are OpenROAD's extraction of the final DEF
+with the kit's rules, the extraction that sign-off runs. The three input
+ports that drive nothing (``apb_addr[0]``, ``apb_addr[1]``, ``apb_enable``)
+have no net in them.
+
+.. list-table:: Worst slack of the read-back and of sign-off, release 1.0 layout with the current hand-off scripts (ns)
    :header-rows: 1
 
    * - Mode
-     - Setup slow
-     - Setup typical
-     - Setup fast
-     - Hold slow
-     - Hold typical
-     - Hold fast
-   * - ``func``
-     - +0.006
-     - +1.630
-     - +2.399
-     - +0.069
-     - +0.072
-     - +0.053
+     - Corner
+     - Setup, views
+     - Setup, sign-off
+     - Hold, views
+     - Hold, sign-off
+   * - ``func``, ``mbist``
+     - Slow
+     - +0.327
+     - +0.327
+     - +0.121
+     - +0.121
+   * - ``func``, ``mbist``
+     - Typical
+     - +1.733
+     - +1.731
+     - +0.113
+     - +0.113
+   * - ``func``, ``mbist``
+     - Fast
+     - +2.467
+     - +2.465
+     - +0.080
+     - +0.085
    * - ``shift``
-     - +22.716
-     - +25.323
-     - +26.791
-     - +0.069
-     - +0.072
-     - +0.053
-   * - ``mbist``
-     - +0.006
-     - +1.630
-     - +2.399
-     - +0.069
-     - +0.072
-     - +0.053
+     - Slow
+     - +22.808
+     - +22.803
+     - +0.121
+     - +0.121
+   * - ``shift``
+     - Typical
+     - +25.371
+     - +25.370
+     - +0.113
+     - +0.113
+   * - ``shift``
+     - Fast
+     - +26.817
+     - +26.816
+     - +0.080
+     - +0.085
 
-These are the layout tool's figures with the hand-off SPEF. Setup at slow
-and fast and hold at slow are within 0.01 ns of those at the end of the
-layout's ECO stage, which times both corners in one session. Hold at fast
-reads +0.053 ns here against +0.006 ns at the end of the ECO stage. Sign-off
-extracts and times the same layout on its own and reads +0.327 ns setup at
-slow in ``func`` and +0.085 ns hold at fast in ``shift`` and ``func``
-(*Saluda-SCE*, *Targets and results*), so the layout tool reads the hand-off
-SPEF and SDC about 0.32 ns more pessimistically at slow than sign-off reads
-the layout.
+Each mode's SDC counts the port budgets from one register, the one nearest
+the mean clock arrival at all three corners (5.7 ps before it at slow). Sign-off
+takes the register nearest the mean at each corner, so your port paths can
+differ from sign-off's by that much. Timers also differ on an output whose
+budget counts from a register. Sign-off's timer takes that register's early
+clock arrival for a hold check and its late one for a setup check. The layout
+tool takes the opposite arrivals, less the clock path that the register shares
+with the launching one. With the same views, the layout tool therefore reads
+the output paths up to 0.26 ns tighter at slow, 0.16 ns at typical and 0.11 ns
+at fast. The hold at fast in the table above shows this on ``tap_data[54]``.
 
-Not read back: the SPEF is not compared with sign-off's extraction, the
-Liberty models are not checked against flat timing of a chip, the LEF is not
-used by a placer or router, and the SDC is checked only by being read without
-error. The GDS is checked by DRC and LVS in sign-off, not in the read-back.
+Not read back: the Liberty models are not checked against flat timing of a
+chip, the LEF is not used by a placer or router, and the SDC is checked only
+through the timing above. The GDS is checked by DRC and LVS in sign-off, not
+in the read-back.
