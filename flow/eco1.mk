@@ -152,8 +152,17 @@ handoff-check-fails: handoff
 	echo "handoff-check failed the sign-off report with $(HANDOFF_FAULT_FIGURE) moved by 50 ps, as it must"
 
 # Own checks on the ECO's layout
-# The bench, its cases and the constraints come from the patched copy.
+# The bench, its cases and the constraints come from the patched copy. The scripts run the bench from
+# the folder of its sources, and the patched bench reads its cases by their path from the project's
+# root, so that folder holds a copy of the cases under that path.
 ECO1_VERIF = $(ECO1_DIR)/verif
+ECO1_CHECK_SRC = $(ECO1_VERIF)/sources
+
+$(ECO1_CHECK_SRC)/.done: $(ECO1_SRC)/.done
+	@rm -rf $(ECO1_CHECK_SRC) && mkdir -p $(ECO1_CHECK_SRC)/$(ECO1_SRC)/tests
+	@cp -r $(ECO1_SRC)/tb $(ECO1_SRC)/constraints $(ECO1_SRC)/model $(ECO1_CHECK_SRC)/
+	@cp -r $(ECO1_SRC)/tests/cases $(ECO1_CHECK_SRC)/$(ECO1_SRC)/tests/
+	@touch $@
 
 .PHONY: eco1-scan-check eco1-gate-bist eco1-workload-power eco1-grid-report eco1-clock-report eco1-xprop
 
@@ -164,11 +173,12 @@ eco1-scan-check: $(ECO1_FINAL)
 	@tests/scan/run_scan.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --chains $(ECO1_LAYOUT)/scan_chains.txt \
 		--work $(ECO1_VERIF)/scan
 
-eco1-gate-bist: $(ECO1_FINAL) eco1-src
-	@tests/gate_bist/run_gate_bist.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --sources $(ECO1_SRC) --work $(ECO1_VERIF)/gate_bist
+eco1-gate-bist: $(ECO1_FINAL) $(ECO1_CHECK_SRC)/.done
+	@tests/gate_bist/run_gate_bist.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --sources $(ECO1_CHECK_SRC) \
+		--work $(ECO1_VERIF)/gate_bist
 
-eco1-workload-power: $(ECO1_FINAL) eco1-src
-	@power/run_power.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --def $(ECO1_LAYOUT)/10_final.def --sources $(ECO1_SRC) \
+eco1-workload-power: $(ECO1_FINAL) $(ECO1_CHECK_SRC)/.done
+	@power/run_power.sh --netlist $(ECO1_LAYOUT)/$(TOP).v --def $(ECO1_LAYOUT)/10_final.def --sources $(ECO1_CHECK_SRC) \
 		--work $(ECO1_VERIF)/power
 
 eco1-grid-report: eco1-workload-power
