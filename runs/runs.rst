@@ -147,3 +147,63 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router), 0 (DRC deck)
      - 1,857,143
      - release.rst, grid.rst
+   * - eco1-1
+     - 30b6be1 + ECO stage trial
+     - ECO to GDS (layout tool's timing)
+     - -0.44 (flow)
+     - -7.31 (flow)
+     - +0.061 (fast, flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst: tap_ready in the enable of 26 registers
+   * - eco1-2
+     - read bypass, kit cell views, sizing only
+     - ECO to GDS (layout tool's timing)
+     - -0.11 (flow)
+     - -0.32 (flow)
+     - +0.059 (fast, flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst: cones placed by the drivers of frozen nets
+   * - eco1-3
+     - setup repair with buffers
+     - ECO to GDS, sign-off of logic, timing and layout
+     - +0.326
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst: clock slew 221.8 ps at typical; frozen list empty
+   * - eco1-4
+     - sign-off cell views, sizing to 0
+     - ECO to GDS (layout tool's timing)
+     - +0.029 (flow)
+     - 0
+     - +0.073 (fast, flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst: 317 cells added
+   * - eco1-5
+     - sizing aimed at 0.3 ns (4 threads)
+     - ECO to GDS (layout tool's timing)
+     - +0.109 (flow)
+     - 0
+     - +0.072 (fast, flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst
+   * - release-1.1
+     - 52b0d8f (clean checkout)
+     - GDS of 1.0 and of the ECO, both sign-offs (1.0 PASS, 1.1 FAIL on nets_rerouted)
+     - +0.229
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,860,338
+     - eco1.rst, release_1.1.rst
