@@ -65,13 +65,13 @@ $(ECO1_PATCH): flow/eco_patch.py $(SYNTH_NETLIST) $(ECO1_SYNTH)
 # The ECO on the routed, timing-ECO'd database of release 1.0
 eco1: $(ECO1_FINAL)
 
-$(STAMP_DIR)/eco1.hash: flow/eco1.tcl flow/timing_setup.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) $(ECO1_PATCH) FORCE
+$(STAMP_DIR)/eco1.hash: flow/eco1.tcl flow/eco1_route.tcl flow/eco_splice.py flow/timing_setup.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) $(ECO1_PATCH) FORCE
 	$(hash_stamp)
 $(ECO1_FINAL): $(STAMP_DIR)/eco1.hash
 	@mkdir -p $(ECO1_LAYOUT)
 	@echo "layout: eco1"
 	@FLOW_DIR=$(ECO1_LAYOUT) FLOW_START_DIR=$(LAYOUT_DIR) FLOW_NETLIST=$(ECO1_SYNTH) FLOW_SDC=$(FLOW_SDC) \
-		THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/eco1.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 \
+		THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) FLOW_PNR="$(PNR)" $(PNR) flow/eco1.tcl > $(ECO1_LAYOUT)/eco1.log 2>&1 \
 		|| { tail -n 30 $(ECO1_LAYOUT)/eco1.log; echo "layout: eco1 failed, see $(ECO1_LAYOUT)/eco1.log"; exit 1; }
 	@grep -h "^eco1:\|^timing" $(ECO1_LAYOUT)/eco1.log
 

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] backend.tcl]
 source [file join [file dirname [info script]] timing_setup.tcl]
+set flow_dir [file dirname [file normalize [info script]]]
 set start_dir $::env(FLOW_START_DIR)
 set patch_file $stage_dir/eco1_patch.txt
 set block_name $top_design
@@ -488,15 +489,202 @@ proc release_wires {places_before pins_before} {
 }
 
 # Route the changed nets
+# The detailed router of the layout tool moves wires that are in its way, so routing the changed nets
+# in this database also reroutes neighbouring nets; the stage gives those their 1.0 wires back where
+# they still fit, once repair is done (restore_neighbours below).
+#
+# A second way, chosen by eco_held_route = 1, routes the changed nets in a scratch session
+# (flow/eco1_route.tcl) that holds every other net as special metal, and reads their new wires back
+# here. Where the router can't finish without moving a held net, the held nets that its violations
+# name or that lie next to them are released and routed too, in up to four tries. It moves no
+# neighbour that it does not name, but the changed nets take long detours around the held metal
+# (runs/eco1.rst, trial eco1-6), so the stage does not use it; a settings file given as FLOW_SETTINGS
+# may set it for a trial.
+if {![info exists eco_held_route]} { set eco_held_route 0 }
+
+proc held_route_nets {file} {
+    set names {}
+    set in [open $file]
+    foreach name [split [read $in] "\n"] {
+        if {$name ne ""} { lappend names $name }
+    }
+    close $in
+    return $names
+}
+
+# Read the wires of routed nets from a DEF into the database
+# The layout tool's read_def -incremental takes no wires, so the NETS entries are read here and each
+# path is laid down with the wire encoder, as the DEF reader does: layer, points with their optional
+# extension, vias by name and RECT patches; TAPER returns to the default width where a net has a
+# non-default rule. Any other word stops the stage.
+proc read_net_wires {file {only {}}} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set in [open $file]
+    set text [read $in]
+    close $in
+    set start [string first "\nNETS " $text]
+    set stop [string first "\nEND NETS" $text]
+    if {$start < 0 || $stop < 0} { error "read_net_wires: no NETS section in $file" }
+    set count 0
+    foreach entry [split [string range $text [string first "\n" $text [expr {$start + 1}]] $stop] ";"] {
+        set words [regexp -all -inline {\S+} $entry]
+        if {![llength $words]} continue
+        if {[lindex $words 0] ne "-"} { error "read_net_wires: unparsed entry in $file: [string range $entry 0 80]" }
+        set name [lindex $words 1]
+        if {[llength $only] && ![dict exists $only $name]} continue
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "read_net_wires: no net $name in the database" }
+        set at [lsearch -exact $words ROUTED]
+        if {$at < 0} continue
+        if {[$net getWire] ne "NULL"} { error "read_net_wires: net $name has wires already" }
+        set ndr [$net getNonDefaultRule]
+        set wire [odb::dbWire_create $net]
+        set encoder [odb::dbWireEncoder]
+        $encoder begin $wire
+        set i [expr {$at + 1}]
+        set n [llength $words]
+        set new_path 1
+        set x ""
+        set y ""
+        while {$i < $n} {
+            set word [lindex $words $i]
+            if {$new_path} {
+                set layer [$tech findLayer $word]
+                if {$layer eq "NULL"} { error "read_net_wires: no layer $word on net $name" }
+                incr i
+                set taper 0
+                if {[lindex $words $i] eq "TAPER"} { set taper 1; incr i }
+                if {$ndr ne "NULL" && !$taper} {
+                    $encoder newPath $layer ROUTED [$ndr getLayerRule $layer]
+                } else {
+                    $encoder newPath $layer ROUTED
+                }
+                set new_path 0
+                continue
+            }
+            switch -- $word {
+                NEW { set new_path 1; incr i }
+                ( {
+                    set close [lsearch -exact -start $i $words )]
+                    set values [lrange $words [expr {$i + 1}] [expr {$close - 1}]]
+                    lassign $values px py ext
+                    if {$px ne "*"} { set x $px }
+                    if {$py ne "*"} { set y $py }
+                    if {[llength $values] == 3} {
+                        $encoder addPoint $x $y $ext
+                    } elseif {[llength $values] == 2} {
+                        $encoder addPoint $x $y
+                    } else {
+                        error "read_net_wires: unparsed point on net $name: $values"
+                    }
+                    set i [expr {$close + 1}]
+                }
+                RECT {
+                    if {[lindex $words [expr {$i + 1}]] ne "(" || [lindex $words [expr {$i + 6}]] ne ")"} {
+                        error "read_net_wires: unparsed RECT on net $name"
+                    }
+                    $encoder addRect {*}[lrange $words [expr {$i + 2}] [expr {$i + 5}]]
+                    incr i 7
+                }
+                + {
+                    break
+                }
+                default {
+                    set via [$tech findVia $word]
+                    if {$via ne "NULL"} {
+                        $encoder addTechVia $via
+                    } else {
+                        set via [$block findVia $word]
+                        if {$via eq "NULL"} { error "read_net_wires: unknown word $word on net $name" }
+                        $encoder addVia $via
+                    }
+                    incr i
+                }
+            }
+        }
+        $encoder end
+        incr count
+    }
+    return $count
+}
+
+proc route_held {touched label} {
+    global stage_dir
+    set block [ord::get_db_block]
+    set tag [string map {" " _} $label]
+    set nets_file $stage_dir/eco1_${tag}_nets.txt
+    for {set try 1} {1} {incr try} {
+        set out [open $nets_file w]
+        puts $out [join $touched "\n"]
+        close $out
+        write_def $stage_dir/eco1_${tag}_in.def
+        set ::env(ECO_ROUTE_DEF) $stage_dir/eco1_${tag}_in.def
+        set ::env(ECO_ROUTE_NETS) $nets_file
+        set ::env(ECO_ROUTE_OUT) $stage_dir/eco1_${tag}_routed.def
+        set ::env(ECO_ROUTE_REPORT) $stage_dir/eco1_${tag}_drc.rpt
+        set ::env(ECO_ROUTE_NEAR) $stage_dir/eco1_${tag}_near.txt
+        set ::env(ECO_ROUTE_REACH) [expr {$try == 1 ? 0.0 : 1.0}]
+        file delete -force $::env(ECO_ROUTE_REPORT)
+        if {[catch {exec {*}$::env(FLOW_PNR) $::flow_dir/eco1_route.tcl \
+                > $stage_dir/eco1_${tag}_route.log 2>@1} message]} {
+            error "eco1: the scratch route of $label failed, see $stage_dir/eco1_${tag}_route.log: $message"
+        }
+        set log [open $stage_dir/eco1_${tag}_route.log]
+        set text [read $log]
+        close $log
+        if {![regexp {eco1_route: (\d+) router violations} $text -> violations]} {
+            error "eco1: no violation count in $stage_dir/eco1_${tag}_route.log"
+        }
+        regexp {eco1_route: ([^\n]*held[^\n]*)} $text -> held_line
+        puts "eco1: $label, try $try: $held_line; $violations router violations"
+        if {$violations == 0} break
+        set released {}
+        foreach name [held_route_nets $::env(ECO_ROUTE_NEAR)] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set name [$net getName]
+            if {$name in $touched || $name in $released} continue
+            if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+            lappend released $name
+        }
+        if {$try == 4 || ![llength $released]} {
+            error "eco1: $label leaves $violations router violations with every other net held, see $::env(ECO_ROUTE_REPORT)"
+        }
+        puts "eco1: $label, try $try: [llength $released] held nets in the violations are released and routed too"
+        set touched [concat $touched $released]
+    }
+    set spliced $stage_dir/eco1_${tag}_nets.def
+    if {[catch {exec python3 $::flow_dir/eco_splice.py \
+            --patched $::env(ECO_ROUTE_DEF) --routed $::env(ECO_ROUTE_OUT) --nets $nets_file --out $spliced} message]} {
+        error "eco1: splice of $label failed: $message"
+    }
+    puts "eco1: $message"
+    set read [read_net_wires $spliced]
+    puts "eco1: $label, wires of $read nets read back"
+    set unrouted 0
+    foreach name $touched {
+        set net [$block findNet $name]
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { incr unrouted }
+    }
+    if {$unrouted} { error "eco1: $unrouted nets of $label have no wires after the splice" }
+    return $touched
+}
+
 proc route_changes {places_before pins_before label} {
-    global stage_dir signal_layers routing_seed
+    global stage_dir signal_layers routing_seed eco_held_route
     set touched [release_wires $places_before $pins_before]
     puts "eco1: $label, wires taken off [llength $touched] nets"
     global_route -end_incremental -congestion_report_file $stage_dir/eco1_congestion.rpt
     global_connect
     lassign [split $signal_layers -] bottom_layer top_layer
-    detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
-        -output_drc $stage_dir/eco1_drc.rpt -verbose 1
+    if {$eco_held_route} {
+        set touched [route_held $touched $label]
+    } else {
+        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
+            -output_drc $stage_dir/eco1_drc.rpt -verbose 1
+    }
     set antennas [check_antennas -report_file $stage_dir/eco1_antennas.rpt]
     for {set round 0} {$antennas && $round < 3} {incr round} {
         global_route -start_incremental
@@ -505,15 +693,21 @@ proc route_changes {places_before pins_before label} {
         repair_antennas sg13g2_antennanp -ratio_margin 10
         global_connect
         detailed_placement -max_displacement $::max_displacement
-        release_wires $before_places $before_pins
+        set repaired [release_wires $before_places $before_pins]
         global_route -end_incremental -congestion_report_file $stage_dir/eco1_congestion.rpt
-        detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
-            -output_drc $stage_dir/eco1_drc.rpt -verbose 1
+        if {$eco_held_route} {
+            set touched [lsort -unique [concat $touched [route_held $repaired "$label antennas $round"]]]
+        } else {
+            set touched [lsort -unique [concat $touched $repaired]]
+            detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
+                -output_drc $stage_dir/eco1_drc.rpt -verbose 1
+        }
         set antennas [check_antennas -report_file $stage_dir/eco1_antennas.rpt]
     }
     puts "eco1: $label, [detailed_route_num_drvs] router violations, $antennas antenna violations"
     return $touched
 }
+
 set rerouted [route_changes $places_before $pins_before "first route"]
 
 # Time the extracted wires
@@ -561,6 +755,79 @@ for {set round 1} {$round <= $eco_repair_rounds} {incr round} {
     report_corners $stage_dir/eco1_round$round.rpt
 }
 
+# Give the neighbours their old wires back
+# Every net whose pins did not change but whose wires the router moved gets its wires of the start
+# database again. A check of the whole layout then names the nets whose old wires no longer fit
+# beside the new ones; those take the router's wires once more, and the check repeats until it is
+# clean. Where a violation names no restored net, every restored net goes back to the router's wires.
+proc net_names {file} {
+    set names {}
+    set in [open $file]
+    foreach name [split [read $in] "\n"] {
+        if {$name ne ""} { dict set names $name 1 }
+    }
+    close $in
+    return $names
+}
+
+# Put the wires of a DEF's entries on the named nets, in place of theirs
+proc take_wires {names file} {
+    set block [ord::get_db_block]
+    dict for {name -} $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ {}} $name]] }
+        if {$net eq "NULL"} { error "eco1: no net $name" }
+        if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    read_net_wires $file $names
+}
+
+proc restore_neighbours {touched} {
+    global stage_dir start_dir flow_dir
+    set block [ord::get_db_block]
+    write_def $stage_dir/eco1_restore_now.def
+    set out [open $stage_dir/eco1_restore_touched.txt w]
+    puts $out [join $touched "\n"]
+    close $out
+    if {[catch {exec python3 $flow_dir/eco_restore.py --start $start_dir/10_final.def \
+            --now $stage_dir/eco1_restore_now.def --touched $stage_dir/eco1_restore_touched.txt \
+            --original $stage_dir/eco1_restore_original.def --current $stage_dir/eco1_restore_current.def \
+            --list $stage_dir/eco1_restore_nets.txt} message]} {
+        error "eco1: finding the moved nets failed: $message"
+    }
+    puts "eco1: $message"
+    set restored [net_names $stage_dir/eco1_restore_nets.txt]
+    set moved [dict size $restored]
+    take_wires $restored $stage_dir/eco1_restore_original.def
+    for {set round 1} {1} {incr round} {
+        detailed_route -check_only -output_drc $stage_dir/eco1_restore_drc.rpt
+        set violations [detailed_route_num_drvs]
+        if {!$violations} break
+        set named {}
+        set in [open $stage_dir/eco1_restore_drc.rpt]
+        foreach line [split [read $in] "\n"] {
+            foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+                if {[dict exists $restored $name]} { dict set named $name 1 }
+            }
+        }
+        close $in
+        if {![dict size $named] || $round == 20} {
+            puts "eco1: restore check $round: $violations violations on no restored net; every moved net takes the router's wires"
+            take_wires $restored $stage_dir/eco1_restore_current.def
+            set restored {}
+            detailed_route -check_only -output_drc $stage_dir/eco1_restore_drc.rpt
+            break
+        }
+        puts "eco1: restore check $round: $violations violations, [dict size $named] restored nets take the router's wires again"
+        take_wires $named $stage_dir/eco1_restore_current.def
+        foreach name [dict keys $named] { dict unset restored $name }
+    }
+    puts "eco1: [dict size $restored] of $moved moved nets have their 1.0 wires back, [expr {$moved - [dict size $restored]}] keep the router's"
+}
+restore_neighbours $rerouted
+set antennas [check_antennas -report_file $stage_dir/eco1_restore_antennas.rpt]
+if {$antennas} { error "eco1: $antennas antenna violations after the old wires came back" }
+
 # Fill the rows and check the routes
 filler_placement $filler_cells
 global_connect
@@ -599,6 +866,10 @@ close $report
 
 # Write the layout, netlist and constraints
 close_stage 10_final
+if {[catch {exec python3 $flow_dir/eco_restore.py --start $start_dir/10_final.def --now $stage_dir/10_final.def --count} message]} {
+    error "eco1: counting the rerouted nets failed: $message"
+}
+puts "eco1: $message"
 write_verilog -remove_cells $filler_cells $stage_dir/$top_design.v
 write_sdc -no_timestamp $stage_dir/$top_design.sdc
 
