@@ -23,7 +23,7 @@ saluda_eco1,hold_slack_ns,0.085466
 saluda_eco1,max_delays_ns,47.348
 saluda_eco1,period_ns,7.348
 saluda_eco1,power_mw,113.15
-saluda_eco1,setup_slack_ns,0.229115
+saluda_eco1,setup_slack_ns,0.228187
 saluda_eco1,synth_cells,42956
 saluda_eco1,timed_endpoints,63503
-saluda_eco1,wire_length_um,5.19812e+06
+saluda_eco1,wire_length_um,5.1981e+06
