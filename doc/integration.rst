@@ -13,9 +13,9 @@ the design behind them in the plan. These notes are for release 1.1, which
 adds the register ``LIST_INFO`` to release 1.0 by an ECO on its layout
 (``eco/README.rst``); pins, outline, placement of the 1.0 cells, clock tree
 and supply are those of release 1.0. Figures that come from a layout name
-their run. *Run 52b0d8f* is the whole ``make signoff`` of commit 52b0d8f
-(release 1.1), and the read-back figures come from ``make handoff-check``,
-which that run ran on the views of release 1.1. *Run 7fd1c18* is release
+their run. *Run release-1.1b* is the whole ``make signoff`` of commit
+f46e335 (release 1.1, ``runs/release_1.1.rst``), and the read-back figures
+come from ``make handoff-check`` on the views of that run. *Run 7fd1c18* is release
 1.0's, which ``make release-1.0`` rebuilds.
 
 Placement
@@ -221,6 +221,10 @@ The crossing between ``clk`` and ``pclk`` is inside the block, so you need
 no phase relation between them. Each corner's Liberty model gives the
 insertion delay from the clock pin to the registers, so that you can balance
 ``clk`` against the neighbours' registers.
+Release 1.1's clock report (run release-1.1b) reads the ``clk`` registers'
+arrival at 2.900 to 3.303 ns at slow and 1.252 to 1.429 ns at fast, within
+2 ps of release 1.0's, so the table below, taken from release 1.0, stands
+for both.
 
 .. list-table:: Clock insertion delay, early to late, run 7fd1c18 (ns)
    :header-rows: 1
@@ -352,7 +356,7 @@ between them. For shift, hold ``test_mode`` and ``scan_en`` high and
 ``scan_en`` also opens every clock gate. The SRAMs are not in the chains and
 are tested by memory BIST.
 
-.. list-table:: Scan chains of run 52b0d8f
+.. list-table:: Scan chains of run release-1.1b
    :header-rows: 1
 
    * - Chains
@@ -428,7 +432,7 @@ TopMetal2 straps, three on the north edge and two on the south edge for each
 rail. Run a strap of the right rail over each pad and land a via array on
 it. No other connection to the block's grid is made.
 
-.. list-table:: Supply pads and their currents, run 7fd1c18
+.. list-table:: Supply pads and their currents, run release-1.1b (release 1.1)
    :header-rows: 1
 
    * - Pad
@@ -438,36 +442,37 @@ it. No other connection to the block's grid is made.
      - VSS current
    * - North, west
      - 353.16 um
-     - 25.65 mA
+     - 25.71 mA
      - 443.16 um
-     - 19.20 mA
+     - 19.25 mA
    * - North, middle
      - 1,133.16 um
-     - 32.55 mA
+     - 32.62 mA
      - 1,043.16 um
-     - 34.06 mA
+     - 34.15 mA
    * - North, east
      - 1,853.16 um
-     - 15.75 mA
+     - 15.78 mA
      - 1,763.16 um
-     - 16.39 mA
+     - 16.41 mA
    * - South, west
      - 113.16 um
-     - 25.09 mA
+     - 25.14 mA
      - 203.16 um
-     - 26.57 mA
+     - 26.62 mA
    * - South, east
      - 2,093.16 um
-     - 18.58 mA
+     - 18.62 mA
      - 2,003.16 um
-     - 21.40 mA
+     - 21.44 mA
 
 The north pads span y = 1,451.76 to 1,481.76 um and the south pads y = 0 to
 30 um. The currents are those of the grid report, which solves the extracted
 grid with the instance powers of sign-off scaled to 1.25 times the peak
-workload (1.25 x 112.92 mW). The power grid notes (*Saluda-SCE power grid*)
-give the currents at the peak itself and the drop and current density of
-every layer.
+workload (1.25 x 113.15 mW). Release 1.0's currents (run 7fd1c18) were
+within 0.1 mA of these. The power grid notes (*Saluda-SCE power grid*)
+give release 1.0's currents at the peak itself and the drop and current
+density of every layer.
 
 Static drops add up through the levels of the hierarchy, so the 2% limit is
 shared between the block and the chip. The block's share is its own limit:
@@ -636,6 +641,10 @@ have no net in them.
      - +26.816
      - +0.080
      - +0.085
+
+On release 1.1's views, in run release-1.1b, the read-back read every mode
+and corner within 5.8 ps of sign-off's setup and 5.2 ps of its hold
+(``runs/release_1.1.rst``).
 
 Each mode's SDC counts the port budgets from one register, the one nearest
 the mean clock arrival at all three corners (5.7 ps before it at slow). Sign-off

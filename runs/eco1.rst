@@ -7,7 +7,7 @@ timing-ECO'd database of release 1.0. The RTL change is ``eco/rtl.patch``:
 tap 0's ``mag20`` of each list, and 0x03C as a register address. The ECO stage
 ``flow/eco1.tcl`` brings the change into the 1.0 database with every cell of
 1.0 held in place. All figures are of ``make signoff`` from a clean checkout
-of commit 52b0d8f (run *release-1.1* of ``runs/runs.rst``) unless a row names
+of commit f46e335 (run *release-1.1b* of ``runs/runs.rst``) unless a row names
 a trial run.
 
 The patch
@@ -53,7 +53,12 @@ The stage
 6. Route the nets whose pins changed, repair antennas (none broke), extract,
    and repair by sizing new cells and adding hold buffers, in rounds that
    route and extract again, with the sign-off cell views.
-7. Place the fillers, check the routes and write the GDS.
+7. Give the nets that the router moved beside the changed ones their 1.0
+   wires back where they still fit: a check of the whole layout names the
+   restored nets whose old wires clash with the new ones, and those take the
+   router's wires again until the check is clean (``flow/eco_restore.py``
+   finds them by comparing the NETS entries with the start DEF).
+8. Place the fillers, check the routes and write the GDS.
 
 .. code-block:: text
 
@@ -63,8 +68,14 @@ The stage
    timing func_slow  setup wns   0.063 tns     0.000  hold wns   0.117 tns     0.000
    eco1: repair round 2, wires taken off 7 nets
    timing func_slow  setup wns   0.109 tns     0.000  hold wns   0.117 tns     0.000
+   eco1: eco_restore: 766 nets moved beside the 569 changed ones
+   eco1: restore check 1: 2053 violations, 558 restored nets take the router's wires again
+   eco1: restore check 2: 290 violations, 127 restored nets take the router's wires again
+   eco1: restore check 3: 11 violations, 10 restored nets take the router's wires again
+   eco1: 71 of 766 moved nets have their 1.0 wires back, 695 keep the router's
    eco1: final, 0 router violations, 0 antenna violations
    eco1: cells 317 added, 121 removed, 0 moved, 569 nets rerouted
+   eco1: eco_restore: 947 nets of the start DEF have other wires now, 121 are gone, 317 are new
 
 These are the layout tool's own figures, whose extraction reads about 0.12 ns
 of setup worse than sign-off's (*Hand-off timing against sign-off*).
@@ -99,7 +110,11 @@ before the first sign-off run: 306 cells in the patch (26 flops, 272 gates,
    * - ``nets_rerouted``
      - at most 918
      - three nets a patch cell
-     - 1,439: missed. The stage took the wires off 569 nets, and the detailed router rerouted about 870 neighbours with them; sign-off counts every net whose wiring differs
+     - 1,385: missed. Sign-off counts every net of the start whose wiring
+       differs (947), every removed net (121) and every new net (317). Of
+       the 947, 252 changed their pins and 695 are neighbours that the
+       router moved for the new wires and whose 1.0 wires no longer fit
+       beside them; 71 more got their old wires back
 
 Timing by class
 ---------------
@@ -113,8 +128,8 @@ Timing by class
      - Change
    * - Setup, func, slow
      - +0.327
-     - +0.229
-     - -0.097
+     - +0.228
+     - -0.099
    * - Setup, func, typ
      - +1.731
      - +1.728
@@ -137,8 +152,8 @@ Timing by class
      - -0.028
    * - Setup, mbist, slow
      - +0.327
-     - +0.229
-     - -0.097
+     - +0.228
+     - -0.099
    * - Setup, mbist, typ
      - +1.731
      - +1.728
@@ -204,18 +219,19 @@ Timing by class
      - 0.87
      - +0.002
 
-The new read path, from the command address registers through the copied
-read multiplexer to ``reg_answer``, is release 1.1's worst setup path at
-+0.229 ns; release 1.0's worst path (+0.327 ns) is unchanged. Hold, port
-skew, IR drop and power moved by a few picoseconds, microvolts and tenths of
-a milliwatt. Clock slew at typical rose from 69 to 98 ps on the leaves that
-took the new flops.
+Release 1.1's worst setup path, +0.228 ns, runs from ``cmd_addr[0]`` to
+``irq_core`` through release 1.0's cells alone: the address nets now also
+feed the copied read logic. Release 1.0's worst path (+0.327 ns) is
+unchanged. In run 52b0d8f, before the restore step, the worst path was the
+new read path at +0.229 ns. Hold, port skew, IR drop and power moved by a
+few picoseconds, microvolts and tenths of a milliwatt. Clock slew at typical
+rose from 69 to 98 ps on the leaves that took the new flops.
 
 What failed on the way
 ----------------------
 
 Each trial ran the stage on the same 1.0 database; rows ``eco1-1`` to
-``eco1-6`` of ``runs/runs.rst``.
+``eco1-7`` of ``runs/runs.rst``.
 
 * The first RTL took the figures in the transfer cycle, with ``tap_ready`` in
   the enable of 26 registers. ``tap_ready`` has 3.3 ns of input budget, and
@@ -241,11 +257,36 @@ Each trial ran the stage on the same 1.0 database; rows ``eco1-1`` to
 * Repair at first nudged six frozen cells by one site while legalizing its
   buffers; the frozen cells are now locked through repair as well.
 
+* Trial ``eco1-6`` routed the changed nets in a scratch session that held
+  every other net as special metal (``eco_held_route = 1``; the route code
+  of commit a7bc1a2, run from the working tree before the restore step was
+  added). Its first try left 524 violations, most of them new cells placed
+  under held Metal1 wires; releasing the 126 held nets that they named left
+  21, and releasing the 96 held nets within 1 um of those routed clean:
+  779 nets. But the global router saw the held metal as full gcells, and
+  its guides took the changed nets on detours: 321,678 um of wire against
+  162,360 um of half-perimeter, and the 473 nets routed in both layouts grew
+  from 159,034 to 243,253 um (one of 136 um of half-perimeter had guides
+  958 um wide). Setup at slow read -12.0 ns by the layout tool after the
+  route, -2.81 ns after one round of sizing and -0.88 ns after two; repair
+  had by then rerouted 1,010 nets (1,131 by sign-off's count with the
+  removed ones), and the run stopped in the third round on a violation
+  between two changed nets. Guides taken from the stage's own global route
+  instead kept to the pins but left 2,703 violations in the first try.
+* The default stage lets the router move neighbours and then gives them
+  their old wires back where they fit: 71 of 766, which took the count from
+  1,439 to 1,385 at the same timing.
+
 The miss of ``nets_rerouted`` stands in ``signoff/pending``. The estimate of
-three nets a patch cell counted the nets whose pins change, not those the
-router moves to make room; a pass that routes the changed nets with every
-other net held, as special wiring in a scratch session, is the fix that was
-not tried.
+three nets a patch cell counted the patch's own nets, and sign-off counts
+690 nets that the ECO must touch (317 new, 121 removed, 252 with new pins),
+which leaves 228 for the neighbours that make room. The layout around the
+register file is full: the 1.0 global route used 51% of Metal2 and 66% of
+Metal3 across the block, and every route that held the neighbours in place either
+moved more than 228 of them or took the new nets on detours that cost setup
+by nanoseconds before repair. Meeting the target would need the target
+derived from sign-off's count or the logic placed where the rows are
+emptier, and neither was done.
 
 Not checked here: the fill allowance of *Fill on the final layout: timing and
 density* was measured on release 1.0's layout, not on the new read path.

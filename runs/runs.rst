@@ -197,10 +197,40 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router)
      - n/a
      - eco1.rst
+   * - eco1-6
+     - a7bc1a2 route code, eco_held_route = 1
+     - ECO, first route and two repair rounds (stopped in the third)
+     - -0.876 (flow)
+     - -15.92 (flow)
+     - +0.054 (fast, flow)
+     - 0
+     - 1 (router, round 3)
+     - n/a
+     - eco1.rst: changed nets routed with every other net held, 1,131 nets by sign-off's count
+   * - eco1-7
+     - a7bc1a2
+     - ECO to GDS (layout tool's timing), frozen and goals of sign-off
+     - +0.108 (flow)
+     - 0
+     - +0.072 (fast, flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst: 71 moved nets given their 1.0 wires back; 1,385 nets rerouted
    * - release-1.1
      - 52b0d8f (clean checkout)
      - GDS of 1.0 and of the ECO, both sign-offs (1.0 PASS, 1.1 FAIL on nets_rerouted)
      - +0.229
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,860,338
+     - eco1.rst, release_1.1.rst
+   * - release-1.1b
+     - f46e335 (clone of c9ffcd9 brought forward), fbb2530 for 1.1's release run
+     - GDS of 1.0 and of the ECO, 1.0 release run (PASS), 1.1 plain run (OPEN on nets_rerouted) and release run
+     - +0.228
      - 0
      - +0.085 (fast)
      - 0
