@@ -96,6 +96,16 @@ $(ECO1_GDS_DIR)/$(TOP).gds: flow/gds.py flow/gds_layers.map $(ECO1_FINAL)
 		|| { cat $(ECO1_GDS_DIR)/gds.log; exit 1; }
 	@grep "^gds:" $(ECO1_GDS_DIR)/gds.log
 
+# Picture of the ECO: cells added and removed, and the wires of the nets it rerouted
+.PHONY: eco1-picture
+ECO1_PICTURE = $(ECO1_LAYOUT)/eco1.png
+eco1-picture: $(ECO1_PICTURE)
+
+$(ECO1_PICTURE): flow/eco_picture.py flow/eco_splice.py $(ECO1_FINAL)
+	@python3 flow/eco_picture.py --start $(LAYOUT_DIR)/10_final.def --final $(ECO1_LAYOUT)/10_final.def \
+		--changed $(ECO1_LAYOUT)/eco1_restore_touched.txt \
+		$(addprefix --lef ,$(foreach master,$(SRAM_MASTERS),$(call kit_view,sg13g2_sram,lef,$(master).lef))) --out $@
+
 # Sources, bench and mutants of the ECO's configuration, for CI
 ci-eco1: eco1-src
 	@$(ECO1_SIGNOFF) --only lock,design,bench --out $(BUILD)/signoff_ci_eco1
