@@ -295,6 +295,72 @@ foreach inst $new_registers {
 }
 settle [lmap inst $new_cells { expr {$inst in $new_registers ? [continue] : $inst} }]
 
+# Keep the new cells out of the short channels between macros (a trial setting, off)
+# Cells settled at the centre of their nets land partly in the narrow passage between two SRAMs that
+# stand side by side, through which the block's long wires cross, and the neighbours that the router
+# moves crowd that passage (runs/eco1_layout.png). With eco_keep_out_of_channels = 1, a new cell
+# inside the gap of at most eco_channel_gap um between two macros that face each other over at most
+# eco_channel_length um moves just past the gap's nearer end before legalization. In trial eco1-8 that
+# moved 30 cells and setup gained 0.04 ns, but the router moved more neighbours (731 against 695),
+# since the new nets still cross the passage (runs/eco1.rst); the stage leaves it off.
+if {![info exists eco_channel_gap]} { set eco_channel_gap 150.0 }
+if {![info exists eco_channel_length]} { set eco_channel_length 200.0 }
+if {![info exists eco_keep_out_of_channels]} { set eco_keep_out_of_channels 0 }
+proc macro_channels {gap_limit length_limit} {
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set boxes {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![[$inst getMaster] isBlock]} continue
+        set box [$inst getBBox]
+        lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    set channels {}
+    foreach a $boxes {
+        foreach b $boxes {
+            lassign $a ax0 ay0 ax1 ay1
+            lassign $b bx0 by0 bx1 by1
+            # b to the right of a, facing it over a common span of y
+            set gap [expr {$bx0 - $ax1}]
+            set low [expr {max($ay0, $by0)}]
+            set high [expr {min($ay1, $by1)}]
+            if {$gap > 0 && $gap <= $gap_limit * $dbu && $high > $low && $high - $low <= $length_limit * $dbu} {
+                lappend channels [list $ax1 $low $bx0 $high y]
+            }
+            # b above a, facing it over a common span of x
+            set gap [expr {$by0 - $ay1}]
+            set low [expr {max($ax0, $bx0)}]
+            set high [expr {min($ax1, $bx1)}]
+            if {$gap > 0 && $gap <= $gap_limit * $dbu && $high > $low && $high - $low <= $length_limit * $dbu} {
+                lappend channels [list $low $ay1 $high $by0 x]
+            }
+        }
+    }
+    return $channels
+}
+if {$eco_keep_out_of_channels} {
+    set clearance [expr {round(5.0 * $dbu)}]
+    set channels [macro_channels $eco_channel_gap $eco_channel_length]
+    set pushed 0
+    foreach inst $new_cells {
+        lassign [$inst getLocation] x y
+        set width [[$inst getMaster] getWidth]
+        set height [[$inst getMaster] getHeight]
+        foreach channel $channels {
+            lassign $channel x0 y0 x1 y1 axis
+            if {$x + $width <= $x0 || $x >= $x1 || $y + $height <= $y0 || $y >= $y1} continue
+            if {$axis eq "y"} {
+                set y [expr {$y - $y0 < $y1 - $y ? $y0 - $height - $clearance : $y1 + $clearance}]
+            } else {
+                set x [expr {$x - $x0 < $x1 - $x ? $x0 - $width - $clearance : $x1 + $clearance}]
+            }
+            $inst setLocation $x $y
+            incr pushed
+            break
+        }
+    }
+    puts "eco1: [llength $channels] channels between macros, $pushed new cells moved out of them"
+}
+
 foreach inst $new_cells { $inst setPlacementStatus PLACED }
 
 # Legalize the new cells with every unchanged cell locked
