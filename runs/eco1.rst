@@ -231,7 +231,7 @@ What failed on the way
 ----------------------
 
 Each trial ran the stage on the same 1.0 database; rows ``eco1-1`` to
-``eco1-7`` of ``runs/runs.rst``.
+``eco1-8`` of ``runs/runs.rst``.
 
 * The first RTL took the figures in the transfer cycle, with ``tap_ready`` in
   the enable of 26 registers. ``tap_ready`` has 3.3 ns of input budget, and
@@ -276,6 +276,16 @@ Each trial ran the stage on the same 1.0 database; rows ``eco1-1`` to
 * The default stage lets the router move neighbours and then gives them
   their old wires back where they fit: 71 of 766, which took the count from
   1,439 to 1,385 at the same timing.
+* ``runs/eco1_layout.png`` (``make eco1-picture``, run *release-1.1b*) shows
+  where the rerouted nets lie: the 695 moved neighbours crowd the 100 um
+  channel between the SRAMs ``u_ca0`` and ``u_ca1``, through which the
+  block's long north-south wires pass and where the cones that read tap 0's
+  strength had settled. Trial ``eco1-8`` (``eco_keep_out_of_channels = 1``)
+  moved the 30 new cells that lay in such channels just past their ends
+  before legalization. Setup by the layout tool gained 0.04 ns (+0.148 ns
+  against +0.108 ns), but the router moved 731 neighbours, not 695, and the
+  count rose to 1,419 (983 nets with other wires, 121 removed, 315 new),
+  since the new nets still cross the channel. The stage leaves it off.
 
 The miss of ``nets_rerouted`` stands in ``signoff/pending``. The estimate of
 three nets a patch cell counted the patch's own nets, and sign-off counts

@@ -217,6 +217,16 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router)
      - n/a
      - eco1.rst: 71 moved nets given their 1.0 wires back; 1,385 nets rerouted
+   * - eco1-8
+     - 8476387 with eco_keep_out_of_channels = 1
+     - ECO to GDS (layout tool's timing)
+     - +0.148 (flow)
+     - 0
+     - +0.072 (fast, flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst: 30 new cells kept out of the channels between SRAMs; 1,419 nets rerouted by sign-off's count
    * - release-1.1
      - 52b0d8f (clean checkout)
      - GDS of 1.0 and of the ECO, both sign-offs (1.0 PASS, 1.1 FAIL on nets_rerouted)
