@@ -12,7 +12,9 @@ stage's scripts, ``signoff/pending`` and the records, and ran::
         ECO1_SIGNOFF="signoff run signoff/saluda_eco1.toml --release --record"
 
 Make redid the ECO stage and everything after it, and none of release 1.0's
-stages. The layout ran at 8 threads; release 1.0's layout took about 6
+stages. Commit 8476387 later added a trial setting to the ECO stage, off by
+default; ``make eco1`` from it on another build gave a final DEF byte-equal
+to this run's. The layout ran at 8 threads; release 1.0's layout took about 6
 minutes, the ECO stage 9, release 1.0's sign-off 11 and release 1.1's plain
 sign-off 36, most of it the DRC deck.
 
