@@ -103,7 +103,7 @@ foreach {layer adjustment} $layer_adjustments {
 global_route -allow_congestion -congestion_report_file [file rootname $::env(ECO_ROUTE_OUT)]_congestion.rpt
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -or_seed $routing_seed \
-    -bridge_antennas -output_drc $::env(ECO_ROUTE_REPORT) -verbose 1
+    -output_drc $::env(ECO_ROUTE_REPORT) -verbose 1
 set violations [detailed_route_num_drvs]
 puts "eco1_route: $violations router violations"
 
