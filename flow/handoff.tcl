@@ -180,7 +180,7 @@ switch $view {
     default {
         # Write the constraints of one mode as the routed layout resolves them
         # The budgets count from the register nearest the mean clock arrival at every corner, which
-        # the SDC's budget helper finds once each corner has its scene and extracted wires. Taken at
+        # the SDC's budget procedure finds once each corner has its scene and extracted wires. Taken at
         # slow alone, that register lay 13 to 22 ps before the mean at typical and fast, and the input
         # paths there read as much better than at sign-off, which takes the register nearest the mean
         # at each corner. The first reading, before the tree counts as built, only makes the mode.

@@ -186,7 +186,7 @@ hand-off scripts changed, so the release 1.0 database rebuilds unchanged.
   sign-off's byte for byte, apart from the date. The Liberty and SDC views
   read these files and extract nothing themselves.
 * Each mode's SDC is written from a session with all three corners, so that
-  the budget helper picks the register nearest the mean clock arrival at
+  the budget procedure picks the register nearest the mean clock arrival at
   every corner (``g_group[4].g_lane[3].u_lane.acc_i[11]`` for ``clk``, 5.7,
   2.5 and 1.5 ps before the mean at slow, typical and fast). With every
   corner loaded, the driving cells come out naming the slow library, and the
