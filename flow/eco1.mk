@@ -47,7 +47,8 @@ $(ECO1_SYNTH): $(ECO1_SRC)/.done tools/synth.tcl tools/tools.mk $(CONSTRAINTS)
 		> $(ECO1_SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(ECO1_SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "^cells\|^area\|worst slack" $(ECO1_SYNTH_DIR)/results.txt
 
-# Functional patch: the cones of the new and changed registers
+# Functional patch: the cones of the new registers, and gates that widen the frozen read-back cones
+# of the changed ones (flow/eco1_merge.py says why that is the same function)
 # Only registers of the modules that the RTL patch changes are compared by the boundaries they read;
 # elsewhere a register is taken only where it reads a new one.
 ECO1_SCOPE = u_config_regs.* u_tap_link.*
@@ -55,10 +56,10 @@ ECO1_PATCH = $(ECO1_LAYOUT)/eco1_patch.txt
 CELL_LEFS = $(call kit_view,sg13g2_stdcell,lef,sg13g2_stdcell.lef) \
 	$(foreach master,$(SRAM_MASTERS),$(call kit_view,sg13g2_sram,lef,$(master).lef))
 
-$(ECO1_PATCH): flow/eco_patch.py $(SYNTH_NETLIST) $(ECO1_SYNTH)
+$(ECO1_PATCH): flow/eco_patch.py flow/eco1_merge.py $(SYNTH_NETLIST) $(ECO1_SYNTH)
 	@mkdir -p $(ECO1_LAYOUT)
 	@python3 flow/eco_patch.py --old $(SYNTH_NETLIST) --new $(ECO1_SYNTH) $(addprefix --lef ,$(CELL_LEFS)) \
-		$(addprefix --scope ,$(ECO1_SCOPE)) --out $@ > $(ECO1_LAYOUT)/eco_patch.log 2>&1 \
+		$(addprefix --scope ,$(ECO1_SCOPE)) --merge flow/eco1_merge.py --out $@ > $(ECO1_LAYOUT)/eco_patch.log 2>&1 \
 		|| { cat $(ECO1_LAYOUT)/eco_patch.log; exit 1; }
 	@grep "written" $(ECO1_LAYOUT)/eco_patch.log
 

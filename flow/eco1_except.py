@@ -31,10 +31,12 @@ def main():
     patterns = [prefix + "*" for prefix in prefixes] + removed
     block = [BEGIN, "except = ["]
     block += [f'    "{pattern}",' for pattern in patterns]
-    block += ["]",
-              f'reason = "the {len(registers)} LIST_INFO flops are new sinks of the clock tree, and the {len(removed)} '
-              'gates, repair buffers and diodes of the old read path that the patch left dead are removed"',
-              END]
+    if removed:
+        gone = (f"and the {len(removed)} gates, repair buffers and diodes of the old read path that the patch left "
+                "dead are removed")
+    else:
+        gone = "and the patch removes no cell"
+    block += ["]", f'reason = "the {len(registers)} LIST_INFO flops are new sinks of the clock tree, {gone}"', END]
 
     text = open(args.config).read()
     found = re.search(re.escape(BEGIN) + r".*?" + re.escape(END), text, flags=re.S)

@@ -3,6 +3,7 @@
 
 import argparse
 import fnmatch
+import importlib.util
 import os
 import re
 import sys
@@ -125,6 +126,8 @@ def main():
     parser.add_argument("--changed", action="append", default=[], help="register names to take in any case")
     parser.add_argument("--scope", action="append", default=[],
                         help="registers of the modules that the RTL patch changes; others are taken only where they read a new register")
+    parser.add_argument("--merge", help="Python file whose merge() gives gates that widen the frozen cones of some changed "
+                        "registers, in place of copying their new cones")
     parser.add_argument("--prefix", default="eco1_", help="prefix of new cell and net names")
     parser.add_argument("--out", required=True, help="patch file")
     args = parser.parse_args()
@@ -160,20 +163,35 @@ def main():
             changed.append(name)
     print(f"eco_patch: {len(changed)} changed registers")
 
+    # Take the merged registers out of the cones to copy
+    # A merge keeps a changed register's frozen cone and adds gates behind it; equivalence of the
+    # result with the patched netlist shows whether the merge is right.
+    merge_gates, merge_rewires = [], {}
+    if args.merge:
+        spec = importlib.util.spec_from_file_location("merge", args.merge)
+        module = importlib.util.module_from_spec(spec)
+        spec.loader.exec_module(module)
+        merge_gates, merge_rewires = module.merge()
+        unknown = sorted(set(merge_rewires) - set(changed))
+        if unknown:
+            sys.exit(f"eco_patch: the merge rewires registers that are not changed: {' '.join(unknown[:10])}")
+        print(f"eco_patch: {len(merge_rewires)} changed registers merged with {len(merge_gates)} gates")
+    copied_registers = [name for name in changed if name not in merge_rewires]
+
     # Collect the cones to copy
     copied = set()
-    for name in added + changed:
+    for name in added + copied_registers:
         copied |= new.cone(name)[0]
     print(f"eco_patch: {len(copied)} combinational cells to copy")
 
     # Estimate the gates left dead in the frozen netlist
     # These are the old cones of the changed registers that no other register, port or macro reads.
     old_cone = set()
-    for name in changed:
+    for name in copied_registers:
         old_cone |= old.cone(name)[0]
     live = set()
     nets = [net for name, (master, pins) in old.cells.items()
-            if old.is_boundary(name) and name not in changed
+            if old.is_boundary(name) and name not in copied_registers
             for pin, net in pins.items() if directions[master][pin] != "OUTPUT"]
     nets += [net for net in old.outputs]
     seen = set()
@@ -224,11 +242,34 @@ def main():
             out.write(f"cell {cell} {master}\n")
             for pin, net in sorted(pins.items()):
                 out.write(f"  connect {cell} {pin} {net_ref(net)}\n")
+        def merge_ref(ref):
+            kind, name = ref
+            if kind == "gate":
+                # a net must not take the name of a cell: the netlist gives both one namespace
+                return f"new {args.prefix}m_{name}_y"
+            if kind == "q" and name in old.cells and old.is_boundary(name) and "Q" in old.cells[name][1]:
+                return f"pin {name} Q"
+            if kind == "old_d" and name in old_flops:
+                return f"pin {name} D"
+            if kind == "new_d" and name in added:
+                return net_ref(new.cells[name][1]["D"])
+            sys.exit(f"eco_patch: the merge names {kind} {name}, which the netlists do not have")
+        # The merge reads the frozen data nets, so its gates are connected before any rewire
+        for name, master, output, inputs in merge_gates:
+            cell = f"{args.prefix}m_{name}"
+            out.write(f"cell {cell} {master}\n")
+            out.write(f"  connect {cell} {output} {merge_ref(('gate', name))}\n")
+            for pin, ref in sorted(inputs.items()):
+                out.write(f"  connect {cell} {pin} {merge_ref(ref)}\n")
         for name in changed:
+            if name in merge_rewires:
+                out.write(f"rewire {{{name}}} D {merge_ref(merge_rewires[name])}\n")
+                continue
             master, pins = new.cells[name]
             for pin in sorted(DATA_PINS & pins.keys()):
                 out.write(f"rewire {{{name}}} {pin} {net_ref(pins[pin])}\n")
-    print(f"eco_patch: new {len(added)}, changed {len(changed)}, copied {len(copied)}; written {args.out}")
+    print(f"eco_patch: new {len(added)}, changed {len(changed)}, copied {len(copied)}, merged {len(merge_rewires)}; "
+          f"written {args.out}")
     for name in changed:
         print(f"eco_patch: changed {name}")
 

@@ -14,6 +14,9 @@ gds = "build/eco1/gds/saluda.gds"
 # dead; the database may hold repair buffers and diodes on them too, half as many again. Each new cell
 # drives a new net, and about as many nets of the frozen design gain or lose a pin, so three nets a
 # patch cell are rerouted at most. No cell of the frozen design moves.
+# The targets stay as they were set then. The patch has since kept the frozen read-back cones of the 27
+# changed registers and widens them with 36 gates (flow/eco1_merge.py), in place of copying their new
+# cones: 26 flops, 100 gates and 8 buffers, and no gate left dead.
 [[goal]]
 figure = "cells_added"
 max = 612
@@ -39,129 +42,8 @@ except = [
     "u_config_regs.info_detected$_DFFE_PP0P_*",
     "u_config_regs.info_peak*",
     "u_config_regs.info_taps*",
-    "_36177_",
-    "_36178_",
-    "_36180_",
-    "_36181_",
-    "_36182_",
-    "_36183_",
-    "_36186_",
-    "_36200_",
-    "_36202_",
-    "_36203_",
-    "_36204_",
-    "_36205_",
-    "_36206_",
-    "_36207_",
-    "_36209_",
-    "_36210_",
-    "_36211_",
-    "_36212_",
-    "_36213_",
-    "_36214_",
-    "_36216_",
-    "_36230_",
-    "_36238_",
-    "_36241_",
-    "_36244_",
-    "_36250_",
-    "_36251_",
-    "_36254_",
-    "_36256_",
-    "_36271_",
-    "_36273_",
-    "_36274_",
-    "_36275_",
-    "_36276_",
-    "_36279_",
-    "_36280_",
-    "_36283_",
-    "_36284_",
-    "_36285_",
-    "_36286_",
-    "_36290_",
-    "_36291_",
-    "_36292_",
-    "_36294_",
-    "_36296_",
-    "_36307_",
-    "_36308_",
-    "_36309_",
-    "_36310_",
-    "_36311_",
-    "_36312_",
-    "_36313_",
-    "_36314_",
-    "_36315_",
-    "_36316_",
-    "_36317_",
-    "_36321_",
-    "_36323_",
-    "_36324_",
-    "_36325_",
-    "_36326_",
-    "_36327_",
-    "_36355_",
-    "_36356_",
-    "_36363_",
-    "_36364_",
-    "_36366_",
-    "_36367_",
-    "_36368_",
-    "_36369_",
-    "_36370_",
-    "_36371_",
-    "_36398_",
-    "_36400_",
-    "_36401_",
-    "_36403_",
-    "_36404_",
-    "_36405_",
-    "_36406_",
-    "_36407_",
-    "_36408_",
-    "_36410_",
-    "_36411_",
-    "_36412_",
-    "_36413_",
-    "_36414_",
-    "_36415_",
-    "_36416_",
-    "_36417_",
-    "_36418_",
-    "_36419_",
-    "_36420_",
-    "_36421_",
-    "_36422_",
-    "_36423_",
-    "_36424_",
-    "_36425_",
-    "_36426_",
-    "_36427_",
-    "_36428_",
-    "_36429_",
-    "_36430_",
-    "_36431_",
-    "_36432_",
-    "_36433_",
-    "_36434_",
-    "_36435_",
-    "_36436_",
-    "_36437_",
-    "_36438_",
-    "_36439_",
-    "_36440_",
-    "_68028_",
-    "rebuffer10605",
-    "rebuffer11",
-    "rebuffer16639",
-    "rebuffer16665",
-    "rebuffer4034",
-    "rebuffer6801",
-    "rebuffer6804",
-    "rebuffer7230",
 ]
-reason = "the 26 LIST_INFO flops are new sinks of the clock tree, and the 121 gates, repair buffers and diodes of the old read path that the patch left dead are removed"
+reason = "the 26 LIST_INFO flops are new sinks of the clock tree, and the patch removes no cell"
 # end of the exceptions
 
 [[mode]]
