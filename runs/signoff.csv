@@ -14,16 +14,16 @@ saluda,synth_cells,42823
 saluda,timed_endpoints,63248
 saluda,wire_length_um,5.13677e+06
 saluda_eco1,bench_estimate_latency_cycles,5464
-saluda_eco1,cell_area_um2,1.07405e+06
+saluda_eco1,cell_area_um2,1.07366e+06
 saluda_eco1,core_area_um2,3.23553e+06
 saluda_eco1,die_area_um2,3.29342e+06
 saluda_eco1,excepted_endpoints,510
 saluda_eco1,exceptions,15
-saluda_eco1,hold_slack_ns,0.085466
+saluda_eco1,hold_slack_ns,0.085453
 saluda_eco1,max_delays_ns,47.348
 saluda_eco1,period_ns,7.348
-saluda_eco1,power_mw,113.15
-saluda_eco1,setup_slack_ns,0.228187
+saluda_eco1,power_mw,113.151
+saluda_eco1,setup_slack_ns,0.250629
 saluda_eco1,synth_cells,42956
 saluda_eco1,timed_endpoints,63503
-saluda_eco1,wire_length_um,5.1981e+06
+saluda_eco1,wire_length_um,5.18728e+06
