@@ -133,6 +133,25 @@ HANDOFF_SIGNOFF = $(ECO1_SIGNOFF_OUT)/report.json
 handoff-check: handoff
 	@$(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR),$(HANDOFF_DIR),$(ECO1_LAYOUT),$(ECO1_GDS_DIR)/$(TOP).gds,$(HANDOFF_SIGNOFF))
 
+# One path timed in full in the views of both releases, to compare them term by term
+# (runs/eco1.rst, Timing by class). PATH_FROM is the launching instance and PATH_TO the endpoint pin.
+PATH_FROM ?= u_pursuit_ctrl.g_slice\[1\].u_slice.new_i\[17\]$$_DFF_P_
+PATH_TO ?= u_pursuit_ctrl.g_slice\[1\].u_slice.cmp_mag\[15\]$$_DFF_P_/D
+PATH_DIR = $(BUILD)/path_compare
+
+.PHONY: path-compare
+
+path-compare: handoff handoff-1.0
+	@mkdir -p $(PATH_DIR)
+	@for release in 1.0 1.1; do \
+		views=$(HANDOFF_DIR); [ $$release = 1.0 ] && views=$(HANDOFF_1_0_DIR); \
+		FLOW_DIR=$(PATH_DIR) FLOW_HANDOFF=$$views FLOW_VIEW=slow FLOW_MODE=func FLOW_FROM='$(PATH_FROM)' \
+			FLOW_TO='$(PATH_TO)' FLOW_REPORT=$(PATH_DIR)/path_$$release.rpt THREADS=$(THREADS) \
+			FLOW_SETTINGS=$(FLOW_SETTINGS) $(PNR) flow/path_compare.tcl > $(PATH_DIR)/path_$$release.log 2>&1 \
+			|| { echo "path-compare: release $$release failed, see $(PATH_DIR)/path_$$release.log"; exit 1; }; \
+		grep -H "slack" $(PATH_DIR)/path_$$release.rpt || { echo "path-compare: no slack in release $$release"; exit 1; }; \
+	done
+
 # The read-back must fail on a copy of the abstract with one pin moved, on one with its size changed,
 # and on a copy of the sign-off report with one slack moved by 50 ps
 HANDOFF_FAULT_FIGURE = setup_slack_func_slow_1p08V_125C_ns
