@@ -13,9 +13,9 @@ the design behind them in the plan. These notes are for release 1.1, which
 adds the register ``LIST_INFO`` to release 1.0 by an ECO on its layout
 (``eco/README.rst``); pins, outline, placement of the 1.0 cells, clock tree
 and supply are those of release 1.0. Figures that come from a layout name
-their run. *Run release-1.1b* is the whole ``make signoff`` of commit
-f46e335 (release 1.1, ``runs/release_1.1.rst``), and the read-back figures
-come from ``make handoff-check`` on the views of that run. *Run 7fd1c18* is release
+their run. *Run release-1.1c* is the whole ``make signoff`` of commit
+67be116 (release 1.1, ``runs/release_1.1.rst``), whose own checks include
+the read-back of its views. *Run 7fd1c18* is release
 1.0's, which ``make release-1.0`` rebuilds.
 
 Placement
@@ -221,8 +221,8 @@ The crossing between ``clk`` and ``pclk`` is inside the block, so you need
 no phase relation between them. Each corner's Liberty model gives the
 insertion delay from the clock pin to the registers, so that you can balance
 ``clk`` against the neighbours' registers.
-Release 1.1's clock report (run release-1.1b) reads the ``clk`` registers'
-arrival at 2.900 to 3.303 ns at slow and 1.252 to 1.429 ns at fast, within
+Release 1.1's clock report (run release-1.1c) reads the ``clk`` registers'
+arrival at 2.900 to 3.304 ns at slow and 1.251 to 1.430 ns at fast, within
 2 ps of release 1.0's, so the table below, taken from release 1.0, stands
 for both.
 
@@ -356,7 +356,7 @@ between them. For shift, hold ``test_mode`` and ``scan_en`` high and
 ``scan_en`` also opens every clock gate. The SRAMs are not in the chains and
 are tested by memory BIST.
 
-.. list-table:: Scan chains of run release-1.1b
+.. list-table:: Scan chains of run release-1.1c
    :header-rows: 1
 
    * - Chains
@@ -371,7 +371,7 @@ are tested by memory BIST.
    * - 5
      - ``clk``
      - 620, with the 26 ``LIST_INFO`` flops of release 1.1 behind
-       ``cfg_target[7]``
+       ``cfg_stop[9]``
    * - 9
      - ``clk``
      - 593
@@ -432,7 +432,7 @@ TopMetal2 straps, three on the north edge and two on the south edge for each
 rail. Run a strap of the right rail over each pad and land a via array on
 it. No other connection to the block's grid is made.
 
-.. list-table:: Supply pads and their currents, run release-1.1b (release 1.1)
+.. list-table:: Supply pads and their currents, run release-1.1c (release 1.1)
    :header-rows: 1
 
    * - Pad
@@ -642,8 +642,8 @@ have no net in them.
      - +0.080
      - +0.085
 
-On release 1.1's views, in run release-1.1b, the read-back read every mode
-and corner within 5.8 ps of sign-off's setup and 5.2 ps of its hold
+On release 1.1's views, in run release-1.1c, the read-back read every mode
+and corner within 5.9 ps of sign-off's setup and 5.3 ps of its hold
 (``runs/release_1.1.rst``).
 
 Each mode's SDC counts the port budgets from one register, the one nearest

@@ -305,10 +305,15 @@ platform's Liberty).
 Not checked
 -----------
 
-* The make recipes that run the new view and pass the sign-off report were
-  run from a copy outside the make files. ``make handoff``,
-  ``make handoff-check`` and ``make handoff-check-fails`` were not run.
-* Release 1.1 has no figures yet. Its views come from the same scripts.
+* When this record was written, the make recipes that run the new view and
+  pass the sign-off report were run from a copy outside the make files.
+  Since then ``make handoff`` and ``make handoff-check`` ran in ``make
+  signoff`` of runs *release-1.1b* and *release-1.1c*; ``make
+  handoff-check-fails`` was not run again after the recipes moved into the
+  make files.
+* Release 1.1's views, written by the same scripts from the ECO's layout,
+  read back within 5.9 ps of sign-off's setup and 5.3 ps of its hold in
+  every mode and corner in run *release-1.1c* (``runs/release_1.1.rst``).
 * The Liberty models are not compared with flat timing of the block in a
   chip. Their clock insertion moved by up to 39 ps with the fix (``clk`` at
   slow 2.127 to 3.240 ns, against 2.124 to 3.279 ns before).

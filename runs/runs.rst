@@ -247,3 +247,23 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router), 0 (DRC deck)
      - 1,860,338
      - eco1.rst, release_1.1.rst
+   * - eco1-9
+     - acfbe94
+     - ECO to GDS with the merged patch (layout tool's timing); the sign-off run on it passed every check up to ``lvs`` and was ended by a restart of the machine before ``drc`` and ``goals``
+     - +0.180 (flow)
+     - 0
+     - +0.073 (fast, flow)
+     - 0
+     - 0 (router)
+     - n/a
+     - eco1.rst: 137 cells added, 0 removed; 720 nets rerouted by the ECO stage's count
+   * - release-1.1c
+     - 67be116 (clean checkout), d4a221b for 1.1's release run
+     - GDS of 1.0 and of the ECO, 1.0 release run (PASS), 1.1 plain run with the record (PASS) and release run (PASS), own checks on both (PASS)
+     - +0.251
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,859,946
+     - eco1.rst, release_1.1.rst
