@@ -308,9 +308,12 @@ Not checked
 * When this record was written, the make recipes that run the new view and
   pass the sign-off report were run from a copy outside the make files.
   Since then ``make handoff`` and ``make handoff-check`` ran in ``make
-  signoff`` of runs *release-1.1b* and *release-1.1c*; ``make
-  handoff-check-fails`` was not run again after the recipes moved into the
-  make files.
+  signoff`` of runs *release-1.1b* and *release-1.1c*, and ``make
+  handoff-check-fails`` ran on the build of run *release-1.1c* after it: the
+  read-back failed the LEF with a pin moved, the LEF with its size changed
+  and the sign-off report with a setup slack moved by 50 ps (``FAIL timing:
+  setup of func at slow reads +0.2501 ns with the views and +0.3006 ns at
+  sign-off, -50.5 ps apart (limit 20 ps)``), each as it must.
 * Release 1.1's views, written by the same scripts from the ECO's layout,
   read back within 5.9 ps of sign-off's setup and 5.3 ps of its hold in
   every mode and corner in run *release-1.1c* (``runs/release_1.1.rst``).

@@ -216,6 +216,10 @@ and found the hand-off GDS equal to the ECO's GDS, and the LEF's size and
 489 pins equal to the ECO's DEF, whose ports, pins and outline the
 ``[frozen]`` check found unchanged from release 1.0.
 
-Not run in this record: ``make handoff-check-fails``, ``make
-grid-report-fails`` and the fill stages (``runs/fill.rst``), which were run
-on earlier builds and whose inputs this run did not change for release 1.0.
+After the release run, on the same build, ``make handoff-check-fails`` and
+``make grid-report-fails`` showed the read-back failing on release 1.1's
+views with a pin moved, with the LEF's size changed and with a sign-off
+slack moved by 50 ps, and the grid report failing on release 1.0's layout
+with its south-west VDD pad cut off (``GRID FAIL on the cut-off pad, as it
+must``). The fill stages (``runs/fill.rst``) were not run again; their
+inputs, release 1.0's layout, are the same as in the run that they record.
