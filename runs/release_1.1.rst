@@ -221,5 +221,5 @@ After the release run, on the same build, ``make handoff-check-fails`` and
 views with a pin moved, with the LEF's size changed and with a sign-off
 slack moved by 50 ps, and the grid report failing on release 1.0's layout
 with its south-west VDD pad cut off (``GRID FAIL on the cut-off pad, as it
-must``). The fill stages (``runs/fill.rst``) were not run again; their
-inputs, release 1.0's layout, are the same as in the run that they record.
+must``). The fill stages (``runs/fill.rst``) were not run on this build;
+their figures are of release 1.0's layout as built at commit 7fd1c18.
