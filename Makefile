@@ -157,17 +157,17 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 
 # The GDS and hand-off folders are named in the back end's make file, which comes below.
 clean:
-	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) $(HANDOFF_1_0_DIR) \
-		$(BUILD)/signoff_early $(BUILD)/handoff_check $(BUILD)/handoff_check_1.0 $(BUILD)/handoff_check_pin \
-		$(BUILD)/handoff_check_size $(BUILD)/handoff_check_slack $(BUILD)/eco1
+	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) \
+		$(BUILD)/signoff_early $(BUILD)/handoff_check $(BUILD)/handoff_check_pin \
+		$(BUILD)/handoff_check_size $(BUILD)/handoff_check_slack
 
 FORCE:
 
 # Back end: clock tree, routing, GDS and hand-off views
 include flow/backend.mk
 
-# Functional ECO 1 on the routed database
-include flow/eco1.mk
+# Releases 1.0 and 1.1, each rebuilt from its release commit in a folder of its own
+include flow/releases.mk
 
 # Metal fill on a copy of the final layout, its timing and its density
 include flow/fill.mk
@@ -181,7 +181,7 @@ CI_GROUPS = lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-signoff ci-model ci-early signoff model-check
 
-ci: ci-model ci-signoff ci-eco1 ci-flow ci-early
+ci: ci-model ci-signoff ci-flow ci-early
 
 ci-model: model-check
 
@@ -206,36 +206,23 @@ lanes:
 xprop: $(SYNTH_NETLIST)
 	@tests/xprop/run_xprop.sh --netlist $(SYNTH_NETLIST)
 
-# Whole sign-off of release 1.1: release 1.0's layout to GDS with its timing ECO, the functional ECO on
-# it, both sets of hand-off views, the sign-off command on both configurations and the own checks that
-# it does not make on both layouts. Every part runs, and the target fails if any part failed.
+# Whole sign-off: the layout to GDS with its timing ECO, the hand-off views, the sign-off command and
+# the own checks that it does not make. Every part runs, and the target fails if any part failed.
 SIGNOFF_OUT = $(BUILD)/signoff/saluda
 
-.PHONY: own-checks scan-check gate-bist workload-power grid-report grid-report-fails release-1.0
+.PHONY: own-checks scan-check gate-bist workload-power grid-report grid-report-fails
 
-# The two sign-off runs go side by side, each with its log, and the own checks follow.
-signoff: layout handoff-1.0 eco1-gds handoff
+signoff: layout handoff
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
-	echo "signoff: release 1.0 into $(SIGNOFF_OUT), release 1.1 into $(ECO1_SIGNOFF_OUT)"; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/saluda.log 2>&1 & first=$$!; \
-	$(ECO1_SIGNOFF) --out $(ECO1_SIGNOFF_OUT) > $(BUILD)/signoff/saluda_eco1.log 2>&1 & second=$$!; \
-	wait $$first || status=1; \
-	wait $$second || status=1; \
-	cat $(BUILD)/signoff/saluda.log $(BUILD)/signoff/saluda_eco1.log; \
-	$(MAKE) --no-print-directory -k own-checks eco1-own-checks || status=1; \
-	exit $$status
-
-# Release 1.0 alone, as it was signed off
-release-1.0: layout handoff-1.0
-	@status=0; \
-	echo "signoff: release 1.0 into $(SIGNOFF_OUT)"; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) || status=1; \
+	echo "signoff: into $(SIGNOFF_OUT)"; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/saluda.log 2>&1 || status=1; \
+	cat $(BUILD)/signoff/saluda.log; \
 	$(MAKE) --no-print-directory -k own-checks || status=1; \
 	exit $$status
 
-own-checks: scan-check gate-bist workload-power grid-report clock-report lanes xprop handoff-check-1.0 cell-report \
-	floorplan-picture
+own-checks: scan-check gate-bist workload-power grid-report grid-report-fails clock-report lanes xprop handoff-check \
+	handoff-check-fails cell-report floorplan-picture
 
 scan-check: $(FINAL)
 	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt

@@ -74,7 +74,8 @@
       "+test=apb",
       "+test=overrun",
       "+test=search_track",
-      "+test=fullscale"
+      "+test=fullscale",
+      "+test=list_info"
     ]
   },
   "spec": "doc/interface.rst",

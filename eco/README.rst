@@ -2,10 +2,12 @@ Functional ECO 1
 ================
 
 Release 1.1 adds the read-only register ``LIST_INFO`` at 0x03C (interface
-specification, *Registers*) to the signed-off layout of release 1.0. The
-sources of release 1.0 in ``rtl/``, ``model/`` and ``tb/`` stay as they are,
-so that ``make`` still rebuilds its database, and every change for 1.1 is a
-patch in this folder.
+specification, *Registers*) to the signed-off layout of release 1.0. Every
+change for 1.1 was a patch in this folder, applied to a copy of release
+1.0's sources. From release 2.0 on, ``rtl/``, ``model/``, ``tb/`` and
+``tests/cases/`` hold the patched sources, and the patches, the ECO stage
+and ``signoff/saluda_eco1.toml`` stay here as the record of release 1.1.
+``make release-1.1`` rebuilds that release from its release commit.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +31,7 @@ patch in this folder.
      - The design description of the patched copy, for the ECO's sign-off
        configuration ``signoff/saluda_eco1.toml``
 
-``make eco1-src`` copies ``rtl``, ``model``, ``tb``, ``tests`` and
+In release 1.1's tree, ``make eco1-src`` copies ``rtl``, ``model``, ``tb``, ``tests`` and
 ``constraints`` to ``build/eco1/src``, applies the patches in name order
 and generates the cases again with the patched model. ``make eco1`` then
 synthesizes the copy, writes the functional patch between the two netlists

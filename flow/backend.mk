@@ -80,8 +80,7 @@ $(GDS_DIR)/$(TOP).gds: flow/gds.py flow/gds_layers.map $(FINAL)
 # Hand-off views
 # The parasitics view extracts the final DEF as sign-off does, and the other views read its SPEF.
 # Every corner's Liberty comes from a session of its own, and so does each mode's SDC. The arguments
-# are the layout folder and the hand-off folder. Release 1.1's views come from the ECO's layout, in
-# flow/eco1.mk, and release 1.0's from the layout here.
+# are the layout folder and the hand-off folder.
 HANDOFF_VIEWS = slow typ fast abstract func shift mbist
 
 define write_handoff
@@ -99,19 +98,17 @@ define write_handoff
 	@grep -h "^handoff: [0-9]* chains" $(2)/abstract.log
 endef
 
-HANDOFF_1_0_DIR = $(BUILD)/handoff_1.0
+.PHONY: handoff
 
-.PHONY: handoff-1.0
+handoff: $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).gds
 
-handoff-1.0: $(HANDOFF_1_0_DIR)/$(TOP).lef $(HANDOFF_1_0_DIR)/$(TOP).gds
-
-$(STAMP_DIR)/handoff_1.0.hash: flow/handoff.tcl flow/timing_setup.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) FORCE
+$(STAMP_DIR)/handoff.hash: flow/handoff.tcl flow/timing_setup.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(FINAL) FORCE
 	$(hash_stamp)
-$(HANDOFF_1_0_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff_1.0.hash
-	$(call write_handoff,$(LAYOUT_DIR),$(HANDOFF_1_0_DIR))
+$(HANDOFF_DIR)/$(TOP).lef: $(STAMP_DIR)/handoff.hash
+	$(call write_handoff,$(LAYOUT_DIR),$(HANDOFF_DIR))
 
-$(HANDOFF_1_0_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP).gds
-	@mkdir -p $(HANDOFF_1_0_DIR)
+$(HANDOFF_DIR)/$(TOP).gds: $(GDS_DIR)/$(TOP).gds
+	@mkdir -p $(HANDOFF_DIR)
 	@cp $< $@
 	@echo "handoff: $@"
 
@@ -137,10 +134,43 @@ define handoff_check
 		--sessions $(HANDOFF_SESSIONS) --signoff $(6) --report $(2)/handoff_check.rpt
 endef
 
-.PHONY: handoff-check-1.0
+# Read-back of the views against the sign-off run
+HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/report.json
 
-handoff-check-1.0: handoff-1.0
-	@$(call handoff_check,$(HANDOFF_1_0_DIR)/$(TOP).lef,$(BUILD)/handoff_check_1.0,$(HANDOFF_1_0_DIR),$(LAYOUT_DIR),$(GDS_DIR)/$(TOP).gds,$(SIGNOFF_OUT)/report.json)
+.PHONY: handoff-check handoff-check-fails
+
+handoff-check: handoff
+	@$(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$(HANDOFF_CHECK_DIR),$(HANDOFF_DIR),$(LAYOUT_DIR),$(GDS_DIR)/$(TOP).gds,$(HANDOFF_SIGNOFF))
+
+# The read-back must fail on a copy of the abstract with one pin moved, on one with its size changed,
+# and on a copy of the sign-off report with one slack moved by 50 ps
+HANDOFF_FAULT_FIGURE = setup_slack_func_slow_1p08V_125C_ns
+
+handoff-check-fails: handoff
+	@for fault in pin size; do \
+		folder=$(HANDOFF_CHECK_DIR)_$$fault; \
+		mkdir -p $$folder; \
+		$(HANDOFF_PYTHON) flow/handoff_break.py --fault $$fault $(HANDOFF_DIR)/$(TOP).lef $$folder/$(TOP).lef || exit 1; \
+		if { $(call handoff_check,$$folder/$(TOP).lef,$$folder,$(HANDOFF_DIR),$(LAYOUT_DIR),$(GDS_DIR)/$(TOP).gds,$(HANDOFF_SIGNOFF)); } \
+			> $$folder/run.log 2>&1; then \
+			echo "handoff-check passed the LEF with its $$fault changed"; exit 1; \
+		fi; \
+		grep "^FAIL" $$folder/run.log; \
+		grep -x "HANDOFF FAIL" $$folder/run.log || { echo "handoff-check stopped without a verdict"; exit 1; }; \
+		echo "handoff-check failed the LEF with its $$fault changed, as it must"; \
+	done
+	@folder=$(HANDOFF_CHECK_DIR)_slack; \
+	mkdir -p $$folder; \
+	$(HANDOFF_PYTHON) -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"][sys.argv[3]] += 0.05; \
+		json.dump(report, open(sys.argv[2], "w"), indent=1)' $(HANDOFF_SIGNOFF) $$folder/report.json $(HANDOFF_FAULT_FIGURE) || exit 1; \
+	if { $(call handoff_check,$(HANDOFF_DIR)/$(TOP).lef,$$folder,$(HANDOFF_DIR),$(LAYOUT_DIR),$(GDS_DIR)/$(TOP).gds,$$folder/report.json); } \
+		> $$folder/run.log 2>&1; then \
+		echo "handoff-check passed the sign-off report with $(HANDOFF_FAULT_FIGURE) moved by 50 ps"; exit 1; \
+	fi; \
+	grep "^FAIL" $$folder/run.log; \
+	grep -x "HANDOFF FAIL" $$folder/run.log || { echo "handoff-check stopped without a verdict"; exit 1; }; \
+	echo "handoff-check failed the sign-off report with $(HANDOFF_FAULT_FIGURE) moved by 50 ps, as it must"
 
 # Clock arrivals at one checkpoint
 CLOCK_STAGE ?= 10_final

@@ -745,6 +745,58 @@ def short_case():
     return case
 
 
+def fade_case():
+    case = Case("fade", cadence=6, frames=20, frame_len=1280, win_pos=0, header=32,
+                seeds=(0x2A5, 0x155))
+    case.floor = 8000
+    case.detect = 40000
+    case.stop = 8000
+    case.alpha = 3
+    case.noise = 40
+    case.key = 71
+
+    # Frame periods fade in a fixed pattern. A weak period leaves every peak below STOP, so its
+    # list has no tap, and a faint one keeps tap 0 above STOP but below DETECT. Neither comes
+    # twice in a row, so that the figures change from list to list, and no more than two
+    # misses follow each other, so that the block stays in track mode.
+    strong = [(0, 4096, 0), (4, 1500, 1500), (13, -900, 300)]
+    wide = strong + [(20, 800, -700), (27, -600, -500)]
+    rich = wide + [(40, 900, 600), (55, -700, 900), (70, 1000, -300), (90, -500, -800)]
+    kinds = ["strong", "wide", "weak", "strong", "faint", "weak", "rich", "faint", "strong", "weak",
+             "wide", "faint", "rich", "weak", "strong", "faint", "wide", "weak", "rich", "strong"]
+    scales = {"strong": 1, "wide": 1, "rich": 1, "faint": 5, "weak": 40}
+    shapes = {"strong": strong, "wide": wide, "rich": rich, "faint": strong, "weak": strong}
+
+    def channel(period):
+        kind = kinds[min(max(period, 0), len(kinds) - 1)]
+        scale = scales[kind]
+        return [(delay, gain_i // scale, gain_q // scale) for delay, gain_i, gain_q in shapes[kind]]
+    case.channel = channel
+    case.notes.append("Weak periods leave lists with no tap and faint ones lists whose tap 0 is below DETECT.")
+    case.notes.append("The first window locks and the window never moves.")
+
+    def checks(saluda):
+        frames = processed(saluda)
+        actions = [frame["action"] for frame in frames]
+        require(len(frames) == case.frames, "a window was dropped")
+        require(actions[0] == "lock" and all(action == "hold" or action.startswith("miss")
+                                             for action in actions[1:]), "actions %s" % actions)
+        for frame, kind in zip(frames, kinds):
+            taps = len(frame["taps"])
+            if kind == "weak":
+                require(taps == 0 and frame["profile_i"].any(), "frame %d: weak but with taps" % frame["frame"])
+            elif kind == "faint":
+                require(taps > 0 and not frame["detected"], "frame %d: faint but detected" % frame["frame"])
+            else:
+                require(taps >= 3 and frame["detected"], "frame %d: strong but missed" % frame["frame"])
+        figures = [frame["list_info"] for frame in frames]
+        require(all(first != second for first, second in zip(figures, figures[1:])),
+                "two lists in a row with the same figures")
+        require(len({len(frame["taps"]) for frame in frames}) >= 4, "too few tap counts")
+    case.checks = checks
+    return case
+
+
 # Output files
 
 def cadence_line(case, slowest):
@@ -863,6 +915,9 @@ def generate(case, folder):
     words = ["%016X" % word for word in saluda.words]
     write_lines(os.path.join(folder, case.name + "_exp.hex"), head + ["%016X" % len(words)] + words)
 
+    figures = ["%08X" % frame["list_info"] for frame in processed(saluda)]
+    write_lines(os.path.join(folder, case.name + "_info.hex"), head + ["%08X" % len(figures)] + figures)
+
     write_lines(os.path.join(folder, case.name + ".txt"), describe(case, saluda, count, slowest))
     return saluda, count, slowest
 
@@ -877,6 +932,7 @@ def build_cases(discarded, peak_params):
         floor_case(),
         overrun_case(discarded),
         short_case(),
+        fade_case(),
     ]
 
 

@@ -30,6 +30,7 @@ ADDR_PURSUIT = 0x02C
 ADDR_TRACK = 0x030
 ADDR_SEED0 = 0x034
 ADDR_SEED1 = 0x038
+ADDR_LIST_INFO = 0x03C
 ADDR_SLTAB0 = 0x400
 ADDR_SLTAB1 = 0x800
 
@@ -256,6 +257,10 @@ def tap_word(lag, gain_i, gain_q):
     return 1 << 63 | (gain_q & 0xFFFFFF) << 32 | (gain_i & 0xFFFFFF) << 8 | lag
 
 
+def list_info(count, detected, peak):
+    return (count & 0x1F) | int(detected) << 8 | (peak & 0xFFFFF) << 12
+
+
 def checksum(averages):
     data = np.asarray(averages, dtype="<u4").tobytes()
     return zlib.crc32(data)
@@ -286,6 +291,7 @@ class Saluda:
         self.previous = None
         self.overrun = False
         self.capture = None
+        self.list_info = 0
 
     def _set_restart(self):
         self.restart = True
@@ -303,7 +309,7 @@ class Saluda:
         if address == ADDR_IRQ_STATUS:
             self.irq_status &= ~data & 0xF
             return False
-        if address in (ADDR_ID, ADDR_STATUS, ADDR_FRAME_COUNT):
+        if address in (ADDR_ID, ADDR_STATUS, ADDR_FRAME_COUNT, ADDR_LIST_INFO):
             return False
         if address not in REGISTERS:
             return True
@@ -339,6 +345,8 @@ class Saluda:
             return self.frame_count, False
         if address == ADDR_IRQ_STATUS:
             return self.irq_status, False
+        if address == ADDR_LIST_INFO:
+            return self.list_info, False
         if address in REGISTERS:
             return self.registers[address], False
         return 0, True
@@ -428,6 +436,10 @@ class Saluda:
             self.words.append(tap_word(lag, gain_i, gain_q))
         self.irq_status |= IRQ_LIST_DONE
 
+        # keep the list's figures, PEAK from tap 0's pick
+        peak = result.levels[0] if result.taps else 0
+        self.list_info = list_info(len(result.taps), result.detected, peak)
+
         # update tracking
         action = self._track(result, track)
 
@@ -437,7 +449,7 @@ class Saluda:
             "levels": result.levels,
             "profile_i": profile_i, "profile_q": profile_q, "averages": averages,
             "checksum": checksum(averages), "action": action,
-            "win_pos": self.registers[ADDR_WIN_POS],
+            "win_pos": self.registers[ADDR_WIN_POS], "list_info": self.list_info,
         })
 
     def _track(self, result, fields):

@@ -188,7 +188,7 @@ def test_registers():
     check(saluda.apb_read(model.ADDR_ID), (model.ID_VALUE, False), "ID")
     check(saluda.apb_read(model.ADDR_PURSUIT), (0x3710, False), "PURSUIT reset")
     check(saluda.apb_read(model.ADDR_TRACK), (0x44020, False), "TRACK reset")
-    check(saluda.apb_write(0x03C, 1), True, "unmapped write refused")
+    check(saluda.apb_write(0x040, 1), True, "unmapped write refused")
     check(saluda.apb_read(0xC00), (0, True), "unmapped read refused")
     saluda.apb_write(model.ADDR_SEED0, 0xFFFFFFFF)
     check(saluda.apb_read(model.ADDR_SEED0), (0x3FF, False), "SEED0 field")
@@ -196,8 +196,8 @@ def test_registers():
     check(saluda.apb_read(0xBFC), (0x12345678, False), "SLTAB1 word 255")
 
 
-def run_frames(discarded=(), skipped=()):
-    """Run four windows of one path at lag 20 through the frame-level model."""
+def run_frames(discarded=(), skipped=(), scales=(1, 2, 1, 1)):
+    """Run windows of one path at lag 20 through the frame-level model, four by default."""
     saluda = model.Saluda(discarded=discarded, skipped=skipped)
     chips = model.lfsr_chips(0x2A5)
     for table in (model.ADDR_SLTAB0, model.ADDR_SLTAB1):
@@ -208,11 +208,10 @@ def run_frames(discarded=(), skipped=()):
                           (model.ADDR_TRACK, 20 | 64 << 8 | 4 << 16),
                           (model.ADDR_CTRL, 1)):
         saluda.apb_write(address, data)
-    window_i, window_q = header_window(chips, 20, 100, -50)
-    frame_i = np.concatenate([window_i, np.zeros(256, dtype=np.int64)])
-    frame_q = np.concatenate([window_q, np.zeros(256, dtype=np.int64)])
-    for scale in (1, 2, 1, 1):
-        saluda.samples(scale * frame_i, scale * frame_q)
+    for scale in scales:
+        window_i, window_q = header_window(chips, 20, int(100 * scale), int(-50 * scale))
+        saluda.samples(np.concatenate([window_i, np.zeros(256, dtype=np.int64)]),
+                       np.concatenate([window_q, np.zeros(256, dtype=np.int64)]))
     return saluda
 
 
@@ -240,6 +239,26 @@ def test_discard():
     skipped = run_frames(skipped={1})
     check([frame["frame"] for frame in skipped.frames], [0, 1, 2, 3], "skipped window numbered")
     check(skipped.words[2] >> 42 & 1, 1, "overrun bit after the skipped window")
+
+
+def test_list_info():
+    saluda = model.Saluda()
+    check(saluda.apb_read(model.ADDR_LIST_INFO), (0, False), "LIST_INFO reset")
+    check(saluda.apb_write(model.ADDR_LIST_INFO, 0xFFFFFFFF), False, "LIST_INFO write completes")
+    check(saluda.apb_read(model.ADDR_LIST_INFO), (0, False), "LIST_INFO ignores writes")
+    check(model.list_info(16, True, 0xFFFFF), 0xFFFFF110, "LIST_INFO fields")
+
+    # R[20] = 768 (100 - 50j) gives mag 91,200 and PEAK 22,800
+    saluda = run_frames()
+    check(saluda.apb_read(model.ADDR_LIST_INFO), (model.list_info(1, True, 22800), False), "LIST_INFO after four lists")
+    saluda.reset()
+    check(saluda.apb_read(model.ADDR_LIST_INFO), (0, False), "LIST_INFO after reset")
+
+    # a fifth of the amplitude leaves tap 0 at PEAK 4,560, below STOP, so the list has no tap
+    saluda = run_frames(scales=(1, 0.2))
+    check(saluda.words[2], model.header_word(1, 0, 0, False, True, False, False), "header without taps")
+    check(saluda.apb_read(model.ADDR_LIST_INFO), (0, False), "LIST_INFO of a list without taps")
+    check(saluda.frames[1]["list_info"], 0, "figures in the frame record")
 
 
 def test_check_catches_wrong_value():

@@ -92,3 +92,9 @@ max = 6000
 figure = "die_area_um2"
 min = 3293418
 max = 3293420
+
+# release 2.0, power recovery: the peak workload's window at least 10% below
+# release 1.1's 113.1 mW
+[[goal]]
+figure = "power_mw"
+max = 101.8

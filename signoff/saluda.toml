@@ -68,6 +68,10 @@ output_pct = [0, 25]
 patch = "tests/faults/sram_stuck_bit.patch"
 fails = "bench:run/test=mbist"
 
+[[fault]]
+patch = "tests/faults/list_info_stale_peak.patch"
+fails = "bench:run/test=list_info"
+
 # The SRAM watch reaches inside the design, so it runs in a bench of its own.
 [[extra_bench]]
 top = "saluda_tb"

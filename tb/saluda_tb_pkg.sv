@@ -18,9 +18,13 @@ package saluda_tb_pkg;
   localparam logic [11:0] ADDR_TRACK       = 12'h030;
   localparam logic [11:0] ADDR_SEED0       = 12'h034;
   localparam logic [11:0] ADDR_SEED1       = 12'h038;
+  localparam logic [11:0] ADDR_LIST_INFO   = 12'h03C;
   localparam logic [11:0] ADDR_SLTAB0      = 12'h400;
   localparam logic [11:0] ADDR_SLTAB1      = 12'h800;
 
+  // The register checks read the first fifteen registers in one pass.
+  // LIST_INFO is read on its own after each list, so that the earlier runs
+  // keep their sequence of transfers.
   localparam int REGISTER_COUNT = 15;
   localparam logic [31:0] ID_VALUE = 32'h5343_4501;
 
@@ -40,6 +44,10 @@ package saluda_tb_pkg;
   localparam int REG_TRACK       = 12;
   localparam int REG_SEED0       = 13;
   localparam int REG_SEED1       = 14;
+  localparam int REG_LIST_INFO   = 15;
+
+  // LIST_INFO fields
+  localparam logic [31:0] LIST_INFO_MASK = 32'hFFFF_F11F;
 
   // reset lengths
   localparam int CORE_RESET_CYCLES = 16;
@@ -143,7 +151,7 @@ package saluda_tb_pkg;
   endfunction
 
   function automatic bit is_mapped(logic [11:0] addr);
-    return int'(addr[11:2]) < REGISTER_COUNT || is_table(addr);
+    return int'(addr[11:2]) <= REG_LIST_INFO || is_table(addr);
   endfunction
 
   // table word index over both tables, 0 to 511

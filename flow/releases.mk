@@ -1,0 +1,55 @@
+# Releases 1.0 and 1.1
+# Each is rebuilt from its release commit, exported into a folder of its own under $(BUILD)/releases,
+# with that commit's make file, sign-off configuration and build folder. The sign-off command compares
+# the locked limits only in the project's own root, so in these folders its lock check has nothing to
+# compare; the release's limits are those of its commit.
+# Release 1.1 is release 1.0's layout with functional ECO 1: the stage (flow/eco1.tcl and the scripts
+# that it calls), the patches in eco/ and its configuration signoff/saluda_eco1.toml stay in this
+# repository, and the target first checks that they equal the release commit's, which is what it runs.
+RELEASE_1_0_COMMIT = 7fd1c18
+RELEASE_1_1_COMMIT = d4a221b
+RELEASES_DIR = $(BUILD)/releases
+ECO1_STAGE_FILES = eco flow/eco1.tcl flow/eco1_route.tcl flow/eco1_merge.py flow/eco1_except.py flow/eco_patch.py \
+	flow/eco_splice.py flow/eco_restore.py flow/eco_picture.py signoff/saluda_eco1.toml signoff/saluda_eco1.limits.toml \
+	tests/faults/eco1_list_info.patch
+
+.PHONY: release-1.0 release-1.1 release-1.1-files
+
+# The release commit's tree, exported with git archive: $(1) commit, $(2) folder
+define release_tree
+	@git cat-file -e $(1)^{commit} 2>/dev/null || { echo "release: commit $(1) is not in this clone's history"; exit 1; }
+	@rm -rf $(2)/src && mkdir -p $(2)/src
+	@git archive $(1) | tar -x -C $(2)/src
+	@echo "release: commit $$(git rev-parse $(1)) in $(2)/src"
+endef
+
+# Release 1.0: its own make signoff, which builds the layout, its views, runs signoff/saluda.toml of
+# that commit and its own checks
+release-1.0:
+	$(call release_tree,$(RELEASE_1_0_COMMIT),$(RELEASES_DIR)/1.0)
+	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.0/src signoff THREADS=$(THREADS) \
+		2>&1 | tee $(RELEASES_DIR)/1.0/release.log; exit $${PIPESTATUS[0]}
+
+release-1.1-files:
+	@git diff --quiet $(RELEASE_1_1_COMMIT) -- $(ECO1_STAGE_FILES) \
+		|| { git diff --stat $(RELEASE_1_1_COMMIT) -- $(ECO1_STAGE_FILES); \
+			echo "release-1.1: the ECO's stage, patches or configuration differ from the release commit"; exit 1; }
+	@echo "release-1.1: the ECO's stage, patches and configuration equal those of $(RELEASE_1_1_COMMIT)"
+
+# Release 1.1: release 1.0's layout and the ECO on it, the ECO's hand-off views, the sign-off command on
+# signoff/saluda_eco1.toml and the own checks on the ECO's layout. Every part runs, and the target fails
+# if any part failed.
+release-1.1: SHELL = /bin/bash
+release-1.0: SHELL = /bin/bash
+release-1.1: release-1.1-files
+	$(call release_tree,$(RELEASE_1_1_COMMIT),$(RELEASES_DIR)/1.1)
+	@cd $(RELEASES_DIR)/1.1/src && { \
+		status=0; \
+		$(MAKE) --no-print-directory layout eco1-gds handoff THREADS=$(THREADS) || exit 1; \
+		mkdir -p build/signoff; \
+		echo "signoff: release 1.1 into $(RELEASES_DIR)/1.1/src/build/signoff/saluda_eco1"; \
+		signoff run signoff/saluda_eco1.toml --out build/signoff/saluda_eco1 > build/signoff/saluda_eco1.log 2>&1 \
+			|| status=1; \
+		cat build/signoff/saluda_eco1.log; \
+		$(MAKE) --no-print-directory -k eco1-own-checks THREADS=$(THREADS) || status=1; \
+		exit $$status; } 2>&1 | tee $(RELEASES_DIR)/1.1/release.log; exit $${PIPESTATUS[0]}
