@@ -172,6 +172,9 @@ include flow/releases.mk
 # Metal fill on a copy of the final layout, its timing and its density
 include flow/fill.mk
 
+# Power by group, unit and clock part, and the registers clocked without loading
+include power/breakdown.mk
+
 # Continuous integration
 # Sources, bench and mutants by sign-off, the model's own checks, the flow through placement with its
 # checks and equivalence, and the early sign-off of the placed design's constraints.

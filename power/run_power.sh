@@ -3,7 +3,8 @@
 set -uo pipefail
 
 usage() {
-  echo "usage: power/run_power.sh [--netlist FILE] [--def FILE] [--sources DIR] [--frame N] [--work DIR] [--keep-dumps]"
+  echo "usage: power/run_power.sh [--netlist FILE] [--def FILE] [--sources DIR] [--frame N] [--work DIR] [--keep-dumps]" \
+    "[--breakdown] [--threads N]"
 }
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -14,6 +15,7 @@ sources="$root"
 frame=2
 work=build/verif2/power
 keep_dumps=0
+breakdown=0
 period_ns=7.348
 threads=4
 while [ $# -gt 0 ]; do
@@ -24,6 +26,8 @@ while [ $# -gt 0 ]; do
     --frame) frame="$2"; shift 2 ;;
     --work) work="$2"; shift 2 ;;
     --keep-dumps) keep_dumps=1; shift ;;
+    --breakdown) breakdown=1; shift ;;
+    --threads) threads="$2"; shift 2 ;;
     *) usage; exit 2 ;;
   esac
 done
@@ -57,7 +61,8 @@ bench=("$sources/tb/saluda_tb_pkg.sv" "$sources/tb/saluda_tb.sv")
 
 # Run the bench in the source tree, which its cases are relative to
 simulate() {
-  make -s --no-print-directory -C "$sources" -f "$root/tools/sim.mk" untimed BENCH_DIR="$1" RUN_ARGS="$2" > "$3" 2>&1
+  make -s --no-print-directory -C "$sources" -f "$root/tools/sim.mk" untimed BENCH_DIR="$1" RUN_ARGS="$2" \
+    SIM_THREADS=$threads > "$3" 2>&1
   local status=$?
   if [ "$status" -ne 0 ] || ! grep -q "^BENCH PASS" "$3"; then
     grep "^ERROR\|%Error\|error:" "$3" | head -n 5
@@ -102,6 +107,11 @@ for workload in nominal peak; do
     echo "${workload}_pursuit $dump $(picoseconds "$purs_start") $(picoseconds "$purs_end")"
     echo "${workload}_frame $dump $(picoseconds "$corr_start") $(picoseconds "$next_start")"
   } >> "$work/windows.txt"
+
+  # Add the idle span, from the end of the pursuit to the next correlation
+  if [ "$breakdown" -eq 1 ]; then
+    echo "${workload}_idle $dump $(picoseconds "$purs_end") $(picoseconds "$next_start")" >> "$work/windows.txt"
+  fi
 done
 
 # Report the power of every window in the timer
@@ -109,7 +119,7 @@ layout_tool=$(make -s --no-print-directory -f tools/tools.mk --eval 'show-layout
 mkdir -p "$work/reports"
 echo "power: power of $(wc -l < "$work/windows.txt") windows on $def"
 if ! POWER_DEF="$def" POWER_SDC="$sources/constraints/func.sdc" POWER_SPEF="$work/typ.spef" \
-  POWER_WINDOWS="$work/windows.txt" POWER_OUT="$work/reports" THREADS=$threads \
+  POWER_WINDOWS="$work/windows.txt" POWER_OUT="$work/reports" POWER_INSTANCES=$breakdown THREADS=$threads \
   $layout_tool power/workload_power.tcl > "$work/power.log" 2>&1; then
   tail -n 15 "$work/power.log"
   fail "the power analysis failed, see $work/power.log"

@@ -33,6 +33,9 @@ while {[gets $windows line] >= 0} {
     report_power -digits 4 > $::env(POWER_OUT)/$label.rpt
     report_power -digits 6 -format json > $::env(POWER_OUT)/$label.json
     report_activity_annotation > $::env(POWER_OUT)/$label.annotation
+    if {[info exists ::env(POWER_INSTANCES)] && $::env(POWER_INSTANCES)} {
+        report_power -instances [get_cells *] -digits 6 -format json > $::env(POWER_OUT)/$label.instances.json
+    }
     puts "power: $label written to $::env(POWER_OUT)/$label.rpt"
 }
 close $windows
