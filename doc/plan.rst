@@ -387,27 +387,130 @@ all modes. Timing is closed at slow (1.08 V, 125 C) and fast (1.32 V,
 Clock tree
 ~~~~~~~~~~
 
-``clk`` enters on the north edge beside the header store and runs on a
-balanced trunk to the middle of the lane band. Branches leave the trunk for
-the three tiers. The clock gates hang directly from the tier branches, at the
-first level below the trunk, so that a gated subtree stops as a whole:
-
-* the broadcast feed and each group of four lanes (lane and result gates),
-* each pursuit slice and the pursuit hub,
-* the header-store read path,
-* each SRAM, through the gate in its wrapper.
+``clk`` enters on the north edge beside the header store. From release 2.0
+the tree builder makes one tree for ``clk`` and ``pclk`` through the
+register gates, with ``sg13g2_buf_16`` at the root, leaf buffers that drive
+at most 8 pins (the library's fanout limit) within a span of 100 um, and a
+skew bound of 0.1 ns. The builder balances the branches behind each gate
+against the rest of the tree, and each gate drives the whole subtree of its
+registers, so a shut gate stops that subtree as a whole. Release 1.1 laid a
+trunk by hand, hung the gates and taps of ungated registers from tier
+branches and evened the subtrees out with delay cells in front of the early
+ones. That tree put the registers 13 to 19 levels below ``clk``, at 2.9 to
+3.3 ns at slow, with 273 balance cells (``runs/power_recovery.rst``). On
+release 2.0's RTL at the clock-tree stage it gives 4.2 ns of insertion and
+0.40 ns of spread, and repair adds 1,665 hold cells. The builder's tree
+gives 2.2 ns and 0.22 ns, and 270 hold cells, with 39% less clock power
+(run *cts-trial*, ``runs/runs.rst``).
 
 Each gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, and
-``scan_en`` opens all of them. Idle lanes during the pursuit and an idle
-pursuit during the correlation then draw almost no clock power.
+``scan_en`` opens all of them, so that shift and capture clock every
+register. The gates are listed under *Clock gating*.
 
-The SRAM clock pins get branches of their own, built about 0.8 ns earlier
-than the flip-flops that drive the SRAM inputs, the wrapper's gate included.
-The margins below show why. Each wrapper's gated clock drives both
-``A_CLK`` and ``A_BIST_CLK``, so that switching ``A_BIST_EN`` never creates a
-clock edge.
+The SRAM clock pins are built 0.8 ns earlier than the registers' mean, for
+the hold of the SRAM inputs (*SRAM margins*). The SRAM gates are taken off
+the clock while the tree is built. Each is then hung on the tree net nearest
+to it whose arrival puts its SRAM pins the lead ahead, in two passes: the
+first allows 0.35 ns for the gate itself, and the second corrects each gate
+by the lead that it got. After global routing, and again on the extracted
+wires of the routed block, a delay cell in front of an SRAM gate sets a lead
+that came out too large back to 0.8 ns. Each wrapper's gated clock drives
+both ``A_CLK`` and ``A_BIST_CLK``, so that switching ``A_BIST_EN`` never
+creates a clock edge.
 
-``pclk`` has a small local tree in the south-east corridor, next to its pin.
+Clock gating
+~~~~~~~~~~~~
+
+A register group that loads in few cycles sits behind a gate whose enable is
+exactly its load condition, or the OR of the conditions of the registers
+under it. Release 1.1 had 39 register gates on the lanes, the feed, the
+writeback heads, the pursuit slices, the hub, the tap-list entries and the
+header-store read path. Its 2,267 registers without a gate loaded in almost
+no cycle of the idle span between frames and still drew about 19 mW of clock
+power there (``runs/power_recovery.rst``). Release 2.0 adds 28 gates over
+1,810 of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Gate
+     - Registers
+     - Flip-flops
+     - Enable
+   * - ``u_read_gate`` of each SRAM wrapper (14)
+     - ``dout``, the read register
+     - 768
+     - ``read_last``, a flip-flop set by a functional or BIST read
+   * - ``u_capture.u_gate_sample``
+     - ``sample``
+     - 24
+     - ``smp_valid``, the sample strobe at the port
+   * - ``u_capture.u_gate_pair``
+     - the sample pair and the header-store write
+     - 82
+     - ``cap_write``
+   * - ``u_config_regs.u_gate_command``
+     - the settings, the register answer and ``LIST_INFO``
+     - 189
+     - a command, its answer, a list's end, or reset
+   * - ``u_tracking.u_gate_sample``, ``u_gate_frame``, ``u_gate_update``
+     - symbol count and capture state; the frame's copies of the
+       settings; the header word and window offset
+     - 61, 146, 88
+     - the sample strobe or a disabled block; a frame's start; the
+       update; each or reset
+   * - ``u_tap_link.u_gate_link``
+     - the link's words and state
+     - 70
+     - a list's start, a valid word, or reset
+   * - ``u_mbist_ctrl.u_gate_bist``
+     - every BIST register
+     - 51
+     - ``mbist_en`` or reset
+   * - ``u_pursuit_ctrl.u_gate_sequence``, ``u_gate_pick``
+     - pass sequencing; the picked tap and its gain
+     - 65, 72
+     - busy or start; start or a decision; each or reset
+   * - ``u_pursuit_ctrl.u_peak.u_gate_best``
+     - the running best, below the hub gate
+     - 75
+     - a valid four-way result that wins
+   * - ``u_cdc_handshake.u_gate_request`` (``pclk``), ``u_gate_command``,
+       ``u_gate_answer``
+     - the held request; the core's copy of the command; the held answer
+     - 43, 43, 33
+     - the request; the synchronized request's edge; the answer
+
+The reset term keeps an asynchronous reset that is asserted from power-up
+visible in simulation behind a shut gate, and costs nothing in the idle
+span. The enables come from registers through little logic, except the
+running best's (23 cells through the 22-bit compare) and the frame copies'
+(12 cells). Those two and the sidelobe tables' (27 cells, release 1.0) are
+the gate-enable paths to watch, because a gate's latch needs its enable
+before the clock's rising edge at the gate, and the gate sits early in the
+tree. The pass-through bus (272 flip-flops) loads in every cycle and has no
+gate. Synthesis gives 41,990 cells and 9,043 flip-flops (28 gates more than
+before, 980 cells fewer, because the gated registers lose their hold
+multiplexers).
+
+Power
+~~~~~
+
+Release 2.0 recovers power with four more changes in the layout flow:
+
+* Fewer hold buffers, from the lower skew and insertion of the new tree.
+* Every layout stage times with the cell Liberty that sign-off reads (the
+  layout platform's copy) and, once routed, with the extraction that sign-off
+  runs, so that the flow no longer repairs, upsizes and buffers against
+  about 0.32 ns of pessimism (``runs/handoff_timing.rst``). The flow's slack
+  after routing must lie within 20 ps of sign-off's on the worst paths.
+* Power recovery by sizing on paths with setup slack, after routing, in the
+  timing ECO stage, keeping setup at slow at least 0.35 ns by the flow's
+  timing.
+* The targets are at most 101.8 mW by sign-off over the peak window, the
+  nominal frame's average at least 15% below release 1.1's 29.16 mW by
+  ``power/run_power.sh`` (at most 24.8 mW), and setup at slow at least
+  +0.30 ns in ``func`` and ``mbist``.
 
 Resets
 ~~~~~~
