@@ -3,6 +3,7 @@
 module capture (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   // sample ports
   input  logic [11:0] smp_i,
@@ -26,6 +27,8 @@ module capture (
 
   logic [23:0] sample;
   logic [23:0] even_sample;
+  logic        sample_clk;
+  logic        pair_clk;
 
   // register the sample ports
   always_ff @(posedge clk or negedge rst_n) begin
@@ -36,15 +39,28 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_valid) begin
-      sample <= {smp_q, smp_i};
-    end
+  clock_gate u_gate_sample (
+    .clk     (clk),
+    .enable  (smp_valid),
+    .test_en (test_en),
+    .gclk    (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample <= {smp_q, smp_i};
   end
 
+  // clock the pair registers for each captured sample
+  clock_gate u_gate_pair (
+    .clk     (clk),
+    .enable  (cap_write),
+    .test_en (test_en),
+    .gclk    (pair_clk)
+  );
+
   // hold the even sample of each pair
-  always_ff @(posedge clk) begin
-    if (cap_write && !cap_index[0]) begin
+  always_ff @(posedge pair_clk) begin
+    if (!cap_index[0]) begin
       even_sample <= sample;
     end
   end
@@ -58,8 +74,8 @@ module capture (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cap_write && cap_index[0]) begin
+  always_ff @(posedge pair_clk) begin
+    if (cap_index[0]) begin
       hs_wr_buf  <= cap_buf;
       hs_wr_addr <= cap_index[9:1];
       hs_wr_data <= {sample, even_sample};

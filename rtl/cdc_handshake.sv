@@ -24,7 +24,10 @@ module cdc_handshake (
   output logic [31:0] cmd_wdata,
   input  logic        cmd_done,
   input  logic [31:0] cmd_rdata,
-  input  logic        cmd_slverr
+  input  logic        cmd_slverr,
+
+  // opens the gates for scan
+  input  logic        test_en
 );
 
   // APB half state
@@ -36,6 +39,7 @@ module cdc_handshake (
   logic        ack_sync;
   logic        ack_stage3;
   logic        ack_seen;
+  logic        request_clk;
 
   // core half state
   logic        ack_toggle;
@@ -48,6 +52,9 @@ module cdc_handshake (
   logic        req_new;
   logic        busy;
   logic        answer;
+  logic        answer_done;
+  logic        command_clk;
+  logic        answer_clk;
 
   // APB half
 
@@ -97,12 +104,17 @@ module cdc_handshake (
   assign rsp = (ack_stage3 ^ ack_seen) & ~core_down;
 
   // hold the request fields while it is outstanding
-  always_ff @(posedge pclk) begin
-    if (req) begin
-      hold_write <= req_write;
-      hold_addr <= req_addr;
-      hold_wdata <= req_wdata;
-    end
+  clock_gate u_gate_request (
+    .clk     (pclk),
+    .enable  (req),
+    .test_en (test_en),
+    .gclk    (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    hold_write <= req_write;
+    hold_addr <= req_addr;
+    hold_wdata <= req_wdata;
   end
 
   // the answer crosses as held data
@@ -151,13 +163,19 @@ module cdc_handshake (
     end
   end
 
-  // copy the held request fields once the toggle has settled
-  always_ff @(posedge clk) begin
-    if (req_new) begin
-      cmd_write <= hold_write;
-      cmd_addr <= hold_addr;
-      cmd_wdata <= hold_wdata;
-    end
+  // Copy the held request fields once the toggle has settled. The gate's enable is the
+  // qualifier of this crossing.
+  clock_gate u_gate_command (
+    .clk     (clk),
+    .enable  (req_new),
+    .test_en (test_en),
+    .gclk    (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    cmd_write <= hold_write;
+    cmd_addr <= hold_addr;
+    cmd_wdata <= hold_wdata;
   end
 
   // answer unless an APB reset came in between
@@ -170,16 +188,23 @@ module cdc_handshake (
       ack_toggle <= 1'b0;
     end else begin
       answer <= req_new | (answer & ~cmd_done);
-      ack_toggle <= ack_toggle ^ (answer & cmd_done);
+      ack_toggle <= ack_toggle ^ answer_done;
     end
   end
 
   // hold the answer while it crosses
-  always_ff @(posedge clk) begin
-    if (answer & cmd_done) begin
-      hold_rdata <= cmd_rdata;
-      hold_slverr <= cmd_slverr;
-    end
+  assign answer_done = answer & cmd_done;
+
+  clock_gate u_gate_answer (
+    .clk     (clk),
+    .enable  (answer_done),
+    .test_en (test_en),
+    .gclk    (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    hold_rdata <= cmd_rdata;
+    hold_slverr <= cmd_slverr;
   end
 
 endmodule

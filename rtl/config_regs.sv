@@ -3,6 +3,7 @@
 module config_regs (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
   input  logic        mbist_en,
 
   // register command from the handshake
@@ -105,6 +106,8 @@ module config_regs (
   logic [19:0] info_peak;
   logic [19:0] list_peak_taken;
   logic [31:0] list_info;
+  logic        command_enable;
+  logic        command_clk;
 
   // decode
   assign is_table = cmd_addr[9] ^ cmd_addr[8];
@@ -135,11 +138,24 @@ module config_regs (
     endcase
   end
 
+  // Clock the command registers only around a command or a list's end.
+  // The gate stays open in reset, so that the reset values also load in a simulation
+  // whose reset is low from power-up and so has no falling edge.
+  assign command_enable = cmd_valid | reg_done | list_done | ~rst_n;
+
+  clock_gate u_gate_command (
+    .clk     (clk),
+    .enable  (command_enable),
+    .test_en (test_en),
+    .gclk    (command_clk)
+  );
+
   // Answer registers and refusals one cycle after the command, from registers
   // beside the read multiplexer, because the handshake that takes the answer may
   // be placed far away. A table access answers when its table acknowledges.
-  // Writes and refusals return zero.
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Writes and refusals return zero. The answer returns to zero in the cycle after
+  // it, which the gate still clocks through reg_done.
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       reg_done <= 1'b0;
       reg_slverr <= 1'b0;
@@ -156,7 +172,7 @@ module config_regs (
   assign cmd_rdata = tbl_ack ? (cmd_write ? '0 : tbl_rdata) : reg_answer;
 
   // writable settings
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       ctrl_enable <= 1'b0;
       cfg_frame_len <= 16'd4608;
@@ -216,7 +232,7 @@ module config_regs (
   // drives no enable. Tap 0's magnitude is held from an earlier frame when the list has no tap.
   assign list_peak_taken = (list_taps != 5'd0) ? list_peak : 20'd0;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge command_clk or negedge rst_n) begin
     if (!rst_n) begin
       info_taps <= 5'd0;
       info_detected <= 1'b0;

@@ -3,6 +3,7 @@
 module mbist_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_en,
   input  logic             mbist_en,
   output logic             mbist_done,
   output logic             mbist_fail,
@@ -87,6 +88,18 @@ module mbist_ctrl (
   logic [2:0] expected;
   logic [3:0] mismatch;
   logic [3:0] group_bad;
+  logic       bist_clk;
+
+  // Clock the controller only with BIST enabled, which changes only in reset. Without
+  // it every register but the unused expected-value pipe keeps its reset value anyway.
+  // The gate stays open in reset, so that the reset values also load in a simulation
+  // whose reset is low from power-up.
+  clock_gate u_gate_bist (
+    .clk     (clk),
+    .enable  (mbist_en | ~rst_n),
+    .test_en (test_en),
+    .gclk    (bist_clk)
+  );
 
   // march element operations: w0, r0 w1, r1 w0, r0 w1, r1 w0, r0
   assign has_read = element != 3'd0;
@@ -103,7 +116,7 @@ module mbist_ctrl (
   assign element_done = step_done & (address == end_address);
 
   // sequence the groups and elements
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= IDLE;
       group <= GROUP_HS;
@@ -153,7 +166,7 @@ module mbist_ctrl (
 
   // Switch a group's A_BIST_EN in the middle of its ENTER and LEAVE steps, so
   // that the array sees no access for at least one edge before and after.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_en <= 4'd0;
     end else begin
@@ -169,7 +182,7 @@ module mbist_ctrl (
   end
 
   // register the array accesses
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       group_men <= 4'd0;
       bist_wen <= 1'b0;
@@ -189,7 +202,7 @@ module mbist_ctrl (
 
   // Compare two cycles after the read reaches the macro, when the wrapper's
   // read register holds the word.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       check <= 3'd0;
       expected <= 3'd0;
@@ -214,7 +227,7 @@ module mbist_ctrl (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mismatch <= 4'd0;
     end else begin
@@ -225,7 +238,7 @@ module mbist_ctrl (
   end
 
   // report, held until the next reset
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge bist_clk or negedge rst_n) begin
     if (!rst_n) begin
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;

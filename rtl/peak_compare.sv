@@ -3,6 +3,7 @@
 module peak_compare (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            test_en,
 
   // four candidates a cycle, lag 4 * addr + slice
   input  logic            cmp_valid,
@@ -47,6 +48,7 @@ module peak_compare (
   logic [21:0] four_q;
   logic        take_four;
   logic [21:0] best_mag;
+  logic        best_clk;
 
   // register the candidates beside the compare
   // The slices are spread over the block, so their wires get a cycle of their own.
@@ -105,21 +107,29 @@ module peak_compare (
   // keep the running peak, earlier lags winning ties
   assign take_four = four_first | (four_found & (~best_found | (four_mag > best_mag)));
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Clock the peak only when it moves. This gate hangs below the hub gate, which is shut
+  // in reset, so the reset of best_found acts at an edge only once the pursuit runs,
+  // as it did before, and reset plays no part in this enable.
+  clock_gate u_gate_best (
+    .clk     (clk),
+    .enable  (four_valid & take_four),
+    .test_en (test_en),
+    .gclk    (best_clk)
+  );
+
+  always_ff @(posedge best_clk or negedge rst_n) begin
     if (!rst_n) begin
       best_found <= 1'b0;
-    end else if (four_valid && take_four) begin
+    end else begin
       best_found <= four_found;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (four_valid && take_four) begin
-      best_mag <= four_mag;
-      best_lag <= four_lag;
-      best_i   <= four_i;
-      best_q   <= four_q;
-    end
+  always_ff @(posedge best_clk) begin
+    best_mag <= four_mag;
+    best_lag <= four_lag;
+    best_i   <= four_i;
+    best_q   <= four_q;
   end
 
   assign best_mag20 = best_mag[21:2];

@@ -71,6 +71,8 @@ module pursuit_ctrl (
   localparam logic [6:0] LAST_TABLE_STEP = 7'd63;
 
   logic        hub_clk;
+  logic        sequence_clk;
+  logic        pick_clk;
   logic        busy;
   logic        running;
   logic [6:0]  step;
@@ -126,8 +128,18 @@ module pursuit_ctrl (
   assign pick      = best_found && (best_mag20 >= frm_stop) && (limit != 5'd0);
   assign finish    = !pick || ({1'b0, pass} + 5'd1 == limit);
 
+  // Clock the pass sequence and the bank and table reads only in the pursuit. These
+  // registers all hold still once busy falls. The gates stay open in reset, so that the
+  // reset values also load in a simulation whose reset is low from power-up.
+  clock_gate u_gate_sequence (
+    .clk     (clk),
+    .enable  (busy | purs_start | ~rst_n),
+    .test_en (test_en),
+    .gclk    (sequence_clk)
+  );
+
   // sequence the passes
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       busy      <= 1'b0;
       running   <= 1'b0;
@@ -156,32 +168,47 @@ module pursuit_ctrl (
   end
 
   // take the pick and its gain for the next pass
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
-      pick_q     <= 1'b0;
+      pick_q <= 1'b0;
+    end else begin
+      pick_q <= decide && pick;
+    end
+  end
+
+  // Clock the pick at each decision and clear it at the start. The enable leaves out the
+  // stop compare, which would put a deep cone in front of the gate.
+  clock_gate u_gate_pick (
+    .clk     (clk),
+    .enable  (purs_start | decide | ~rst_n),
+    .test_en (test_en),
+    .gclk    (pick_clk)
+  );
+
+  always_ff @(posedge pick_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pick_lag   <= 8'd0;
       gain_i     <= 22'd0;
       gain_q     <= 22'd0;
       tap0_mag20 <= 20'd0;
     end else begin
-      pick_q <= decide && pick;
       if (purs_start) begin
         pick_lag <= 8'd0;
         gain_i   <= 22'd0;
         gain_q   <= 22'd0;
-      end else if (decide && pick) begin
+      end else if (pick) begin
         pick_lag <= best_lag;
         gain_i   <= best_i;
         gain_q   <= best_q;
       end
-      if (decide && pick && !update_on) begin
+      if (!purs_start && pick && !update_on) begin
         tap0_mag20 <= best_mag20;
       end
     end
   end
 
   // read the banks, one candidate a cycle per slice
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       rd_en   <= 1'b0;
       rd_addr <= 6'd0;
@@ -199,7 +226,7 @@ module pursuit_ctrl (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sequence_clk) begin
     pipe_addr[1] <= rd_addr;
     for (int k = 2; k <= 4; k++) begin
       pipe_addr[k] <= pipe_addr[k - 1];
@@ -207,7 +234,7 @@ module pursuit_ctrl (
   end
 
   // clear the previous pick as its lag passes the subtract stage
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       clear <= 4'd0;
     end else begin
@@ -221,7 +248,7 @@ module pursuit_ctrl (
   // Word 63 - u comes first, so the address starts at the inverse of the pick's bank address. That word
   // is read in the decision cycle itself, straight from the peak, which gives the slices the cycle that
   // their product register takes.
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sequence_clk or negedge rst_n) begin
     if (!rst_n) begin
       sl_rd_en <= 1'b0;
       sl_addr  <= 7'd0;
@@ -319,6 +346,7 @@ module pursuit_ctrl (
   peak_compare u_peak (
     .clk          (hub_clk),
     .rst_n        (rst_n),
+    .test_en      (test_en),
     .cmp_valid    (pipe_en[4]),
     .cmp_first    (pipe_en[4] && pipe_addr[4] == 6'd0),
     .cmp_addr     (pipe_addr[4]),

@@ -254,13 +254,15 @@ module saluda #(
     .cmd_wdata    (cmd_wdata),
     .cmd_done     (cmd_done),
     .cmd_rdata    (cmd_rdata),
-    .cmd_slverr   (cmd_slverr)
+    .cmd_slverr   (cmd_slverr),
+    .test_en      (scan_en)
   );
 
   // registers
   config_regs u_config_regs (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .mbist_en          (mbist_en),
     .cmd_valid         (cmd_valid),
     .cmd_write         (cmd_write),
@@ -323,6 +325,7 @@ module saluda #(
   capture u_capture (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .test_en    (scan_en),
     .smp_i      (smp_i),
     .smp_q      (smp_q),
     .smp_valid  (smp_valid),
@@ -362,6 +365,7 @@ module saluda #(
   tracking u_tracking (
     .clk               (clk),
     .rst_n             (core_rst_n),
+    .test_en           (scan_en),
     .smp_strobe        (smp_strobe),
     .cap_write         (cap_write),
     .cap_buf           (cap_buf),
@@ -514,6 +518,7 @@ module saluda #(
   tap_link u_tap_link (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .test_en     (scan_en),
     .list_start  (list_start),
     .hdr_word    (hdr_word),
     .list_done   (list_done),
@@ -531,6 +536,7 @@ module saluda #(
   mbist_ctrl u_mbist_ctrl (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .test_en       (scan_en),
     .mbist_en      (mbist_en),
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail),

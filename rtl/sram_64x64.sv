@@ -24,6 +24,8 @@ module sram_64x64 (
 
   logic        mem_clk;
   logic [63:0] mem_dout;
+  logic        read_last;
+  logic        read_clk;
 
   // open the gate for an access of either port
   clock_gate u_gate (
@@ -55,9 +57,22 @@ module sram_64x64 (
     .A_BIST_BM   ({64{1'b1}})
   );
 
-  // Register the output on the free-running clock with nothing in front of it,
-  // because the macro's clock-to-output leaves no room for logic in this cycle.
+  // note a read of either port
   always_ff @(posedge clk) begin
+    read_last <= (men & ren) | (bist_men & bist_ren);
+  end
+
+  // Register the output with nothing in front of it, because the macro's clock-to-output
+  // leaves no room for logic in this cycle. The output changes only at a read, so the
+  // register is clocked only in the cycle after one.
+  clock_gate u_read_gate (
+    .clk     (clk),
+    .enable  (read_last),
+    .test_en (test_en),
+    .gclk    (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     dout <= mem_dout;
   end
 

@@ -3,6 +3,7 @@
 module tap_link (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  test_en,
 
   // list request from tracking
   input  logic                  list_start,
@@ -25,14 +26,25 @@ module tap_link (
   logic [3:0]  next_tap;
   logic        next_last;
   logic [63:0] tap_word;
+  logic        link_clk;
 
   // Select the following tap word from the list ahead of the transfer, so that
   // tap_ready only drives the last select in front of the output registers.
   assign tap_word  = {1'b1, 7'd0, list_gain_q[next_tap], list_gain_i[next_tap], list_lag[next_tap]};
   assign next_last = ({1'b0, next_tap} + 5'd1) == list_count;
 
+  // Clock the output registers only while a list is sent. The enable leaves tap_ready
+  // out, because its port budget is short, and stays open in reset, so that the reset
+  // values also load in a simulation whose reset is low from power-up.
+  clock_gate u_gate_link (
+    .clk     (clk),
+    .enable  (list_start | tap_valid | ~rst_n),
+    .test_en (test_en),
+    .gclk    (link_clk)
+  );
+
   // drive the output registers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge link_clk or negedge rst_n) begin
     if (!rst_n) begin
       tap_valid <= 1'b0;
       tap_last  <= 1'b0;

@@ -3,6 +3,7 @@
 module tracking (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_en,
 
   // samples and window capture
   input  logic        smp_strobe,
@@ -141,6 +142,10 @@ module tracking (
   logic        do_miss;
   logic        do_lost;
 
+  logic        sample_clk;
+  logic        frame_clk;
+  logic        update_clk;
+
   // detect samples and enable edges
   assign enable_rise = cfg_enable && !enable_q;
   assign sample      = smp_strobe && cfg_enable;
@@ -153,10 +158,20 @@ module tracking (
     end
   end
 
+  // Clock the counters, the window capture and the frame count once a sample, and
+  // while disabled. Every gate here stays open in reset, so that the reset values also
+  // load in a simulation whose reset is low from power-up and so has no falling edge.
+  clock_gate u_gate_sample (
+    .clk     (clk),
+    .enable  (smp_strobe | ~cfg_enable | ~rst_n),
+    .test_en (test_en),
+    .gclk    (sample_clk)
+  );
+
   // count symbols, held at zero while disabled
   assign symbol_next = symbol_count + 16'd1;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       symbol_count <= 16'd0;
     end else if (!cfg_enable) begin
@@ -180,7 +195,7 @@ module tracking (
   assign cap_index = capturing ? capture_index : 10'd0;
 
   // capture the window
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       capturing       <= 1'b0;
       capture_buf     <= 1'b0;
@@ -218,7 +233,7 @@ module tracking (
   end
 
   // count frames, skipped and discarded ones too
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge sample_clk or negedge rst_n) begin
     if (!rst_n) begin
       frame_count <= 16'd0;
     end else if (window_skip || window_end) begin
@@ -227,7 +242,14 @@ module tracking (
   end
 
   // take the frame copies at the start of processing
-  always_ff @(posedge clk or negedge rst_n) begin
+  clock_gate u_gate_frame (
+    .clk     (clk),
+    .enable  (frame_begin | ~rst_n),
+    .test_en (test_en),
+    .gclk    (frame_clk)
+  );
+
+  always_ff @(posedge frame_clk or negedge rst_n) begin
     if (!rst_n) begin
       frm_seed       <= 10'd0;
       frm_table      <= 1'b0;
@@ -247,7 +269,7 @@ module tracking (
       frm_step       <= 8'd0;
       frm_miss_limit <= 4'd0;
       corr_buf       <= 1'b0;
-    end else if (frame_begin) begin
+    end else begin
       frm_seed       <= frame_count[0] ? cfg_seed1 : cfg_seed0;
       frm_table      <= frame_count[0];
       frm_restart    <= restart_flag;
@@ -304,18 +326,30 @@ module tracking (
   end
 
   // build the header word when the pursuit ends
-  assign detected = (list_count != 5'd0) && (tap0_mag20 >= frm_detect);
+  assign detected   = (list_count != 5'd0) && (tap0_mag20 >= frm_detect);
+  assign update_now = (phase == PURS) && purs_done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_start <= 1'b0;
-      hdr_word   <= 64'd0;
     end else begin
-      list_start <= (phase == PURS) && purs_done;
-      if ((phase == PURS) && purs_done) begin
-        hdr_word <= {1'b0, 19'd0, frm_restart, frm_overrun, frm_track, detected, 3'd0,
-                     list_count, frm_win_pos, frm_number};
-      end
+      list_start <= update_now;
+    end
+  end
+
+  clock_gate u_gate_update (
+    .clk     (clk),
+    .enable  (update_now | ~rst_n),
+    .test_en (test_en),
+    .gclk    (update_clk)
+  );
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      hdr_word <= 64'd0;
+    end else begin
+      hdr_word <= {1'b0, 19'd0, frm_restart, frm_overrun, frm_track, detected, 3'd0,
+                   list_count, frm_win_pos, frm_number};
     end
   end
 
@@ -350,7 +384,6 @@ module tracking (
   end
 
   // decide the update when the pursuit ends
-  assign update_now     = (phase == PURS) && purs_done;
   assign miss_limit_eff = (frm_miss_limit == 4'd0) ? 4'd1 : frm_miss_limit;
   assign miss_next      = {1'b0, miss_count} + 5'd1;
   assign miss_reached   = miss_next >= {1'b0, miss_limit_eff};
@@ -363,8 +396,6 @@ module tracking (
       do_hold        <= 1'b0;
       do_miss        <= 1'b0;
       do_lost        <= 1'b0;
-      win_offset     <= 17'sd0;
-      update_shift   <= 7'd0;
     end else begin
       do_search_step <= update_now && !track_mode && !detected;
       do_lock        <= update_now && !track_mode && detected;
@@ -372,10 +403,16 @@ module tracking (
       do_hold        <= update_now && track_mode && detected;
       do_miss        <= update_now && track_mode && !detected && !miss_reached;
       do_lost        <= update_now && track_mode && !detected && miss_reached;
-      if (update_now) begin
-        win_offset   <= track_mode ? {{8{move_rounded[8]}}, move_rounded} : 17'sd256;
-        update_shift <= move_rounded[8:2];
-      end
+    end
+  end
+
+  always_ff @(posedge update_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      win_offset   <= 17'sd0;
+      update_shift <= 7'd0;
+    end else begin
+      win_offset   <= track_mode ? {{8{move_rounded[8]}}, move_rounded} : 17'sd256;
+      update_shift <= move_rounded[8:2];
     end
   end
 
