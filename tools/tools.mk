@@ -11,9 +11,9 @@ PNR_VERSION = laypnr -version
 # Pictures of a layout
 VIEWER = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 
-# Extraction for the hand-off SPEF
+# Extraction for the routed stages and the hand-off SPEF
 # The layout tool's own extraction finds 2.2% more wire capacitance than sign-off's with the same rules,
-# so the hand-off views take the open tool's, which sign-off runs.
+# so the routed stages and the hand-off views take the open tool's, which sign-off runs.
 EXTRACT = openroad -no_init -no_splash -exit
 
 # Simulation
