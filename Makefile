@@ -219,13 +219,22 @@ signoff: layout handoff
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
 	echo "signoff: into $(SIGNOFF_OUT)"; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/saluda.log 2>&1 || status=1; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/saluda.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k own-checks-layout || status=1; \
+	wait $$run || status=1; \
 	cat $(BUILD)/signoff/saluda.log; \
-	$(MAKE) --no-print-directory -k own-checks || status=1; \
+	$(MAKE) --no-print-directory -k own-checks-signoff || status=1; \
 	exit $$status
 
-own-checks: scan-check gate-bist workload-power grid-report grid-report-fails clock-report lanes xprop handoff-check \
-	handoff-check-fails cell-report floorplan-picture
+# The own checks that read the layout alone run beside the sign-off command, and those that compare
+# with its report follow it.
+.PHONY: own-checks-layout own-checks-signoff
+
+own-checks-layout: scan-check gate-bist workload-power clock-report lanes xprop cell-report floorplan-picture
+
+own-checks-signoff: grid-report grid-report-fails handoff-check handoff-check-fails
+
+own-checks: own-checks-layout own-checks-signoff
 
 scan-check: $(FINAL)
 	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt

@@ -1,6 +1,6 @@
 # Back end of the layout
 
-BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl $(PNR_WIRE_HOOK) $(PNR_REPAIR_HOOK)
+BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl flow/timing_setup.tcl $(PNR_WIRE_HOOK) $(PNR_REPAIR_HOOK)
 export FLOW_WIRE_HOOK = $(PNR_WIRE_HOOK)
 export FLOW_REPAIR_HOOK = $(PNR_REPAIR_HOOK)
 GDS_DIR = $(BUILD)/gds
@@ -29,31 +29,38 @@ $(LAYOUT_DIR)/8_groute.odb: $(STAMP_DIR)/groute.hash
 	@grep -h "GRT-9010\|^timing" $(LAYOUT_DIR)/groute.log
 
 # Detailed route
+# The routed stages time the extraction that sign-off runs, in the open tool, and the Liberty that
+# sign-off reads.
+BACKEND_EXTRACT = flow/extract.tcl flow/timing_setup.tcl
+
 droute: $(LAYOUT_DIR)/9_droute.odb
 
-$(STAMP_DIR)/droute.hash: flow/droute.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/8_groute.odb FORCE
+$(STAMP_DIR)/droute.hash: flow/droute.tcl $(BACKEND_EXTRACT) $(BACKEND_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/8_groute.odb FORCE
 	$(hash_stamp)
+$(LAYOUT_DIR)/9_droute.odb: export FLOW_EXTRACT = $(EXTRACT) flow/extract.tcl
 $(LAYOUT_DIR)/9_droute.odb: $(STAMP_DIR)/droute.hash
 	$(call layout_stage,droute)
-	@grep -h "^droute:\|^timing" $(LAYOUT_DIR)/droute.log
+	@grep -h "^droute:\|^extract:\|^timing" $(LAYOUT_DIR)/droute.log
 
 # Timing ECO on the routed block
 eco: $(LAYOUT_DIR)/9_eco.odb
 
-$(STAMP_DIR)/eco.hash: flow/eco.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/9_droute.odb FORCE
+$(STAMP_DIR)/eco.hash: flow/eco.tcl $(BACKEND_EXTRACT) $(BACKEND_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/9_droute.odb FORCE
 	$(hash_stamp)
+$(LAYOUT_DIR)/9_eco.odb: export FLOW_EXTRACT = $(EXTRACT) flow/extract.tcl
 $(LAYOUT_DIR)/9_eco.odb: $(STAMP_DIR)/eco.hash
 	$(call layout_stage,eco)
-	@grep -h "^eco:\|^timing" $(LAYOUT_DIR)/eco.log
+	@grep -h "^eco:\|^recover:\|^extract:\|^timing" $(LAYOUT_DIR)/eco.log
 
 # Fill, final layout, netlist and constraints
 final: $(FINAL)
 
-$(STAMP_DIR)/finish.hash: flow/finish.tcl $(BACKEND_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/9_eco.odb FORCE
+$(STAMP_DIR)/finish.hash: flow/finish.tcl $(BACKEND_EXTRACT) $(BACKEND_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/9_eco.odb FORCE
 	$(hash_stamp)
+$(FINAL): export FLOW_EXTRACT = $(EXTRACT) flow/extract.tcl
 $(FINAL): $(STAMP_DIR)/finish.hash
 	$(call layout_stage,finish)
-	@grep -h "^final:" $(LAYOUT_DIR)/finish.log
+	@grep -h "^final:\|^extract:\|^timing" $(LAYOUT_DIR)/finish.log
 	@echo "final: $(LAYOUT_DIR)/10_final.def, $(LAYOUT_DIR)/$(TOP).v"
 
 # GDS merge

@@ -1,6 +1,7 @@
 # Back-end stage procedures
 
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] timing_setup.tcl]
 
 # Liberty views by corner
 # The SRAMs have no fast view at -40 C, so their -55 C view stands in.
@@ -15,14 +16,11 @@ set typical_views {typ_1p20V_25C typ_1p20V_25C}
 # shift and BIST paths as well as the functional ones.
 set timing_modes {func shift mbist}
 
+# Liberty of a corner, as sign-off reads it
+# The kit's standard-cell copy read 0.2 ns worse than sign-off on the worst setup path at slow, and
+# the clock tree, global route and ECO repaired against that.
 proc corner_libraries {corner} {
-    global corner_views kit sram_masters
-    lassign [dict get $corner_views $corner] cells srams
-    set files [list $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cells.lib]
-    foreach {role master} $sram_masters {
-        lappend files $kit/sg13g2_sram/lib/${master}_$srams.lib
-    }
-    return $files
+    signoff_libraries $corner
 }
 
 proc read_corners {} {
@@ -47,8 +45,9 @@ proc timing_scenes {} {
 }
 
 # Read the constraints of every mode
-# The scenes are made at the first reading. A later reading, once the tree is built, moves the port
-# budgets to the tree's mean arrival in each mode.
+# The scenes are made at the first reading, which is then read again, so that the port budgets count
+# from the register nearest the mean arrival at both corners, as sign-off picks it at each. A later
+# reading, once the tree is built, moves the budgets to the tree's mean arrival in each mode.
 proc read_constraints {} {
     global timing_modes corner_views
     set folder [file dirname $::env(FLOW_SDC)]
@@ -62,6 +61,9 @@ proc read_constraints {} {
             }
         }
         set ::scenes_defined 1
+        foreach mode $timing_modes {
+            read_sdc -mode $mode $folder/$mode.sdc
+        }
     }
     read_wire_values
 }
@@ -84,6 +86,9 @@ proc write_corner_spef {file corner} {
 }
 
 # Read the extracted wires of a stage into every scene
+# The constraints are read again on the extracted wires, so that the port budgets count from the
+# register that sign-off picks. Picked on the placement estimates, it read the shift ports 47 ps worse
+# at slow than sign-off and the output hold 12 ps worse at fast. The SRAM hold margin stays.
 proc read_stage_spef {name} {
     global stage_dir timing_modes corner_views
     foreach mode $timing_modes {
@@ -91,14 +96,30 @@ proc read_stage_spef {name} {
             read_spef -corner ${mode}_$corner $stage_dir/${name}_$corner.spef
         }
     }
+    read_constraints
 }
 
 # Extract the routes and time them
+# The routes are extracted as sign-off extracts them. FLOW_EXTRACT runs flow/extract.tcl in the open
+# tool on a DEF of the session, and that writes the SPEF of every corner. The layout tool's own
+# extraction finds 2.2% more wire capacitance with the same rules and read 0.12 ns of setup worse at
+# slow. It stands in only where FLOW_EXTRACT is unset, and says so.
 proc read_extracted {name} {
     global corner_views rcx_rules stage_dir
-    extract_parasitics -ext_model_file $rcx_rules
-    foreach corner [dict keys $corner_views] {
-        write_corner_spef $stage_dir/${name}_$corner.spef $corner
+    if {[info exists ::env(FLOW_EXTRACT)] && $::env(FLOW_EXTRACT) ne ""} {
+        set def $stage_dir/${name}_extract.def
+        write_def $def
+        set ::env(FLOW_DEF) $def
+        set ::env(FLOW_STAGE) $name
+        puts "extract: $name by the sign-off extractor"
+        exec {*}$::env(FLOW_EXTRACT) > $stage_dir/${name}_extract.log 2>@1
+        file delete $def
+    } else {
+        puts "extract: FLOW_EXTRACT unset, $name extracted by the layout tool, which reads more capacitance than sign-off"
+        extract_parasitics -ext_model_file $rcx_rules
+        foreach corner [dict keys $corner_views] {
+            write_corner_spef $stage_dir/${name}_$corner.spef $corner
+        }
     }
     read_stage_spef $name
 }
@@ -276,6 +297,46 @@ proc balance_round {members srams} {
         }
     }
     puts [format "balance: subtrees aimed at %.3f ns, %d delay cells added, %d taken out" $target $added $removed]
+    expr {$added + $removed}
+}
+
+# Balance the SRAM clock pins, one round
+# Once wires are routed, each SRAM pin is set again to the advance ahead of the registers' mean: a
+# delay cell goes in front of a gate whose SRAM is too early, and one comes out where it is too late.
+# A late gate is not moved up the tree, because its new wire on a trunk net moves the arrival of every
+# register below that net.
+# Returns the number of cells added or taken out.
+proc balance_srams {srams} {
+    global clock_delay_cells clock_balance_tolerance sram_clock_advance
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set arrivals [lmap pin [register_clock_pins clk] { late_arrival $pin }]
+    set target [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals] - $sram_clock_advance}]
+    set added 0
+    set removed 0
+    foreach gate $srams {
+        set lag [expr {$target - [late_arrival [sram_pin $gate]]}]
+        if {$lag >= $clock_balance_tolerance} {
+            foreach {cell delay} $clock_delay_cells {
+                if {$delay > $lag} continue
+                set input [clock_input $gate]
+                lassign [$input getAvgXY] found x y
+                set inst [buffer_group [list [list $input $x $y]] $cell [expr {$x / double($dbu)}] \
+                    [expr {$y / double($dbu)}] clk_delay]
+                $inst setDoNotTouch 1
+                incr added
+                break
+            }
+        } elseif {$lag <= -$clock_balance_tolerance} {
+            foreach inst [delay_chain $gate] {
+                if {[dict get $clock_delay_cells [[$inst getMaster] getName]] > -$lag} continue
+                $inst setDoNotTouch 0
+                remove_buffers [get_full_name [sta::db_to_sta_inst $inst]]
+                incr removed
+                break
+            }
+        }
+    }
+    puts [format "balance: SRAM pins aimed at %.3f ns, %d delay cells added, %d taken out" $target $added $removed]
     expr {$added + $removed}
 }
 

@@ -32,6 +32,5 @@ if {$high} { error "$high signal route segments lie above $top_layer" }
 puts "droute: no signal route above $top_layer"
 
 # Report timing on the extracted routes
-# Extraction comes after the checkpoint, because it drops the router's patches.
 read_extracted 9_droute
 report_corners $stage_dir/9_droute.rpt

@@ -26,28 +26,109 @@ proc net_pins {} {
 set places_before [cell_places]
 set pins_before [net_pins]
 
-# Balance the clock subtrees again on the extracted wires
-# The delay cells were chosen on placement estimates, and once routed the smallest taps came out up
-# to 0.5 ns late at slow. One round on the extracted wires takes out or adds cells where a subtree's
-# mean or an SRAM's lead is off by more than the tolerance.
+# Set the SRAM leads again on the extracted wires
 global_route -start_incremental
 lassign [clock_heads] heads srams
-set balanced [balance_round [clock_members $heads] $srams]
-
-# Leave a clean block as it is
-if {!$balanced && [worst_slack -max] >= 0 && [worst_slack -min] >= $eco_hold_margin && ![limit_violations]} {
-    puts "eco: no violation, the routed block stays as it is"
-    close_stage 9_eco
-    exit
-}
+set balanced [balance_srams $srams]
 
 # Repair on the extracted wires
 # Setup is mended by sizing alone. New buffers would split routed nets, whose new halves are
 # only estimated, and a full repair here came out worse once the nets were routed again. Hold is
 # repaired to a margin here only, on the extracted wires, and the earlier stages mend only misses.
-repair_design
-repair_timing -setup -setup_margin 0.0 -sequence size
-repair_hold $eco_hold_margin
+# The stage times the layout as sign-off does, so setup is repaired to the +0.30 ns that sign-off
+# must read at slow, with 0.05 ns more for the new routes of the touched nets.
+set setup_margin 0.35
+if {$balanced || [worst_slack -max] < $setup_margin || [worst_slack -min] < $eco_hold_margin || [limit_violations]} {
+    repair_design
+    repair_timing -setup -setup_margin $setup_margin -sequence size
+    repair_hold $eco_hold_margin
+} else {
+    puts "eco: no violation on the extracted wires"
+}
+
+# Delay the clock of the few registers that sizing leaves under the margin
+# A buffer in front of such a register's clock pin gives its paths in the buffer's delay, where the
+# paths that it launches and the hold into it can spare that delay. The long adder paths of the
+# pursuit slices were left at +0.21 ns by sizing alone, three endpoints in all.
+set skew_cell sg13g2_buf_2
+set skew_step 0.15
+set skew_limit 24
+set skewed 0
+foreach inst [$block getInsts] {
+    if {$skewed >= $skew_limit} break
+    set clock_pin [$inst findITerm CLK]
+    set data_pin [$inst findITerm D]
+    set output_pin [$inst findITerm Q]
+    if {$clock_pin eq "NULL" || $data_pin eq "NULL" || $output_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
+    set data [sta::db_to_sta_pin $data_pin]
+    set setup [get_property $data slack_max]
+    if {$setup eq "" || $setup >= $setup_margin} continue
+    set launch [get_property [sta::db_to_sta_pin $output_pin] slack_max]
+    set hold [get_property $data slack_min]
+    if {$launch eq "" || $launch < $setup_margin + $skew_step || $hold eq "" || $hold < $eco_hold_margin + $skew_step} continue
+    set name skew_[incr skewed]
+    insert_buffer -buffer_cell $skew_cell -load_pins [list [sta::db_to_sta_pin $clock_pin]] -buffer_name $name -net_name $name
+    puts [format "eco: clock of %s delayed, setup %.3f ns, launch %.3f ns, hold %.3f ns" [$inst getName] $setup $launch $hold]
+}
+if {$skewed} {
+    repair_timing -setup -setup_margin $setup_margin -sequence size
+    repair_hold $eco_hold_margin
+    puts [format "eco: %d register clocks delayed, setup wns %.3f ns" $skewed [worst_slack -max]]
+}
+
+# Recover power on paths with setup slack
+# Cells are sized down where every scene keeps more setup slack than the margin, and the worst
+# paths may be sized up to reach it. The recovery adds and takes out no buffer.
+set recover_percent 100
+
+# Hold the cells on long nets
+# Every net of a resized cell is routed again. In the crowded parts of the core the new routes of
+# long nets came out up to twice as long, and sized-down drivers on them took a path from +0.35 ns
+# to -0.31 ns and put three pins over their limits. The cells on nets longer than the reach keep
+# their size, so that these nets keep their routes.
+set recover_reach 100.0
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL" || [[$net getWire] getLength] <= $recover_reach * $dbu} continue
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$inst isDoNotTouch]} {
+            $inst setDoNotTouch 1
+            dict set held [$inst getName] $inst
+        }
+    }
+}
+puts "recover: [dict size $held] cells on nets over $recover_reach um held"
+
+# Size the other cells
+set setup_before [worst_slack -max]
+set sizes_before [cell_places]
+repair_timing -recover_power $recover_percent -setup_margin $setup_margin
+set resized 0
+dict for {name place} [cell_places] {
+    if {[dict exists $sizes_before $name] && [lindex [dict get $sizes_before $name] 0] ne [lindex $place 0]} { incr resized }
+}
+puts [format "recover: %d cells resized, setup wns %.3f to %.3f ns, hold wns %.3f ns" $resized $setup_before \
+    [worst_slack -max] [worst_slack -min]]
+
+# Keep headroom under the load and slew limits
+# The nets of the resized cells are routed again, and their new wires can be longer. Without this
+# margin, a buffer sized down to sg13g2_buf_1 and the inverter before it came out 10% over their
+# load limit once routed.
+set limit_margin 15
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
+dict for {name inst} $held {
+    $inst setDoNotTouch 0
+}
+
+# Repair what the recovery broke
+if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $eco_hold_margin || [limit_violations]} {
+    puts [format "recover: setup wns %.3f ns, hold wns %.3f ns, %d pins over their limits; repairing again" \
+        [worst_slack -max] [worst_slack -min] [limit_violations]]
+    repair_timing -setup -setup_margin $setup_margin -sequence size
+    repair_hold $eco_hold_margin
+}
 detailed_placement -max_displacement $max_displacement
 check_placement
 
@@ -72,6 +153,13 @@ dict for {name pins} [net_pins] {
     }
 }
 puts "eco: [dict size $changed] cells new, sized or moved; wires taken off $touched nets"
+
+# Leave a block that nothing changed as it is
+if {![dict size $changed]} {
+    puts "eco: no cell changed, the routed block stays as it is"
+    close_stage 9_eco
+    exit
+}
 
 # Route the touched nets again
 global_route -end_incremental -congestion_report_file $stage_dir/9_eco_congestion.rpt

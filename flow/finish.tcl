@@ -20,3 +20,8 @@ close_stage 10_final
 write_verilog -remove_cells $filler_cells $stage_dir/$top_design.v
 write_sdc -no_timestamp $stage_dir/$top_design.sdc
 report_design_area
+
+# Report timing on the extracted routes
+# The SRAM hold margin is left off, so that these figures compare with sign-off's.
+read_extracted 10_final
+report_corners $stage_dir/10_final.rpt

@@ -18,15 +18,14 @@ repair_antennas $antenna_diode -ratio_margin 10
 check_antennas -report_file $stage_dir/8_groute_antennas.rpt
 global_connect
 
-# Balance the clock again on the routes
-# The routes of the trees differ from the placement's estimates, most where a subtree reaches across
-# a macro row, so the delay cells in front of the heads are set again by the routed wires.
+# Set the SRAM leads again on the routes
+# The routes of the tree differ from the placement's estimates, most where a branch reaches across a
+# macro row.
 lassign [clock_heads] heads srams
-set members [clock_members $heads]
 global_route -start_incremental
 for {set round 0} {$round < $clock_balance_rounds} {incr round} {
     estimate_parasitics -global_routing
-    if {![balance_round $members $srams]} break
+    if {![balance_srams $srams]} break
 }
 detailed_placement -max_displacement $max_displacement
 global_route -end_incremental -congestion_report_file $stage_dir/8_groute_congestion.rpt
@@ -37,11 +36,11 @@ estimate_parasitics -global_routing
 report_corners $stage_dir/8_groute_before_repair.rpt
 
 # Repair what the routes broke
-if {[worst_slack -max] < 0 || [worst_slack -min] < 0} {
+if {[worst_slack -max] < $repair_setup_margin || [worst_slack -min] < 0} {
     puts "groute: repairing timing"
     global_route -start_incremental
     repair_design
-    repair_timing -setup -setup_margin 0.0
+    repair_timing -setup -setup_margin $repair_setup_margin
     repair_hold 0.0
     detailed_placement -max_displacement $max_displacement
     global_route -end_incremental -congestion_report_file $stage_dir/8_groute_congestion.rpt

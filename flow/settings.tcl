@@ -2,8 +2,9 @@
 
 # Kit
 # The LEF views are those of the kit's layout platform, which the sign-off checks read too, and the
-# kit's own where the platform has none (the 256x32 SRAM). Liberty comes from the kit, because the
-# platform's SRAM views give A_DOUT a load limit of 6.4e-14 pF that no net can meet.
+# kit's own where the platform has none (the 256x32 SRAM). The cell Liberty is the platform's copy,
+# which sign-off reads. The SRAMs' Liberty comes from the kit, because the platform's SRAM views give
+# A_DOUT a load limit of 6.4e-14 pF that no net can meet.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 proc kit_view {kind library name} {
@@ -14,7 +15,7 @@ proc kit_view {kind library name} {
 set corner slow_1p08V_125C
 set tech_lef [kit_view lef sg13g2_stdcell sg13g2_tech.lef]
 set cell_lef [kit_view lef sg13g2_stdcell sg13g2_stdcell.lef]
-set cell_lib $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$corner.lib
+set cell_lib $platform/lib/sg13g2_stdcell_$corner.lib
 set sram_masters {
     hs   RM_IHPSG13_1P_256x48_c2_bm_bist
     bank RM_IHPSG13_1P_64x64_c2_bm_bist
@@ -132,32 +133,36 @@ set tree_buffers {0 sg13g2_buf_4 120 sg13g2_buf_8 500 sg13g2_buf_16}
 set tree_reach 800.0
 
 # Clock tree
-# The trunk and branches are laid by hand, with repeaters at most the reach apart. The registers that
-# no gate drives hang from taps of about the size of a lane group's gate. The builder's leaf clusters
-# keep to a span, so that no leaf wire slows the edge at its registers.
-set clock_trunk_buffer sg13g2_buf_16
-set clock_trunk_reach 800.0
-set clock_tap_size 256
+# The builder makes one tree for both clocks through the register gates, with the library's
+# strongest buffer at the root. Its leaf clusters keep to a span, so that no leaf wire slows the edge
+# at its registers. A planned trunk with a balance of delay cells cost 4.2 ns of insertion, 0.4 ns of
+# spread and 1,665 hold cells at this stage on release 2.0's RTL, against 2.2 ns, 0.22 ns and 270.
+set clock_root_buffer sg13g2_buf_16
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_span 100.0
-set clock_buffer_distance 600.0
+set clock_max_skew 0.1
 
-# Clock branch fanout
-# The branch trees above the gates and taps keep one load under the library's limit of 8, so that an
-# antenna diode on a branch net leaves it legal. At 8, a diode made the ECO's repair put an
-# sg13g2_buf_1 into two branches, which made 700 registers 0.4 ns late.
-set clock_branch_fanout 7
+# SRAM clock lead
+# Each SRAM gate hangs on the built tree so that its clock pins sit the advance ahead of the
+# registers' mean, for hold into the SRAM. The hold check sees less lead than is built, because the
+# derates act on the clock path that the SRAM and its registers do not share. A lead error of 1 ps
+# costs as much as 5 um of distance to the net, and the gate's own delay is taken as 0.35 ns until
+# the second pass measures it.
+set sram_clock_advance 0.8
+set sram_lead_weight 5000.0
+set sram_gate_delay 0.35
 
-# Clock balance
-# Delay cells in front of the early gates and taps even out the subtrees that the builder makes, and
-# hold each SRAM clock pin ahead of the registers for hold into the SRAM. The delays are those of the
-# slow corner at a light load, with the slower edge that each cell hands on to the next. The hold check
-# sees far less lead than the balance sets, because the derates act on some 2.5 ns of clock path that
-# the SRAM and its registers do not share: 0.5 ns set at slow left 0.07 to 0.29 ns at fast, and about
-# two delay cells on each SRAM input.
+# Clock balance on routed wires
+# Delay cells in front of an SRAM gate set its lead again on routed wires, in a few rounds at most.
 set clock_delay_cells {sg13g2_dlygate4sd3_1 0.70 sg13g2_dlygate4sd2_1 0.42 sg13g2_dlygate4sd1_1 0.32 sg13g2_buf_2 0.14}
 set clock_balance_tolerance 0.05
-set clock_balance_rounds 8
-set sram_clock_advance 0.8
+set clock_balance_rounds 4
+
+# Setup margin before routing
+# The stages time as sign-off does, so the clock-tree and global-route repairs aim at the +0.30 ns
+# that sign-off must read at slow. Aimed at 0.15 ns, global route left -0.59 ns on long nets that the
+# routed ECO, which only sizes, could take no further than +0.19 ns.
+set repair_setup_margin 0.3
 
 # Timing ECO
 # The routed block's hold is repaired to a margin on the extracted wires. The margin shrinks by
