@@ -217,3 +217,157 @@ a case is covered only in part, the status says what is left.
        both RTL and netlist simulation clear all bits of a reset together,
        so neither shows the race itself. The crossing check does not search
        ``shift`` mode.
+
+Release 2.0
+-----------
+
+The plan of release 2.0 (the builder's clock tree, 28 new clock gates and
+the flow's power levers) was reviewed against the requirements before the
+RTL landed, by someone who had no part in the change. The review ran the
+bench on the RTL and on the clock-tree netlist of a trial run, and queried
+timing on that trial database. Each row is a finding, and the rows marked
+*no fault* record what was checked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R2-1
+     - The clock-tree stage hung each SRAM gate on the nearest clock net by
+       lead and distance, and its candidates were every buffer on a clock
+       net, those of ``pclk`` and those below register gates included. In
+       the trial the gates of slice 3's two banks hung on a ``pclk`` leaf
+       and below the held APB request's gate. ``+test=mbist`` on the
+       trial's netlist fails (``mbist_fail`` rises 3,434 cycles into the
+       BIST) and ``+test=nominal`` ends with ``tap_valid`` unknown, where
+       release 1.1's netlist passes both. Equivalence of the routed netlist
+       with its synthesis fails at those SRAMs' clock pins.
+     - High
+     - The candidates are the buffers reached from the ``clk`` port
+       through buffers alone, above every register gate
+       (``flow/cts.tcl``).
+     - The bench on the final netlist in the sign-off power check and in
+       the own BIST and power runs; equivalence of the final netlist
+     - Fixed; see the release record
+   * - R2-2
+     - With an SRAM on ``pclk``, its paths become crossings, which the
+       constraints bound by the crossing limit with hold switched off, so
+       the flow reported every path met and put no hold cell on those
+       inputs.
+     - Medium
+     - The fix of R2-1 removes the case. The stage's lead report reads
+       each SRAM pin against the ``clk`` registers' mean, and the
+       sign-off crossing check and equivalence see a clock on the wrong
+       net.
+     - Sign-off ``crossings`` and ``equiv`` on the final layout
+     - Fixed with R2-1
+   * - R2-3
+     - The header store's SRAM leads came out short (0.59 and 0.75 ns
+       against 0.8 ns), because the second pass kept a near net over one
+       0.2 ns better, and the routed stages only shorten a lead that is too
+       long.
+     - Medium
+     - A lead error of 1 ps now weighs as 5 um of distance, not 2. A
+       short lead is left to the hold repair at the SRAM inputs: moving a
+       gate up the tree on routed wires moved the arrival of every
+       register below that net and broke hold at fast by 0.1 ns in a trial.
+     - The SRAM leads printed by the clock-tree stage, and hold at fast
+       in sign-off
+     - Fixed in part; the leads of the final layout are in the release
+       record
+   * - R2-4
+     - The 0.8 ns lead was not derived again for the new tree. At fast the
+       hold check into ``u_hs2`` sees 0.22 ns of the 0.59 ns built at slow,
+       because the launching registers' own arrival, not the mean, sets it.
+     - Low
+     - *SRAM margins* gives the lead again from the final layout's hold
+       checks into the SRAMs.
+     - The hold slack at the SRAM inputs of the final layout
+     - See the release record
+   * - R2-5
+     - The port budgets count from the registers' mean arrival, which moves
+       from about 3.2 ns to 2.2 ns at slow. If the chip kept release 1.1's
+       balance, ``sd_in`` setup would fall from +0.58 to about -0.42 ns.
+       The integration notes gave release 1.1's insertion.
+     - Medium
+     - The integration notes give release 2.0's insertion at each corner
+       and say that the chip balances ``clk`` to the new views. The hand-off
+       views carry the new latency.
+     - The hand-off read-back of release 2.0
+     - See the integration notes
+   * - R2-6
+     - The plan cited a clock-tree trial that had no record, and its 39%
+       of clock power came from a uniform activity of 0.1, which leaves the
+       gates' enables out.
+     - Low
+     - ``runs/runs.rst`` has the trial's rows and ``runs/clock_tree.rst``
+       its record; the plan says how the figure was made.
+     - The records
+     - Fixed
+   * - R2-7
+     - Gate-enable timing with the gates early in the tree. Every register
+       gate's clock arrives 0.55 to 1.2 ns before the register mean; the
+       worst enable is the running best's, +0.63 ns at slow.
+     - No fault
+     - None. The power recovery keeps setup at 0.35 ns or more.
+     - Sign-off slack on the final layout
+     - Checked at the clock-tree stage
+   * - R2-8
+     - Each of the 28 enables against the load condition of release 1.1,
+       in ``func``, ``mbist`` and ``shift``.
+     - No fault
+     - None
+     - The bench on the RTL (10 two-state and 4 four-state runs pass)
+     - Checked
+   * - R2-9
+     - Scan: all 81 gates take ``SCE`` from the ``scan_en`` tree, and every
+       enable source is a scan flip-flop or a port.
+     - No fault
+     - None
+     - The own scan shift check on the final netlist
+     - Checked on the trial netlist
+   * - R2-10
+     - BIST: ``read_last`` takes BIST reads, so the read register loads
+       two cycles after each, where ``mbist_ctrl`` compares.
+     - No fault
+     - None
+     - ``+test=mbist`` on the RTL and the own BIST check on the final
+       netlist
+     - Checked
+   * - R2-11
+     - Read path into the gated read registers (+0.76 ns or more at slow),
+       SRAM hold and hold across gated and free branches at the clock-tree
+       stage.
+     - No fault
+     - None
+     - Sign-off slack on the final layout
+     - Checked at the clock-tree stage
+   * - R2-12
+     - Resets through the 8 gates with a reset term, in ``func`` and with
+       ``test_mode``; the synchronizers stay on the free clocks.
+     - No fault
+     - None
+     - Sign-off recovery and removal; the own four-state reset check
+     - Checked
+   * - R2-13
+     - The held APB request now loads through a gate on ``pclk`` enabled
+       in its own domain, and the core copies it through a gate enabled
+       from the three-stage synchronizer. ``read_last`` has no reset and
+       X-propagation still passes.
+     - No fault
+     - None
+     - Sign-off ``crossings``; the own four-state reset check
+     - Checked
+   * - R2-14
+     - Ports that now end at a gate's enable (``smp_valid``, ``apb_sel``)
+       meet their budgets; ``tap_ready`` stays out of the link's enable.
+     - No fault
+     - The hand-off Liberty must keep their gating checks as setup arcs.
+     - The hand-off read-back of release 2.0
+     - Checked at the clock-tree stage

@@ -400,8 +400,9 @@ ones. That tree put the registers 13 to 19 levels below ``clk``, at 2.9 to
 3.3 ns at slow, with 273 balance cells (``runs/power_recovery.rst``). On
 release 2.0's RTL at the clock-tree stage it gives 4.2 ns of insertion and
 0.40 ns of spread, and repair adds 1,665 hold cells. The builder's tree
-gives 2.2 ns and 0.22 ns, and 270 hold cells, with 39% less clock power
-(run *cts-trial*, ``runs/runs.rst``).
+gives 2.2 ns and 0.22 ns, and 270 hold cells, and its clock network draws
+39% less power at a uniform activity of 0.1, which leaves the gates'
+enables out (runs *cts-a* and *cts-b*, ``runs/clock_tree.rst``).
 
 Each gate is a ``clock_gate`` wrapper around ``sg13g2_slgcp_1``, and
 ``scan_en`` opens all of them, so that shift and capture clock every
@@ -409,12 +410,16 @@ register. The gates are listed under *Clock gating*.
 
 The SRAM clock pins are built 0.8 ns earlier than the registers' mean, for
 the hold of the SRAM inputs (*SRAM margins*). The SRAM gates are taken off
-the clock while the tree is built. Each is then hung on the tree net nearest
-to it whose arrival puts its SRAM pins the lead ahead, in two passes: the
-first allows 0.35 ns for the gate itself, and the second corrects each gate
-by the lead that it got. After global routing, and again on the extracted
-wires of the routed block, a delay cell in front of an SRAM gate sets a lead
-that came out too large back to 0.8 ns. Each wrapper's gated clock drives
+the clock while the tree is built. Each is then hung on the net of the
+``clk`` tree above the register gates, nearest to it, whose arrival puts its
+SRAM pins the lead ahead, in two passes: the first allows 0.35 ns for the
+gate itself, and the second corrects each gate by the lead that it got. A
+lead error of 1 ps weighs as 5 um of distance. After global routing, and
+again on the extracted wires of the routed block, a delay cell in front of
+an SRAM gate sets a lead that came out too large back to 0.8 ns. A lead
+that came out short is left to the hold repair at the SRAM's inputs,
+because moving a gate up the routed tree moves the arrival of every
+register below that net. Each wrapper's gated clock drives
 both ``A_CLK`` and ``A_BIST_CLK``, so that switching ``A_BIST_EN`` never
 creates a clock edge.
 
