@@ -28,7 +28,7 @@ endef
 release-1.0:
 	$(call release_tree,$(RELEASE_1_0_COMMIT),$(RELEASES_DIR)/1.0)
 	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.0/src signoff THREADS=$(THREADS) \
-		2>&1 | tee $(RELEASES_DIR)/1.0/release.log; exit $${PIPESTATUS[0]}
+		2>&1 | tee $(abspath $(RELEASES_DIR))/1.0/release.log; exit $${PIPESTATUS[0]}
 
 release-1.1-files:
 	@git diff --quiet $(RELEASE_1_1_COMMIT) -- $(ECO1_STAGE_FILES) \
@@ -52,4 +52,4 @@ release-1.1: release-1.1-files
 			|| status=1; \
 		cat build/signoff/saluda_eco1.log; \
 		$(MAKE) --no-print-directory -k eco1-own-checks THREADS=$(THREADS) || status=1; \
-		exit $$status; } 2>&1 | tee $(RELEASES_DIR)/1.1/release.log; exit $${PIPESTATUS[0]}
+		exit $$status; } 2>&1 | tee $(abspath $(RELEASES_DIR))/1.1/release.log; exit $${PIPESTATUS[0]}
