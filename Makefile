@@ -19,7 +19,7 @@ RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 	|| grep -v '^\s*\(#\|//\|$$\)' rtl/files.f 2>/dev/null)
 endif
 
-.PHONY: all synth floorplan place dplace congestion picture floorplan-picture ci-flow ci-checks check-floorplan \
+.PHONY: all synth floorplan place dplace congestion picture floorplan-picture ci-flow ci-checks ci-checks-fails check-floorplan \
 	check-floorplan-fails equiv clean FORCE
 .DELETE_ON_ERROR:
 
@@ -117,7 +117,7 @@ $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/6_detail_place.odb
 	@echo "picture: $@"
 
 # Checks run by CI
-ci-flow: place ci-checks check-floorplan check-floorplan-fails equiv
+ci-flow: place ci-checks ci-checks-fails check-floorplan check-floorplan-fails equiv
 
 MODES = func shift mbist
 
@@ -129,6 +129,21 @@ ci-checks: $(LAYOUT_DIR)/5_scan_stitch.odb
 			|| { grep "^FAIL" $(LAYOUT_DIR)/ci_checks_$$mode.log; tail -n 5 $(LAYOUT_DIR)/ci_checks_$$mode.log; exit 1; }; \
 		grep "^PASS" $(LAYOUT_DIR)/ci_checks_$$mode.log; \
 	done
+
+# The constraint checks must fail on a copy of the BIST mode's constraints that stops one register's
+# clock with no gate
+CHECKS_BROKEN = $(BUILD)/checks_broken
+
+ci-checks-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@rm -rf $(CHECKS_BROKEN) && mkdir -p $(CHECKS_BROKEN)
+	@cp constraints/*.sdc constraints/*.tcl $(CHECKS_BROKEN)/
+	@echo 'set_case_analysis 0 [get_pins {u_tap_link.list_done$$_DFF_PP0_/CLK}]' >> $(CHECKS_BROKEN)/mbist.sdc
+	@if FLOW_DIR=$(LAYOUT_DIR) FLOW_SDC=$(CHECKS_BROKEN)/mbist.sdc THREADS=$(THREADS) FLOW_SETTINGS=$(FLOW_SETTINGS) \
+		$(PNR) flow/ci_checks.tcl > $(CHECKS_BROKEN)/check.log 2>&1; then \
+		echo "ci-checks passed a register whose clock no gate stops"; exit 1; \
+	elif grep -q "list_done.*clock not stopped by a gate" $(CHECKS_BROKEN)/check.log; then \
+		echo "ci-checks failed the register whose clock no gate stops, as it must"; \
+	else tail -n 5 $(CHECKS_BROKEN)/check.log; echo "ci-checks stopped without the expected verdict"; exit 1; fi
 
 check-floorplan: $(LAYOUT_DIR)/5_scan_stitch.odb
 	@FLOW_DIR=$(LAYOUT_DIR) FLOW_CHECK=$(LAYOUT_DIR)/5_scan_stitch.odb FLOW_SDC=$(FLOW_SDC) THREADS=$(THREADS) \

@@ -33,8 +33,83 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks} {
 set check_file $stage_dir/check_setup_$mode.rpt
 check_setup -verbose > $check_file
 set text [read [open $check_file]]
-if {[string trim $text] ne ""} {
-    fail "check_setup in mode $mode:\n$text"
+
+# Accept registers whose clock a gate stops in this mode
+# A gate whose enable the mode's case analysis holds at 0 leaves its registers unclocked (in mbist,
+# the capture registers, since the block captures nothing during BIST). Each such pin is traced up
+# its clock net through buffers to the gate, and any other unclocked pin still fails.
+proc stopping_gate {pin} {
+    set iterm [sta::sta_to_db_pin [get_pins $pin]]
+    while {1} {
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        set input [$inst findITerm GATE]
+        if {$input ne "NULL"} {
+            set gate [get_pins [get_full_name [sta::db_to_sta_inst $inst]]/GATE]
+            return [expr {[sta::pin_sim_logic_value $gate] eq "0" ? [$inst getName] : ""}]
+        }
+        set iterm [$inst findITerm A]
+        if {$iterm eq "NULL"} { return "" }
+    }
+}
+set remaining {}
+set stopped {}
+set stopped_cells {}
+set unconstrained {}
+set section ""
+foreach line [split $text "\n"] {
+    if {[regexp {unclocked register/latch pins} $line]} {
+        set section unclocked
+        continue
+    }
+    if {[regexp {unconstrained endpoints} $line]} {
+        set section unconstrained
+        continue
+    }
+    if {$section eq "unclocked" && [regexp {^\s+(\S+)/CLK$} $line -> cell]} {
+        set gate [stopping_gate $cell/CLK]
+        if {$gate ne ""} {
+            dict lappend stopped $gate $cell
+            dict set stopped_cells $cell 1
+            continue
+        }
+        lappend remaining "  $cell/CLK (clock not stopped by a gate held at 0)"
+        continue
+    }
+    if {$section eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> pin]} {
+        lappend unconstrained $pin
+        continue
+    }
+    set section ""
+    if {[string trim $line] ne ""} { lappend remaining $line }
+}
+
+# Accept endpoints of the stopped registers and endpoints that only they launch
+set accepted 0
+foreach pin $unconstrained {
+    set cell [get_full_name [get_cells -of_objects [get_pins $pin]]]
+    set starts [lmap start [get_fanin -to [get_pins $pin] -startpoints_only -flat] {
+        get_full_name [get_cells -of_objects $start]
+    }]
+    set launched_by_stopped [expr {[llength $starts] > 0}]
+    foreach start $starts {
+        if {![dict exists $stopped_cells $start]} { set launched_by_stopped 0 }
+    }
+    if {[dict exists $stopped_cells $cell] || $launched_by_stopped} {
+        incr accepted
+    } else {
+        lappend remaining "  $pin (unconstrained, not behind a stopped gate)"
+    }
+}
+if {$accepted} {
+    puts "check: mode $mode, $accepted unconstrained endpoints are inputs of the stopped registers or launched only by them"
+}
+dict for {gate pins} $stopped {
+    puts "check: mode $mode, [llength $pins] registers stopped by $gate, whose enable the case analysis holds at 0"
+}
+if {[llength $remaining]} {
+    fail "check_setup in mode $mode:\n[join $remaining \n]"
 }
 
 # Refuse illegal or overlapping macros
