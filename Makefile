@@ -60,7 +60,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
 # Floorplan, scan flops and power grid
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 
-$(STAMP_DIR)/floorplan.hash: flow/floorplan.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(SYNTH_NETLIST) FORCE
+$(STAMP_DIR)/floorplan.hash: flow/floorplan.tcl flow/pins.txt $(FLOW_COMMON) $(CONSTRAINTS) $(SYNTH_NETLIST) FORCE
 	$(hash_stamp)
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.hash
 	$(call layout_stage,floorplan)
@@ -117,7 +117,7 @@ $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/6_detail_place.odb
 	@echo "picture: $@"
 
 # Checks run by CI
-ci-flow: place ci-checks ci-checks-fails check-floorplan check-floorplan-fails equiv
+ci-flow: place ci-checks ci-checks-fails check-floorplan check-floorplan-fails pin-check-placed pin-check-fails equiv
 
 MODES = func shift mbist
 
@@ -129,6 +129,27 @@ ci-checks: $(LAYOUT_DIR)/5_scan_stitch.odb
 			|| { grep "^FAIL" $(LAYOUT_DIR)/ci_checks_$$mode.log; tail -n 5 $(LAYOUT_DIR)/ci_checks_$$mode.log; exit 1; }; \
 		grep "^PASS" $(LAYOUT_DIR)/ci_checks_$$mode.log; \
 	done
+
+# Signal pins against the list of release 1.0's places, on the placed and on the final layout
+PINS_BROKEN = $(BUILD)/pins_broken
+
+.PHONY: pin-check pin-check-placed pin-check-fails
+
+pin-check-placed: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@python3 flow/pins.py --def $(LAYOUT_DIR)/5_scan_stitch.def --check flow/pins.txt | tail -n 2
+
+pin-check: $(FINAL)
+	@python3 flow/pins.py --def $(LAYOUT_DIR)/10_final.def --check flow/pins.txt | tail -n 2
+
+# The check must fail on a copy of the list with one pin moved by a track
+pin-check-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
+	@mkdir -p $(PINS_BROKEN)
+	@awk '$$1 == "rst_n" { $$3 = sprintf("%.3f", $$3 + 0.48) } { print }' flow/pins.txt > $(PINS_BROKEN)/pins.txt
+	@if python3 flow/pins.py --def $(LAYOUT_DIR)/5_scan_stitch.def --check $(PINS_BROKEN)/pins.txt > $(PINS_BROKEN)/check.log; then \
+		echo "pin-check passed a list with rst_n moved"; exit 1; \
+	elif grep -q "^pins: rst_n at" $(PINS_BROKEN)/check.log && grep -qx "PINS FAIL" $(PINS_BROKEN)/check.log; then \
+		echo "pin-check failed the list with rst_n moved, as it must"; \
+	else cat $(PINS_BROKEN)/check.log; echo "pin-check stopped without the expected verdict"; exit 1; fi
 
 # The constraint checks must fail on a copy of the BIST mode's constraints that stops one register's
 # clock with no gate
@@ -245,7 +266,7 @@ signoff: layout handoff
 # with its report follow it.
 .PHONY: own-checks-layout own-checks-signoff
 
-own-checks-layout: scan-check gate-bist workload-power clock-report lanes xprop cell-report floorplan-picture
+own-checks-layout: pin-check scan-check gate-bist workload-power clock-report lanes xprop cell-report floorplan-picture
 
 own-checks-signoff: grid-report grid-report-fails handoff-check handoff-check-fails
 

@@ -133,21 +133,24 @@ foreach region $mouths {
     create_blockage -region $region -soft
 }
 
-# Place the pins by side
-proc port_names {patterns} {
-    lmap port [get_ports $patterns] { get_full_name $port }
+# Place the pins where release 1.0 put them
+# The chip's floorplan holds the block's pins in place, and the placer's own pin placement follows the
+# netlist, so every signal pin takes its listed place and layer (flow/pins.txt, written by
+# flow/pins.py from the release's final DEF).
+set listed 0
+set pin_list [open [file join [file dirname [info script]] pins.txt]]
+while {[gets $pin_list line] >= 0} {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line name layer x y width height
+    place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+    incr listed
 }
-set centre_bottom [expr {$south_top + $pin_clearance}]
-set centre_top [expr {$core_top - $north_tier - $pin_clearance}]
-set_io_pin_constraint -pin_names [port_names $pins_samples] \
-    -region top:[expr {$core_llx + $pin_clearance}]-[expr {$hs_left - $pin_clearance}]
-set_io_pin_constraint -pin_names [port_names $pins_clock] \
-    -region top:[expr {$hs_right + $pin_clearance}]-[expr {$hs_right + $pin_clearance + $clock_pin_span}]
-set_io_pin_constraint -pin_names [port_names $pins_west] -region left:$centre_bottom-$centre_top
-set_io_pin_constraint -pin_names [port_names $pins_east] -region right:$centre_bottom-$centre_top
-set_io_pin_constraint -pin_names [port_names $pins_south] \
-    -region bottom:[expr {$core_urx - $corridor + $pin_clearance}]-[expr {$core_urx - $pin_clearance}]
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical -min_distance 2 -min_distance_in_tracks
+close $pin_list
+set signal_ports [llength [lmap port [get_ports *] { expr {[get_full_name $port] in {VDD VSS} ? [continue] : 1} }]]
+if {$listed != $signal_ports} {
+    error "floorplan: $listed pins listed for $signal_ports signal ports"
+}
+puts "floorplan: $listed pins placed from the list"
 
 # Report the starting utilization
 # Each flop counts with the area of the scan flop that replaces it.
