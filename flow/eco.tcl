@@ -116,18 +116,44 @@ puts [format "recover: %d cells resized, setup wns %.3f to %.3f ns, hold wns %.3
 # The nets of the resized cells are routed again, and their new wires can be longer. Without this
 # margin, a buffer sized down to sg13g2_buf_1 and the inverter before it came out 10% over their
 # load limit once routed.
+# The held cells are freed first, because a long net's driver can sit just under a limit: one at an SRAM
+# address pin came out 1.8 ps over the slew limit once extracted.
 set limit_margin 15
-repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 dict for {name inst} $held {
     $inst setDoNotTouch 0
 }
+repair_design -cap_margin $limit_margin -slew_margin $limit_margin
 
 # Repair what the recovery broke
 if {[worst_slack -max] < $setup_margin || [worst_slack -min] < $eco_hold_margin || [limit_violations]} {
     puts [format "recover: setup wns %.3f ns, hold wns %.3f ns, %d pins over their limits; repairing again" \
         [worst_slack -max] [worst_slack -min] [limit_violations]]
+    repair_design -cap_margin $limit_margin -slew_margin $limit_margin
     repair_timing -setup -setup_margin $setup_margin -sequence size
     repair_hold $eco_hold_margin
+}
+
+# Buffer the SRAM input nets whose slew repair leaves near the limit
+# A driver with no stronger size (sg13g2_o21ai_1 at an SRAM address pin) stayed just under the SRAM's
+# 0.595 ns limit here and came out 2 ps over it once routed again, so every SRAM input net with more
+# than the target slew at slow gets a buffer at its driver.
+set sram_slew_target 0.5
+set slew_nets {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] ne "SIGNAL"} continue
+        set slew [get_property [sta::db_to_sta_pin $iterm] slew_max]
+        if {$slew eq "" || $slew <= $sram_slew_target || [[$iterm getNet] getName] in $slew_nets} continue
+        lappend slew_nets [[$iterm getNet] getName]
+    }
+}
+set slew_fixes 0
+foreach net $slew_nets {
+    set name slew_fix_[incr slew_fixes]
+    insert_buffer -net [get_full_name [sta::db_to_sta_net [$block findNet $net]]] -buffer_cell sg13g2_buf_4 \
+        -buffer_name $name -net_name $name
+    puts "eco: SRAM input net $net over $sram_slew_target ns of slew, buffered"
 }
 detailed_placement -max_displacement $max_displacement
 check_placement
