@@ -9,14 +9,20 @@ bus from the equalizer to the decoder. Its signals use Metal1 to Metal5 and
 its grid ends on TopMetal1, so TopMetal2 over the block is yours.
 
 The ports and registers are specified in the interface specification, and
-the design behind them in the plan. These notes are for release 1.1, which
-adds the register ``LIST_INFO`` to release 1.0 by an ECO on its layout
-(``eco/README.rst``); pins, outline, placement of the 1.0 cells, clock tree
-and supply are those of release 1.0. Figures that come from a layout name
-their run. *Run release-1.1c* is the whole ``make signoff`` of commit
-67be116 (release 1.1, ``runs/release_1.1.rst``), whose own checks include
-the read-back of its views. *Run 7fd1c18* is release
-1.0's, which ``make release-1.0`` rebuilds.
+the design behind them in the plan. These notes are for release 2.0, which
+keeps release 1.1's function (the register ``LIST_INFO`` included), outline,
+pins, supply pads and port budgets, and draws less power. It adds 28 clock
+gates to the RTL and was laid out anew, with a clock tree made by the tree
+builder that puts the registers 10 to 12 levels below ``clk`` instead of 13
+to 19. What changes for you is the clock insertion delay (see Clocks), the
+scan chain lengths and the supply currents.
+
+Figures that come from a layout name their run. *Run release-2.0b* is the
+whole ``make signoff`` of commit 0a6c160 (release 2.0) in a clean clone,
+which gave ``SIGNOFF PASS`` (29 checks) and whose own checks include the
+read-back of its views. *Run release-1.1c* is
+that of commit 67be116 (release 1.1), and *run 7fd1c18* is release 1.0's.
+``make release-1.1`` and ``make release-1.0`` rebuild the earlier releases.
 
 Placement
 ---------
@@ -69,6 +75,12 @@ for that fill if the fill keeps to the kit's fill rules:
 
 Activ and GatPoly fill leave the block's timing unchanged, because its
 extraction has no layer below Metal1, so add them as the chip needs.
+
+The allowance and the densities below were measured on release 1.0's layout
+(run 7fd1c18). Release 2.0 is a new layout, so take its allowance and
+densities from *Fill on the final layout: timing and density*, which gives
+the same measurement on release 2.0's layout with the run that made it, and
+use the tables below only where that record gives no figure.
 
 .. list-table:: Timing allowance for fill, release 1.0 layout (ns)
    :header-rows: 1
@@ -155,7 +167,10 @@ Pins
 Every signal pin is a rectangle at the die edge, 0.2 um wide and 0.72 um
 deep, on the layer given below. The positions are pin centres in the
 abstract of run 7fd1c18, which the read-back found equal to the final DEF for
-every pin.
+every pin. Release 2.0 keeps every pin where release 1.1 had it. In run
+release-2.0b the pin check found all 487 signal pins of the final DEF at
+their places in the list taken from release 1.1's final DEF (``pins: 487
+signal pins in build/layout/10_final.def, 487 listed, 0 differ``).
 
 .. list-table::
    :header-rows: 1
@@ -221,26 +236,53 @@ The crossing between ``clk`` and ``pclk`` is inside the block, so you need
 no phase relation between them. Each corner's Liberty model gives the
 insertion delay from the clock pin to the registers, so that you can balance
 ``clk`` against the neighbours' registers.
-Release 1.1's clock report (run release-1.1c) reads the ``clk`` registers'
-arrival at 2.900 to 3.304 ns at slow and 1.251 to 1.430 ns at fast, within
-2 ps of release 1.0's, so the table below, taken from release 1.0, stands
-for both.
 
-.. list-table:: Clock insertion delay, early to late, run 7fd1c18 (ns)
+.. list-table:: Clock insertion delay, early to late, from the hand-off Liberty models at the least clock slew (ns)
    :header-rows: 1
 
    * - Clock
+     - Release and run
      - Slow
      - Typical
      - Fast
    * - ``clk``
-     - 2.124 to 3.279
-     - 1.336 to 2.102
-     - 0.902 to 1.427
+     - 2.0, release-2.0b
+     - 1.582 to 2.834
+     - 0.984 to 1.812
+     - 0.664 to 1.243
+   * -
+     - 1.1, release-1.1c
+     - 2.128 to 3.242
+     - 1.340 to 2.078
+     - 0.908 to 1.408
    * - ``pclk``
-     - 0.342 to 0.382
-     - 0.222 to 0.253
-     - 0.156 to 0.177
+     - 2.0, release-2.0b
+     - 0.772 to 0.937
+     - 0.494 to 0.595
+     - 0.333 to 0.403
+   * -
+     - 1.1, release-1.1c
+     - 0.347 to 0.377
+     - 0.226 to 0.249
+     - 0.159 to 0.174
+
+Release 2.0's clock tree is new, and its ``clk`` registers sit 10 to 12
+levels below the pin instead of 13 to 19. By the clock report of each run
+on the extracted final layout, their mean arrival is 2.624 ns at slow and
+1.102 ns at fast in release 2.0 (run release-2.0b), against 3.049 ns and
+1.302 ns in release 1.1 (run release-1.1c). The registers are therefore
+clocked about 0.4 ns earlier at slow and 0.2 ns earlier at fast than in
+release 1.1. ``pclk`` now passes through the same builder's tree, 6 levels
+instead of 3, and its registers' mean arrival moved later, from 0.468 ns to
+0.992 ns at slow and from 0.198 ns to 0.411 ns at fast.
+
+The port budgets below count from the mean arrival at the registers, so the
+budgets themselves are release 1.1's. What moved is the clock edge that they
+count from. You must balance ``clk`` and ``pclk`` to release 2.0's Liberty
+models, not to release 1.1's. A chip that kept release 1.1's balance would
+launch into the block about 0.4 ns late at slow against its ``clk``
+registers, so every input would lose that much setup and every output as
+much hold.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -356,31 +398,39 @@ between them. For shift, hold ``test_mode`` and ``scan_en`` high and
 ``scan_en`` also opens every clock gate. The SRAMs are not in the chains and
 are tested by memory BIST.
 
-.. list-table:: Scan chains of run release-1.1c
+.. list-table:: Scan chains of run release-2.0b
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0, 3, 7, 8, 11
+   * - 0 to 9, 12, 13
+     - ``clk``
+     - 597
+   * - 10
+     - ``clk``
+     - 599
+   * - 11
      - ``clk``
      - 595
-   * - 1, 2, 4, 6, 10, 12, 13, 14
+   * - 14
      - ``clk``
-     - 594
-   * - 5
-     - ``clk``
-     - 620, with the 26 ``LIST_INFO`` flops of release 1.1 behind
-       ``cfg_stop[9]``
-   * - 9
-     - ``clk``
-     - 593
+     - 596
    * - 15
      - ``pclk``
      - 89
    * - All
      -
-     - 9,029 (8,940 on ``clk``)
+     - 9,043 (8,954 on ``clk``)
+
+Release 2.0 has 14 flip-flops more than release 1.1 (run release-1.1c,
+9,029), the ``read_last`` flop of each SRAM wrapper, which enables the gate
+of its read register. The layout stitched the chains anew, so the order of
+the registers changed in every chain and the lengths in most. In release 1.1 chain 5 held 620
+flip-flops, 26 of them the ``LIST_INFO`` flops behind ``cfg_stop[9]``, and
+the other ``clk`` chains 593 to 595. Take the lengths and the order from the
+hand-off file of release 2.0. The own scan check shifted every chain of run
+release-2.0b on its final netlist and passed.
 
 The hand-off file ``saluda_scan_chains.txt`` lists each chain with its ports,
 clock and length, and then its registers in shift order, position 1 next to
@@ -474,6 +524,12 @@ within 0.1 mA of these. The power grid notes (*Saluda-SCE power grid*)
 give release 1.0's currents at the peak itself and the drop and current
 density of every layer.
 
+The grid report of run release-2.0b had not finished when these notes were
+last updated, so release 2.0's pad currents were not read and the table
+above is release 1.1's. Release 2.0 keeps the pads and the grid, and its
+sign-off power at the peak is 92.13 mW against release 1.1's 113.15 mW (runs
+release-2.0b and release-1.1c).
+
 Static drops add up through the levels of the hierarchy, so the 2% limit is
 shared between the block and the chip. The block's share is its own limit:
 24 mV (2% of 1.2 V) at 1.25 times its peak-workload power, from its pads to
@@ -484,15 +540,19 @@ block's pads must fit in what remains of your supply budget after those
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 1.1 into ``build/handoff`` from
-the database of the ECO, and ``make handoff-1.0`` those of release 1.0 into
-``build/handoff_1.0``. The SPEF of each corner comes from OpenROAD's
+``make handoff`` writes the views of release 2.0 into ``build/handoff`` from
+the final layout database. ``make release-1.1`` and ``make release-1.0``
+write those of the earlier releases, each in a folder of its own under
+``build/releases``. The SPEF of each corner comes from OpenROAD's
 extraction of the final DEF, the extraction that sign-off runs. Each corner's
 Liberty model is written in a session of its own, with only that corner's
 cell and SRAM libraries loaded, the cell libraries being the layout
 platform's copy that sign-off reads. Each mode's SDC counts its port budgets
 from the register nearest the mean clock arrival at all three corners. The
-LEF of release 1.1 equals that of release 1.0 in size and pins.
+LEF of run release-2.0b equals that of run release-1.1c in size and in
+every one of its 489 pins (name, direction, layer and rectangles), compared
+file to file. The Liberty models carry release 2.0's clock insertion, and
+each SDC counts the budgets from a register of release 2.0's tree.
 
 .. list-table::
    :header-rows: 1
@@ -595,6 +655,10 @@ hold at fast. The SPEF files are OpenROAD's extraction of the final DEF
 with the kit's rules, the extraction that sign-off runs. The three input
 ports that drive nothing (``apb_addr[0]``, ``apb_addr[1]``, ``apb_enable``)
 have no net in them.
+
+The read-back of run release-2.0b had not finished when these notes were
+last updated, so its figures were not read. The table below is release
+1.0's.
 
 .. list-table:: Worst slack of the read-back and of sign-off, release 1.0 layout with the current hand-off scripts (ns)
    :header-rows: 1

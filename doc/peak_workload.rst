@@ -10,11 +10,13 @@ the state it started from, but for the frame number, so the lanes, the
 pursuit datapath and the pass-through bus repeat their highest sustained
 switching frame after frame.
 
-The pursuit of a steady frame is the phase of highest power. In the whole
-run of ``make signoff`` of commit 7fd1c18 (release 1.0) it draws 102.33 mW
-at the typical corner by ``power/run_power.sh``, which is 3.52 times the
-nominal workload's frame average, and 112.92 mW by the sign-off power check
-over the window that sets the grid's power.
+The pursuit of a steady frame is the phase of highest power. In release 2.0
+it draws 84.94 mW at the typical corner by ``power/run_power.sh``, which is
+6.34 times the nominal workload's frame average, and 92.13 mW by the
+sign-off power check over the window that sets the grid's power (run
+release-2.0b, the whole ``make signoff`` of commit 0a6c160). Release 1.1 drew
+102.49 mW and 113.15 mW in the same windows (run release-1.1c, commit
+67be116).
 
 Stimulus
 --------
@@ -235,80 +237,143 @@ nothing of the correlation. After a change to the design or to the case,
 run ``tests/peak/run_window.sh`` again and move the window so that it stays
 inside the pursuit in both runs.
 
+Release 2.0 keeps the window. Its new clock gates stop registers in the
+cycles that do not load them, but no gate moves a phase strobe, and the
+netlist runs confirm it. In run release-2.0b ``power/run_power.sh`` found
+frame 2 of the peak workload with its correlation from 627,614.724 to
+658,762.896 ns and its pursuit from 658,770.244 to 667,617.236 ns, exactly
+release 1.1's times (run release-1.1c), and the nominal workload's phases
+at release 1.1's times too. The worst estimate latency is 5,464 cycles both
+in the netlist run of the peak workload and in the sign-off bench
+(``bench_estimate_latency_cycles``), as in release 1.1.
+``tests/peak/run_window.sh`` was not run again on release 2.0's RTL.
+
 Power
 -----
 
 The figures below are the output of ``power/run_power.sh`` in the whole run
-of ``make signoff`` of commit 7fd1c18 (release 1.0, RTL 20c4786). The script
-simulates frame 2 of each workload on the final netlist without delays and
-reads the activity into the routed layout, with extracted parasitics, at the
-typical corner (1.2 V, 25 C). On the layout of commit dcf273a the same script
-read 99.35 mW in the peak pursuit and 27.40 mW in the nominal frame.
+of ``make signoff`` of commit 0a6c160 (release 2.0, run release-2.0b) and of
+commit 67be116 (release 1.1, run release-1.1c). The script simulates frame 2
+of each workload on the final netlist without delays and reads the activity
+into the routed layout, with extracted parasitics, at the typical corner
+(1.2 V, 25 C). On release 1.0's layout (commit 7fd1c18) the same script read
+102.33 mW in the peak pursuit and 29.05 mW in the nominal frame, and on the
+layout of commit dcf273a 99.35 mW and 27.40 mW.
 
-.. list-table:: Power by window (``make signoff``, commit 7fd1c18, typical)
+.. list-table:: Power by window, mW (``make signoff``, typical)
    :header-rows: 1
 
    * - Window
      - Nominal cycles
-     - Nominal (mW)
+     - Nominal, 1.1
+     - Nominal, 2.0
      - Peak cycles
-     - Peak (mW)
-     - Peak / nominal
+     - Peak, 1.1
+     - Peak, 2.0
    * - Correlation
      - 4,239
-     - 48.71
+     - 48.82
+     - 31.30
      - 4,239
-     - 52.61
-     - 1.08
+     - 52.73
+     - 35.13
    * - Pursuit
      - 454
-     - 95.80
+     - 95.95
+     - 78.38
      - 1,204
-     - 102.33
-     - 1.07
+     - 102.49
+     - 84.94
    * - Frame
      - 27,864
-     - 29.05
+     - 29.16
+     - 13.40
      - 27,648
-     - 34.04
-     - 1.17
+     - 34.16
+     - 18.28
 
-The peak workload's power is that of its pursuit, 102.33 mW, which is 3.52
-times the nominal workload's frame average of 29.05 mW (both from the run
-above). Phase for phase the peak draws 1.08 times the nominal power in the
-correlation and 1.07 times in the pursuit (same run). The nominal pursuit
-is short (454 cycles for five taps), so the workloads differ more in how
-long the pursuit lasts than in its power.
+The peak workload's power is that of its pursuit, 84.94 mW in release 2.0,
+17% below release 1.1's 102.49 mW. The nominal frame's average fell further,
+from 29.16 mW to 13.40 mW (54%), because most of its cycles lie in the idle
+span between frames, where the new gates stop the registers that load in
+few cycles. The peak is therefore 6.34 times the nominal frame in release
+2.0, against 3.51 times in release 1.1. Phase for phase the peak draws 1.12
+times the nominal power in the correlation and 1.08 times in the pursuit
+(release 2.0). The nominal pursuit is short (454 cycles for five taps), so
+the workloads differ more in how long the pursuit lasts than in its power.
 
-.. list-table:: Power by group, mW (``make signoff``, commit 7fd1c18, typical)
+.. list-table:: Power by group, mW (``make signoff``, typical)
    :header-rows: 1
 
    * - Window
+     - Release
      - Registers
      - Logic
      - Clock
      - SRAMs
+   * - Nominal, frame
+     - 1.1
+     - 10.27
+     - 3.18
+     - 15.55
+     - 0.16
+   * -
+     - 2.0
+     - 5.32
+     - 3.08
+     - 4.84
+     - 0.16
    * - Nominal, pursuit
-     - 23.09
-     - 13.16
-     - 24.28
+     - 1.1
+     - 23.18
+     - 13.19
+     - 24.32
      - 35.26
+   * -
+     - 2.0
+     - 18.22
+     - 14.01
+     - 10.91
+     - 35.24
    * - Peak, correlation
-     - 20.24
+     - 1.1
+     - 20.32
      - 9.99
-     - 20.57
+     - 20.60
      - 1.81
+   * -
+     - 2.0
+     - 15.35
+     - 9.81
+     - 8.16
+     - 1.82
    * - Peak, pursuit
-     - 25.55
-     - 16.17
-     - 24.31
+     - 1.1
+     - 25.63
+     - 16.20
+     - 24.35
      - 36.31
+   * -
+     - 2.0
+     - 20.71
+     - 16.99
+     - 10.95
+     - 36.29
 
-In the same run the sign-off power check reads 112.92 mW over the window of
-``signoff/saluda.toml``, 10.3% above ``power/run_power.sh``, and the
-sign-off IR check finds a static drop of 0.87% on VDD and 0.78% on VSS at
+Release 1.1's figures are of run release-1.1c and release 2.0's of run
+release-2.0b. The clock network carries most of the saving. In the peak
+pursuit it falls from 24.35 mW to 10.95 mW and the registers from 25.63 mW
+to 20.71 mW, while the logic and the SRAMs stay within 0.8 mW of release
+1.1.
+
+In the same run the sign-off power check reads 92.13 mW over the window of
+``signoff/saluda.toml``, 8.5% above ``power/run_power.sh`` and 9.7 mW under
+the release's goal of at most 101.8 mW. Release 1.1 read 113.15 mW there,
+10.4% above its own script's figure (run release-1.1c), so the sign-off
+figure fell by 21.02 mW (19%). The sign-off IR check of run release-2.0b
+finds a static drop of 0.66% (7.94 mV) on VDD and 0.69% (8.31 mV) on VSS at
 the peak, against 1.6%. The grid report scales the sign-off instance powers
-to 1.25 times 112.92 mW, solves the grid and gives the tap currents and
+to 1.25 times the peak, solves the grid and gives the tap currents and
 current densities at that load (*Saluda-SCE power grid*, and the supply
 section of the integration notes).
 
@@ -320,9 +385,10 @@ Limits of the figures
 * The frame windows carry less SRAM power than their own phases account
   for. Averaged over the frame, the correlation and pursuit alone give
   0.85 mW of SRAM power in the nominal frame and 1.86 mW in the peak frame
-  (run above), but the frame windows report 0.16 mW and 0.39 mW. With the
+  (run 7fd1c18), but the frame windows report 0.16 mW and 0.39 mW. With the
   nominal frame raised by the missing 0.69 mW the multiple would be 3.44
-  instead of 3.52. The cause has not been traced.
+  instead of 3.52. The frame windows of runs release-1.1c and release-2.0b
+  report the same 0.16 mW and 0.39 mW. The cause has not been traced.
 * The search counted toggles at RTL without delays, and the SRAM power was
   not part of its fitness. It ran before commit 20c4786 split the multiply
   and magnitude stages and has not been repeated on the frozen RTL. The

@@ -673,6 +673,17 @@ can spare. Only the hold paths that miss are repaired before routing, and
 the routed block is repaired to a 0.06 ns margin on extracted wires, so that
 no path that already meets hold is padded.
 
+In release 2.0 the tree is shorter (registers at 2.4 to 2.9 ns at slow
+instead of 2.9 to 3.3 ns), so the clock path that an SRAM and its registers
+do not share, and the derates on it, are smaller, but the check now reads
+the lead against the launching registers' own arrival, and the builder's
+spread (0.54 ns at slow) enters it. The 0.8 ns lead is kept as the aim. On
+the routed block of run *release-2.0b* the SRAM pins sit 0.46 to 0.90 ns
+ahead of the register mean at slow and 0.03 to 0.41 ns at fast. Hold into
+every SRAM is met, with 832 hold cells on SRAM inputs against 544 in
+release 1.1, and the read paths into the gated read registers keep +0.72 ns
+or more of setup at slow (the hand-off views of that run).
+
 Floorplan
 ---------
 

@@ -11,7 +11,10 @@ power of the peak workload (*Saluda-SCE peak workload*).
 
 Every figure below names its run. The grid itself has been unchanged since
 commit 655384d, and the figures come from ``make signoff`` of commit 7fd1c18
-(release 1.0) unless a figure names another run.
+(release 1.0) unless a figure names another run. Release 2.0 keeps the grid
+and its pads and draws less power than release 1.0, so its figures (run
+release-2.0b) are given beside those of release 1.0 and show the margin that
+the grid keeps at the lower load.
 
 .. list-table::
    :header-rows: 1
@@ -19,6 +22,11 @@ commit 655384d, and the figures come from ``make signoff`` of commit 7fd1c18
 
    * - Run
      - What was run
+   * - *Run release-2.0b*
+     - ``make signoff`` of commit 0a6c160 (release 2.0) in a clean clone,
+       with the whole sign-off and ``power/grid_report.py`` on that run's
+       ``ir`` folder and the final DEF, with the default macro model
+       (``terminal``)
    * - *Run 7fd1c18*
      - ``make signoff`` of commit 7fd1c18 (release 1.0) from a clean
        checkout, with the whole sign-off and ``power/grid_report.py`` on that
@@ -169,6 +177,15 @@ power check read 109.9 mW, and the grid record of that run sized for
 1.25 x 109.81 mW. On the layout of commit 046b140 it read 114.05 mW, and the
 spread run below sized for 1.25 x 114.05 = 142.56 mW.
 
+Release 2.0 keeps this grid. Its peak is 92.13 mW by the sign-off power
+check and 84.94 mW by ``power/run_power.sh`` (run release-2.0b), so its own
+sizing load is 1.25 x 92.13 = 115.16 mW, 95.97 mA a rail. The grid's
+141.15 mW is 1.53 times release 2.0's peak, and 26.0 mW (23%) above release
+2.0's sizing load. Release 1.1's sign-off figure was 113.15 mW (run
+release-1.1c). At release 2.0's peak the sign-off ``ir`` check reads 7.94 mV
+on VDD and 8.31 mV on VSS, 41% and 43% of the 19.2 mV limit (see Static IR
+drop).
+
 Pads and straps
 ~~~~~~~~~~~~~~~
 
@@ -265,6 +282,9 @@ pad moves on to the next VSS strap, so the pads of the two rails stand
 90 um apart (60 um between their edges). The south-east pads lie above the
 row of south signal pins (Metal2, x = 1,986.24 to 2,173.44 um).
 
+The grid report of run release-2.0b had not finished when these notes were
+last updated, so release 2.0's pad currents were not read.
+
 With the spread model (run 046b140, spread) the currents shift between pads
 by up to 6.2 mA against the terminal model on the same layout, and no pad
 carries more than 34.4 mA with either model there. The spread model was not
@@ -309,11 +329,21 @@ measured drop changes with the layout.
      - VDD
      - VSS
      - Limit
+   * - Run release-2.0b, sign-off ``ir`` check
+     - peak, 92.13 mW
+     - 7.94 mV (0.66%)
+     - 8.31 mV (0.69%)
+     - 19.2 mV
    * - Run 7fd1c18, sign-off ``ir`` check
      - peak, 112.92 mW
      - 10.40 mV (0.87%)
      - 9.40 mV (0.78%)
      - 19.2 mV
+   * - Run release-2.0b, grid report
+     - 1.25 x peak, 115.16 mW
+     - not read
+     - not read
+     - 24 mV
    * - Run 7fd1c18, grid report
      - 1.25 x peak, 141.15 mW
      - 14.00 mV (1.17%)
@@ -421,7 +451,9 @@ Current density
      - 39.8%
      - 38.3%
 
-Run 7fd1c18 has no item over the limit on any layer. The figures of run
+Run 7fd1c18 has no item over the limit on any layer. The current densities
+of run release-2.0b were not read, because its grid report had not finished
+when these notes were last updated. The figures of run
 dcf273a come from the earlier grid report, which scaled the sign-off
 solver's own branch currents to 1.25 x 109.81 mW instead of solving the
 grid. Those currents did not meet Kirchhoff's law on short rail stretches,

@@ -262,3 +262,83 @@ Not checked
 * Fill across the block's edge and TopMetal2 routing of the chip over the
   block were not modelled. Both are the chip's. The TopMetal2 fill here covers
   the whole block, which is more than a chip with straps there can add.
+
+Release 2.0
+-----------
+
+The same fills and the same timing sessions ran on release 2.0's final
+layout (run *release-2.0b*, commit 0a6c160), with ``make -o
+build/layout/10_final.odb -o build/gds/saluda.gds fill-timing`` at 4 threads
+and ``fill-density`` with ``-j3 FILL_THREADS=1`` on a copy of that build (run
+*fill-2.0*). The layout stages of release 2.0 time as sign-off does, but
+``flow/fill_timing.tcl`` still extracts in the layout tool, so its sessions
+without fill read +0.276 ns of setup at slow, where the flow's final report
+reads +0.359 ns; the changes below are what counts.
+
+.. list-table:: Change of slack with fill on release 2.0, layout tool (ns)
+   :header-rows: 1
+
+   * - Fill
+     - Setup WNS, slow
+     - Setup, worst of the 100 worst
+     - Hold WNS, fast
+     - Hold, worst of the 100 worst
+   * - Kit's script, floating
+     - -0.014
+     - -0.044
+     - -0.001
+     - -0.004
+   * - Kit's script, grounded
+     - -0.034
+     - -0.064
+     - -0.011
+     - -0.015
+   * - Rules fill, floating
+     - -0.063
+     - -0.091
+     - -0.014
+     - -0.017
+   * - Rules fill, grounded
+     - -0.168
+     - -0.196
+     - -0.031
+     - -0.036
+
+The worst setup path with fill is ``g_slice[3].u_slice.cmp_mag[21]``, and
+the worst hold endpoint the scan input of
+``u_profile_writeback.g_head[2].input_i[3]``, which reads +0.041 ns at fast
+with floating fill and +0.024 ns with grounded fill in these sessions.
+
+Floating fill to the rules costs 0.063 ns of setup at slow and 0.014 ns of
+hold at fast on release 2.0, against 0.053 and none on release 1.0. Release
+2.0's routing is denser on the slice datapaths, where the worst setup paths
+now lie, and its hold margin at fast is smaller. Against sign-off's figures
+of release 2.0 the floating fill leaves the setup at slow above zero with
+margin and the hold at fast positive, but it takes more than a quarter of the
+hold margin. Grounded fill, the bound in which every fill shape is tied to
+VSS, would take 0.168 ns of setup and 0.031 ns of hold. The integration notes
+give these as the allowance that the chip's fill must respect.
+
+The kit's density rules on release 2.0 (run *fill-2.0*) read as on release
+1.0: with the rules fill every window rule passes, and only the global
+minima of Activ, Metal1, Metal2 and Metal3 are missed, which are rules of the
+whole chip.
+
+::
+
+    == build/fill/density/rules
+    Activ      Density % = 32.96%  [Min = 35.00%,  Max = 55.00%]
+    Metal1     Density % = 30.83%  [Min = 35.00%,  Max = 60.00%]
+    Metal2     Density % = 30.36%  [Min = 35.00%,  Max = 60.00%]
+    Metal3     Density % = 30.59%  [Min = 35.00%,  Max = 60.00%]
+    Metal4     Density % = 37.41%  [Min = 35.00%,  Max = 60.00%]
+    Metal5     Density % = 43.82%  [Min = 35.00%,  Max = 60.00%]
+    TopMetal1  Density % = 43.67%  [Min = 25.00%,  Max = 70.00%]
+    TopMetal2  Density % = 56.08%  [Min = 25.00%,  Max = 70.00%]
+    AFil.g missed, 1 markers
+    M1.j missed, 1 markers
+    M2.j missed, 1 markers
+    M3.j missed, 1 markers
+
+The kit's script still leaves 15, 4 and 9 windows under the minimum on
+Metal2 to Metal4 (``M2Fil.h``, ``M3Fil.h``, ``M4Fil.h``).

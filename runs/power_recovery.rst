@@ -786,3 +786,145 @@ What was not measured
   hundred cells may sit in a neighbouring unit.
 * The area of (d) and (e) is given from the stage logs of release 1.0's
   build, not measured on release 1.1.
+
+Release 2.0 against release 1.1
+-------------------------------
+
+The same scripts measured release 2.0's layout (run *power-2.0*, ``make
+power-breakdown`` on the layout of run *release-2.0b*, commit 0a6c160) with
+the same workloads, windows and views. Sign-off's figures are those of run
+*release-2.0b*.
+
+.. list-table:: Power by group and window, release 1.1 / release 2.0 (mW, own script)
+   :header-rows: 1
+
+   * - Group
+     - Idle span
+     - Correlation
+     - Pursuit
+     - Nominal frame
+     - Peak window
+   * - Registers
+     - 8.49 / 3.56
+     - 18.59 / 13.55
+     - 23.17 / 18.21
+     - 10.26 / 5.32
+     - 25.63 / 20.70
+   * - Logic
+     - 2.13 / 2.00
+     - 7.80 / 7.76
+     - 13.18 / 14.01
+     - 3.17 / 3.07
+     - 16.19 / 16.98
+   * - Clock network
+     - 14.46 / 4.11
+     - 20.60 / 8.16
+     - 24.32 / 10.91
+     - 15.55 / 4.84
+     - 24.35 / 10.95
+   * - SRAMs
+     - 0.04 / 0.04
+     - 1.81 / 1.82
+     - 35.26 / 35.24
+     - 0.16 / 0.16
+     - 36.31 / 36.29
+   * - **Total**
+     - **25.13 / 9.72**
+     - **48.82 / 31.30**
+     - **95.95 / 78.38**
+     - **29.16 / 13.40**
+     - **102.49 / 84.94**
+
+Leakage stays at 0.01 to 0.02 mW. The nominal frame's average fell by
+54% (target 15%) and the peak window by 17% by the own script; sign-off's
+figure of the peak window is in the release record. The clock network now
+draws 4.1 mW in the idle span against 14.5 mW, and the registers' own clock
+power (counted with the registers) 3.6 mW against 8.5 mW: the gates stop
+the registers that did not load, and the tree that fed them.
+
+.. list-table:: Clock network by part, release 1.1 / release 2.0
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Idle span (mW)
+     - Peak window (mW)
+   * - Root, trunk and the branches above the gates
+     - 16 / 219
+     - 0.79 / 3.73
+     - 0.79 / 3.73
+   * - Taps of the ungated registers (2,267 / 589 registers)
+     - 635 / part of the row above
+     - 12.12 / included above
+     - 12.12 / included above
+   * - Register gates and their subtrees (39 / 66 gates with registers)
+     - 1,657 / 2,014
+     - 0.08 / 0.17
+     - 9.94 / 6.98
+   * - Balance and delay cells
+     - 273 / 21
+     - 1.24 / 0.09
+     - 1.24 / 0.09
+   * - SRAM gates
+     - 14 / 14
+     - 0.03 / 0.03
+     - 0.06 / 0.06
+   * - ``pclk`` tree
+     - 17 / 29
+     - 0.18 / 0.09
+     - 0.18 / 0.09
+
+In release 2.0 the builder's tree has no taps: the 589 registers that no
+gate stops (the pass-through bus, the tap list's control, the lane control
+and a few small groups) hang from the tree above the gates, whose 219 cells
+include their leaf buffers. The gated subtrees' cells draw 0.17 mW in the
+idle span, where their gates are shut. 15 of the 81 gates drive no register
+of their own at the count's resolution (the SRAM gates and gates below other
+gates), so 66 are listed.
+
+.. list-table:: Hold buffers, release 1.1 / release 2.0
+   :header-rows: 1
+
+   * - 
+     - Cells
+     - On SRAM inputs
+     - Elsewhere
+     - Nominal frame (mW)
+     - Peak window (mW)
+   * - Release 1.1
+     - 2,008
+     - 544
+     - 1,464
+     - 0.071
+     - 0.860
+   * - Release 2.0
+     - 1,421
+     - 832
+     - 589
+     - 0.044
+     - 1.123
+
+The hold buffers away from the SRAMs fell from 1,464 to 589, most of them
+on scan inputs. Those at the SRAM inputs rose from 544 to 832, because the
+routed SRAM leads came out at 0.46 to 0.90 ns at slow (0.03 to 0.41 ns at
+fast) where 0.8 ns is aimed at (the routed stages only trim a lead that is
+too long), and they toggle with the SRAM addresses and data in the pursuit:
+the hold buffers draw 0.26 mW more at peak.
+
+What each change gave
+~~~~~~~~~~~~~~~~~~~~~
+
+* (b) RTL gating and (a) the builder's tree, together: the clock network
+  fell by 10.4 mW in the idle span and 13.4 mW at peak, and the registers
+  by 4.9 mW in both. The estimate was 17.3 and 18.5 mW for (b) with (a).
+* (c) Hold buffers: 587 fewer, but 0.26 mW more at peak, as above.
+* (d) Sign-off's timing in every stage: the routed stages now read within
+  a few ps of sign-off (``runs/runs.rst``, runs *route-2.0c* and
+  *release-2.0b*), and the repairs aim at the +0.30 ns that sign-off must
+  read, so they repair neither less nor more than the target needs.
+* (e) Power recovery by sizing after routing resized no cell on release
+  2.0's layout: the paths with slack carry cells that the earlier stages
+  had not upsized. On release 1.0's layout it saved 0.20 mW of 169 mW at a
+  uniform activity.
+* The logic rose by 0.8 mW at peak: the useful skew and the setup repair at
+  the higher margin added buffers on the slice datapaths.

@@ -267,3 +267,123 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router), 0 (DRC deck)
      - 1,859,946
      - eco1.rst, release_1.1.rst
+   * - release-1.1d
+     - d4a221b (``make release-1.1`` from the working tree of 6a1d83b)
+     - release 1.1 rebuilt in ``build/releases/1.1``: GDS, sign-off (PASS), own checks (PASS)
+     - +0.251
+     - 0
+     - +0.085 (fast)
+     - 0
+     - 0 (DRC deck)
+     - n/a
+     - releases.rst
+   * - cts-1.1a
+     - fold RTL, flow of 6a1d83b
+     - clock tree, hand-laid and balanced by delay cells (slow, estimated wires)
+     - +0.405
+     - 0
+     - +0.001
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst: insertion 3.12 to 3.28 ns, 124 delay cells, 655 hold cells
+   * - cts-1.1b
+     - fold RTL, trial script
+     - clock tree by the builder over the whole of ``clk``, SRAM gates hung in one pass
+     - +0.111
+     - 0
+     - +0.011
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst: insertion 2.30 to 2.65 ns, 849 hold cells, 38% less clock power at a uniform activity
+   * - cts-a
+     - 2.0 RTL (605da97), flow of 6a1d83b
+     - clock tree, hand-laid and balanced by delay cells
+     - -0.013
+     - 0
+     - -0.095
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst: insertion 4.09 to 4.50 ns, 1,665 hold cells
+   * - cts-b
+     - 2.0 RTL (605da97), trial script
+     - clock tree by the builder, SRAM gates hung in two passes; chosen
+     - +0.394
+     - 0
+     - -0.012
+     - n/a
+     - n/a
+     - n/a
+     - clock_tree.rst: insertion 2.09 to 2.31 ns, 270 hold cells; two SRAM gates on ``pclk`` and below a gate (R2-1)
+   * - route-2.0a
+     - 2.0 RTL, builder tree of cts-b, 1.1's stage timing
+     - GDS; sign-off ``slack``, ``clocks``, ``electrical`` and ``power`` on it
+     - +0.253 (sign-off)
+     - 0
+     - +0.080 (sign-off)
+     - 7,613 edges over adjusted capacity, all with free tracks
+     - 0 (router)
+     - n/a
+     - sign-off power failed: the peak run fails on the final netlist, since two SRAMs were clocked by ``pclk`` (R2-1); equivalence of the routed netlist failed at their clock pins
+   * - route-2.0b
+     - 2.0 RTL, SRAM gates on the ``clk`` tree, sign-off's timing in every stage, repair margin 0.15 ns
+     - GDS; own power script and sign-off ``power``
+     - +0.188 (flow)
+     - 0
+     - -0.097 (fast, flow)
+     - n/a
+     - 0 (router)
+     - n/a
+     - sign-off power 92.42 mW, own script 13.61 mW nominal frame, 85.27 mW peak; global route left -0.59 ns on long nets that sizing could not mend, and hold at fast broke on routed wires between SRAM read-register subtrees
+   * - route-2.0c
+     - as route-2.0b with repair margins of 0.30 ns, the ECO's useful skew and no SRAM gate moved on routed wires
+     - GDS; equivalence of the routed netlist (pass); fill timing and density
+     - +0.316 (flow)
+     - 0
+     - +0.059 (fast, flow)
+     - n/a
+     - 0 (router)
+     - n/a
+     - 14 register clocks delayed by the ECO; 358 of 487 pins moved by the placer's own pin placement, found by comparing its LEF with release 1.1's, which led to the list of release 1.0's places
+   * - release-2.0a
+     - 39960fa (clean checkout)
+     - GDS, own checks, sign-off with the record; stopped in ``drc``
+     - +0.358 (flow)
+     - 0
+     - +0.048 (fast, flow)
+     - n/a
+     - 0 (router)
+     - n/a
+     - sign-off ``electrical`` failed: one SRAM address pin 1.8 ps over its 0.595 ns slew limit; every other check that ran passed
+   * - release-2.0b
+     - 0a6c160 (clean checkout); 018c80e for the release run
+     - GDS, hand-off views, sign-off with the record (PASS, 29 checks), own checks
+     - +0.359
+     - 0
+     - +0.056 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,026,350 (cells), 56.0%
+     - release_2.0.rst: 92.13 mW by sign-off, 13.40 mW nominal frame by the own script
+   * - power-2.0
+     - 0a6c160
+     - ``make power-breakdown`` on the layout of release-2.0b
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - power_recovery.rst, *Release 2.0 against release 1.1*
+   * - fill-2.0
+     - 0a6c160
+     - fill timing and density on a copy of release-2.0b's layout
+     - -0.063 floating, -0.168 grounded (change)
+     - n/a
+     - -0.014, -0.031 (fast, change)
+     - n/a
+     - n/a
+     - n/a
+     - fill.rst, *Release 2.0*
