@@ -524,11 +524,58 @@ within 0.1 mA of these. The power grid notes (*Saluda-SCE power grid*)
 give release 1.0's currents at the peak itself and the drop and current
 density of every layer.
 
-The grid report of run release-2.0b had not finished when these notes were
-last updated, so release 2.0's pad currents were not read and the table
-above is release 1.1's. Release 2.0 keeps the pads and the grid, and its
-sign-off power at the peak is 92.13 mW against release 1.1's 113.15 mW (runs
-release-2.0b and release-1.1c).
+Release 2.0 keeps the pads and the grid. Its grid report (run
+release-2.0b) solves the grid at 1.25 times its own peak (1.25 x 92.13 mW):
+
+.. list-table:: Supply pads and their currents at 1.25 x peak, runs release-2.0b (release 2.0) and release-1.1c (release 1.1)
+   :header-rows: 1
+
+   * - Pad
+     - VDD centre x
+     - VDD, 2.0
+     - VDD, 1.1
+     - VSS centre x
+     - VSS, 2.0
+     - VSS, 1.1
+   * - North, west
+     - 353.16 um
+     - 17.97 mA
+     - 25.71 mA
+     - 443.16 um
+     - 14.05 mA
+     - 19.25 mA
+   * - North, middle
+     - 1,133.16 um
+     - 28.63 mA
+     - 32.62 mA
+     - 1,043.16 um
+     - 25.86 mA
+     - 34.15 mA
+   * - North, east
+     - 1,853.16 um
+     - 14.94 mA
+     - 15.78 mA
+     - 1,763.16 um
+     - 16.34 mA
+     - 16.41 mA
+   * - South, west
+     - 113.16 um
+     - 17.05 mA
+     - 25.14 mA
+     - 203.16 um
+     - 18.82 mA
+     - 26.62 mA
+   * - South, east
+     - 2,093.16 um
+     - 17.38 mA
+     - 18.62 mA
+     - 2,003.16 um
+     - 20.90 mA
+     - 21.44 mA
+
+At that load the worst static drop is 10.45 mV on VDD and 11.49 mV on VSS
+(0.87% and 0.96%, against 2%), and the worst current density is 73.8% of
+the allowed, on a header-store Metal4 supply pin (run release-2.0b).
 
 Static drops add up through the levels of the hierarchy, so the 2% limit is
 shared between the block and the chip. The block's share is its own limit:
@@ -656,9 +703,11 @@ with the kit's rules, the extraction that sign-off runs. The three input
 ports that drive nothing (``apb_addr[0]``, ``apb_addr[1]``, ``apb_enable``)
 have no net in them.
 
-The read-back of run release-2.0b had not finished when these notes were
-last updated, so its figures were not read. The table below is release
-1.0's.
+The read-back of release 2.0's views (run release-2.0b) read every mode and
+corner within 4.5 ps of sign-off's setup and 0.6 ps of its hold, and ended
+with ``HANDOFF PASS``: setup +0.359 ns at slow and hold +0.056 ns at fast in
+``func``, as sign-off reads them. The table below is release 1.0's, from
+the run that fixed the hand-off scripts.
 
 .. list-table:: Worst slack of the read-back and of sign-off, release 1.0 layout with the current hand-off scripts (ns)
    :header-rows: 1

@@ -282,8 +282,61 @@ pad moves on to the next VSS strap, so the pads of the two rails stand
 90 um apart (60 um between their edges). The south-east pads lie above the
 row of south signal pins (Metal2, x = 1,986.24 to 2,173.44 um).
 
-The grid report of run release-2.0b had not finished when these notes were
-last updated, so release 2.0's pad currents were not read.
+Release 2.0 keeps the pads; its currents (run release-2.0b) are lower in
+every pad:
+
+.. list-table:: Supply pads and their currents (mA), run release-2.0b
+   :header-rows: 1
+
+   * - Pad
+     - VDD centre x (um)
+     - VDD at the peak
+     - VDD at 1.25 x peak
+     - VSS centre x (um)
+     - VSS at the peak
+     - VSS at 1.25 x peak
+   * - North, west
+     - 353.16
+     - 14.38
+     - 17.97
+     - 443.16
+     - 11.24
+     - 14.05
+   * - North, middle
+     - 1,133.16
+     - 22.91
+     - 28.63
+     - 1,043.16
+     - 20.68
+     - 25.86
+   * - North, east
+     - 1,853.16
+     - 11.95
+     - 14.94
+     - 1,763.16
+     - 13.07
+     - 16.34
+   * - South, west
+     - 113.16
+     - 13.64
+     - 17.05
+     - 203.16
+     - 15.06
+     - 18.82
+   * - South, east
+     - 2,093.16
+     - 13.90
+     - 17.38
+     - 2,003.16
+     - 16.72
+     - 20.90
+   * - All five
+     -
+     - 76.77
+     - 95.97
+     -
+     - 76.77
+     - 95.97
 
 With the spread model (run 046b140, spread) the currents shift between pads
 by up to 6.2 mA against the terminal model on the same layout, and no pad
@@ -341,8 +394,8 @@ measured drop changes with the layout.
      - 19.2 mV
    * - Run release-2.0b, grid report
      - 1.25 x peak, 115.16 mW
-     - not read
-     - not read
+     - 10.45 mV (0.87%)
+     - 11.49 mV (0.96%)
      - 24 mV
    * - Run 7fd1c18, grid report
      - 1.25 x peak, 141.15 mW
@@ -451,9 +504,10 @@ Current density
      - 39.8%
      - 38.3%
 
-Run 7fd1c18 has no item over the limit on any layer. The current densities
-of run release-2.0b were not read, because its grid report had not finished
-when these notes were last updated. The figures of run
+Run 7fd1c18 has no item over the limit on any layer. Run release-2.0b has no item over
+the limit either; its worst items are 73.8% of the allowed on a
+header-store Metal4 supply pin (VDDARRAY!), 71.8% on Metal1 and 68.7% on
+Metal5, all at 1.25 x 92.13 mW. The figures of run
 dcf273a come from the earlier grid report, which scaled the sign-off
 solver's own branch currents to 1.25 x 109.81 mW instead of solving the
 grid. Those currents did not meet Kirchhoff's law on short rail stretches,

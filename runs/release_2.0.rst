@@ -43,6 +43,14 @@ Own checks of the same run::
     LANES CHECK PASS
     XPROP PASS
     CELLS PASS           11 stages, every class known
+    GRID PASS            at 1.25 x 92.13 mW: VDD 10.45 mV, VSS 11.49 mV (limit 24 mV); worst current 73.8% of the allowed
+    grid-report-fails: GRID FAIL on the cut-off pad, as it must
+    HANDOFF PASS         every mode and corner within 4.5 ps of sign-off's setup and 0.6 ps of its hold
+    handoff-check failed the LEF with its pin changed, as it must
+    handoff-check failed the LEF with its size changed, as it must
+    handoff-check failed the sign-off report with setup_slack_func_slow_1p08V_125C_ns moved by 50 ps, as it must
+
+``make signoff`` ended with exit status 0.
 
 Figures
 -------
@@ -95,8 +103,7 @@ Release run
 
 ``signoff run signoff/saluda.toml --release --out build/signoff/saluda_release``
 from commit 018c80e, on the build of run *release-2.0b*, was running when
-this record was written. The grid report and the hand-off read-back of run
-*release-2.0b*, which follow the sign-off command, had not ended either.
+this record was written.
 
 Not run or open
 ---------------
