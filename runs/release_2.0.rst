@@ -102,8 +102,16 @@ Release run
 -----------
 
 ``signoff run signoff/saluda.toml --release --out build/signoff/saluda_release``
-from commit 018c80e, on the build of run *release-2.0b*, was running when
-this record was written.
+ran from the project's root at commit 018c80e, whose build folder was linked
+to that of run *release-2.0b*, so that the lock was compared too::
+
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1581 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 50 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=92.13 period_ns=7.348 setup_slack_ns=0.35912 hold_slack_ns=0.055791 ...
+    SIGNOFF PASS saluda: 31 passed; not applicable: frozen, rebuilt, levels
 
 Not run or open
 ---------------
