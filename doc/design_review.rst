@@ -286,7 +286,7 @@ timing on that trial database. Each row is a finding, and the rows marked
        hold check into ``u_hs2`` sees 0.22 ns of the 0.59 ns built at slow,
        because the launching registers' own arrival, not the mean, sets it.
      - Low
-     - *SRAM margins* gives the lead again from the final layout's hold
+     - *SRAM margins* gives the clock lead again from the final layout's hold
        checks into the SRAMs.
      - The hold slack at the SRAM inputs of the final layout
      - See the release record

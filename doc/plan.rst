@@ -412,8 +412,8 @@ The SRAM clock pins are built 0.8 ns earlier than the registers' mean, for
 the hold of the SRAM inputs (*SRAM margins*). The SRAM gates are taken off
 the clock while the tree is built. Each is then hung on the net of the
 ``clk`` tree above the register gates, nearest to it, whose arrival puts its
-SRAM pins the lead ahead, in two passes: the first allows 0.35 ns for the
-gate itself, and the second corrects each gate by the lead that it got. A
+SRAM pins the clock lead ahead, in two passes: the first allows 0.35 ns for the
+gate itself, and the second corrects each gate by the clock lead that it got. A
 lead error of 1 ps weighs as 5 um of distance. After global routing, and
 again on the extracted wires of the routed block, a delay cell in front of
 an SRAM gate sets a lead that came out too large back to 0.8 ns. A lead
@@ -676,7 +676,7 @@ no path that already meets hold is padded.
 In release 2.0 the tree is shorter (registers at 2.4 to 2.9 ns at slow
 instead of 2.9 to 3.3 ns), so the clock path that an SRAM and its registers
 do not share, and the derates on it, are smaller, but the check now reads
-the lead against the launching registers' own arrival, and the builder's
+the clock lead against the launching registers' own arrival, and the builder's
 spread (0.54 ns at slow) enters it. The 0.8 ns lead is kept as the aim. On
 the routed block of run *release-2.0b* the SRAM pins sit 0.46 to 0.90 ns
 ahead of the register mean at slow and 0.03 to 0.41 ns at fast. Hold into

@@ -57,7 +57,7 @@ workload figure.
      - -0.013
    * - cts-b
      - 2.0
-     - builder, whole ``clk``, SRAM gates hung at the lead
+     - builder, whole ``clk``, SRAM gates hung at the clock lead
      - 2.085 to 2.306
      - 0.221
      - 2,269
