@@ -24,7 +24,7 @@ puts "cts: [llength $sram_gates] SRAM gates on clk"
 # Move each SRAM gate beside its SRAM's clock pin and take it off the clock
 # The placer can leave a gate on the far side of its SRAM, and the single drive strength of the gate
 # cell then gives a slow edge at the SRAM. The pins lie on the edge that faces the channel. The gates
-# join the tree once it is built, at the lead that the SRAM's hold needs.
+# join the tree once it is built, at the clock advance that the SRAM's hold needs.
 foreach gate $sram_gates {
     set loads [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
     set pin [[lindex $loads 0] getBBox]
@@ -52,11 +52,11 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Hang each SRAM gate on the tree at the lead
+# Hang each SRAM gate on the tree at the clock advance
 # The gate goes on the nearest net of the clk tree above the register gates whose arrival sets its
-# SRAM's clock pin the lead ahead of the registers' mean. A net below a register gate, or of pclk,
+# SRAM's clock pin the advance ahead of the registers' mean. A net below a register gate, or of pclk,
 # would clock the SRAM with that gate or in the other domain. The first pass allows a typical delay
-# for the gate, and the second corrects each gate by the lead that it got.
+# for the gate, and the second corrects each gate by the advance that it got.
 set arrivals [lmap pin [register_clock_pins clk] { late_arrival $pin }]
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set clock_net [[$block findBTerm clk] getNet]
