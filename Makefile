@@ -5,13 +5,32 @@ THREADS = 8
 BUILD ?= build
 include tools/tools.mk
 
+# Level
+# Both outlines share the sources, the synthesized netlist and the stages. The compact outline adds its
+# own settings (outline, tiers, pins and taps) and builds in a folder of its own.
+LEVEL ?= saluda
+LEVELS = saluda saluda_compact
+ifeq ($(LEVEL),saluda)
+LEVEL_DIR = $(BUILD)
+LEVEL_SETTINGS =
+PIN_LIST = flow/pins.txt
+else ifeq ($(LEVEL),saluda_compact)
+LEVEL_DIR = $(BUILD)/compact
+LEVEL_SETTINGS = flow/compact.tcl
+PIN_LIST = flow/pins_compact.txt
+else
+$(error LEVEL must be one of $(LEVELS))
+endif
+export FLOW_LEVEL_SETTINGS = $(LEVEL_SETTINGS)
+
 SYNTH_DIR = $(BUILD)/synth
-LAYOUT_DIR = $(BUILD)/layout
-STAMP_DIR = $(BUILD)/stamps
+SYNTH_STAMP = $(BUILD)/stamps/synth.hash
+LAYOUT_DIR = $(LEVEL_DIR)/layout
+STAMP_DIR = $(LEVEL_DIR)/stamps
 SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
 FLOW_SDC = constraints/func.sdc
 CONSTRAINTS = $(wildcard constraints/*.sdc constraints/*.tcl)
-FLOW_COMMON = flow/settings.tcl flow/stage.tcl $(PNR_WIRE_HOOK) $(FLOW_SETTINGS)
+FLOW_COMMON = flow/settings.tcl flow/stage.tcl $(PNR_WIRE_HOOK) $(LEVEL_SETTINGS) $(FLOW_SETTINGS)
 
 # RTL sources, from design.json or else rtl/files.f
 ifeq ($(origin RTL_FILES),undefined)
@@ -27,10 +46,11 @@ all: dplace
 
 # Content stamps
 # A stamp is rewritten only when the hash of its inputs changes, so a stage redoes on content, not on dates.
+# Each make writes its own scratch copy, since both levels' makes check the synthesis stamp at once.
 define hash_stamp
 	@mkdir -p $(@D)
-	@{ cat $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(@F): inputs changed"; fi
+	@{ cat $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } | sha256sum > $@.$$$$PPID
+	@if cmp -s $@.$$$$PPID $@; then rm -f $@.$$$$PPID; else mv -f $@.$$$$PPID $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Run one layout stage
@@ -45,11 +65,11 @@ endef
 # Synthesis
 synth: $(SYNTH_NETLIST)
 
-$(STAMP_DIR)/synth.hash: STAMP_TEXT = $(RTL_FILES)
-$(STAMP_DIR)/synth.hash: $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
+$(SYNTH_STAMP): STAMP_TEXT = $(RTL_FILES)
+$(SYNTH_STAMP): $(RTL_FILES) tools/synth.tcl tools/tools.mk $(CONSTRAINTS) FORCE
 	$(hash_stamp)
 
-$(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
+$(SYNTH_NETLIST): $(SYNTH_STAMP)
 	@mkdir -p $(SYNTH_DIR)
 	@echo "synthesis: $(words $(RTL_FILES)) files"
 	@printf '%s\n' $(RTL_FILES) > $(SYNTH_DIR)/files.txt
@@ -60,7 +80,7 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.hash
 # Floorplan, scan flops and power grid
 floorplan: $(LAYOUT_DIR)/3_pdn.odb
 
-$(STAMP_DIR)/floorplan.hash: flow/floorplan.tcl flow/pins.txt $(FLOW_COMMON) $(CONSTRAINTS) $(SYNTH_NETLIST) FORCE
+$(STAMP_DIR)/floorplan.hash: flow/floorplan.tcl $(PIN_LIST) $(FLOW_COMMON) $(CONSTRAINTS) $(SYNTH_NETLIST) FORCE
 	$(hash_stamp)
 $(LAYOUT_DIR)/1_floorplan.odb: $(STAMP_DIR)/floorplan.hash
 	$(call layout_stage,floorplan)
@@ -131,20 +151,20 @@ ci-checks: $(LAYOUT_DIR)/5_scan_stitch.odb
 	done
 
 # Signal pins against the list of release 1.0's places, on the placed and on the final layout
-PINS_BROKEN = $(BUILD)/pins_broken
+PINS_BROKEN = $(LEVEL_DIR)/pins_broken
 
 .PHONY: pin-check pin-check-placed pin-check-fails
 
 pin-check-placed: $(LAYOUT_DIR)/5_scan_stitch.odb
-	@python3 flow/pins.py --def $(LAYOUT_DIR)/5_scan_stitch.def --check flow/pins.txt | tail -n 2
+	@python3 flow/pins.py --def $(LAYOUT_DIR)/5_scan_stitch.def --check $(PIN_LIST) | tail -n 2
 
 pin-check: $(FINAL)
-	@python3 flow/pins.py --def $(LAYOUT_DIR)/10_final.def --check flow/pins.txt | tail -n 2
+	@python3 flow/pins.py --def $(LAYOUT_DIR)/10_final.def --check $(PIN_LIST) | tail -n 2
 
 # The check must fail on a copy of the list with one pin moved by a track
 pin-check-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
 	@mkdir -p $(PINS_BROKEN)
-	@awk '$$1 == "rst_n" { $$3 = sprintf("%.3f", $$3 + 0.48) } { print }' flow/pins.txt > $(PINS_BROKEN)/pins.txt
+	@awk '$$1 == "rst_n" { $$3 = sprintf("%.3f", $$3 + 0.48) } { print }' $(PIN_LIST) > $(PINS_BROKEN)/pins.txt
 	@if python3 flow/pins.py --def $(LAYOUT_DIR)/5_scan_stitch.def --check $(PINS_BROKEN)/pins.txt > $(PINS_BROKEN)/check.log; then \
 		echo "pin-check passed a list with rst_n moved"; exit 1; \
 	elif grep -q "^pins: rst_n at" $(PINS_BROKEN)/check.log && grep -qx "PINS FAIL" $(PINS_BROKEN)/check.log; then \
@@ -153,7 +173,7 @@ pin-check-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
 
 # The constraint checks must fail on a copy of the BIST mode's constraints that stops one register's
 # clock with no gate
-CHECKS_BROKEN = $(BUILD)/checks_broken
+CHECKS_BROKEN = $(LEVEL_DIR)/checks_broken
 
 ci-checks-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
 	@rm -rf $(CHECKS_BROKEN) && mkdir -p $(CHECKS_BROKEN)
@@ -184,7 +204,7 @@ check-floorplan-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
 # Equivalence of the last netlist with the RTL
 # By default the netlist of the stitched global placement, which is where CI stops.
 EQUIV_NETLIST ?= $(LAYOUT_DIR)/5_scan_stitch.v
-EQUIV_DIR = $(BUILD)/equiv
+EQUIV_DIR = $(LEVEL_DIR)/equiv
 
 equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
@@ -194,8 +214,8 @@ equiv: $(SYNTH_NETLIST) $(EQUIV_NETLIST)
 # The GDS and hand-off folders are named in the back end's make file, which comes below.
 clean:
 	rm -rf $(SYNTH_DIR) $(LAYOUT_DIR) $(STAMP_DIR) $(EQUIV_DIR) $(GDS_DIR) $(HANDOFF_DIR) \
-		$(BUILD)/signoff_early $(BUILD)/handoff_check $(BUILD)/handoff_check_pin \
-		$(BUILD)/handoff_check_size $(BUILD)/handoff_check_slack
+		$(LEVEL_DIR)/signoff_early $(LEVEL_DIR)/handoff_check $(LEVEL_DIR)/handoff_check_pin \
+		$(LEVEL_DIR)/handoff_check_size $(LEVEL_DIR)/handoff_check_slack
 
 FORCE:
 
@@ -212,15 +232,23 @@ include flow/fill.mk
 include power/breakdown.mk
 
 # Continuous integration
-# Sources, bench and mutants by sign-off, the model's own checks, the flow through placement with its
-# checks and equivalence, and the early sign-off of the placed design's constraints.
-SIGNOFF_CONFIG = signoff/saluda.toml
-SIGNOFF = signoff run $(SIGNOFF_CONFIG)
-CI_GROUPS = lock,design,bench,mutants,coverage
+# Sources, bench and mutants by sign-off, the model's own checks, and for each level the flow through
+# placement with its checks and equivalence, and the early sign-off of the placed design's constraints.
+# The compact outline shares the sources, so its sign-off groups are the lock's alone.
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
+SIGNOFF = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
+CI_GROUPS = $(if $(filter saluda,$(LEVEL)),lock$(COMMA)design$(COMMA)bench$(COMMA)mutants$(COMMA)coverage,lock)
+COMMA = ,
 
-.PHONY: ci ci-signoff ci-model ci-early signoff model-check
+.PHONY: ci ci-signoff ci-model ci-early ci-level signoff model-check
 
-ci: ci-model ci-signoff ci-flow ci-early
+ci: ci-model
+	@for level in $(LEVELS); do \
+		echo "ci: level $$level"; \
+		$(MAKE) --no-print-directory ci-level LEVEL=$$level || exit 1; \
+	done
+
+ci-level: ci-signoff ci-flow ci-early
 
 ci-model: model-check
 
@@ -231,10 +259,10 @@ model-check:
 	@python3 model/gen_cases.py --check
 
 ci-signoff:
-	@$(SIGNOFF) --only $(CI_GROUPS) --out $(BUILD)/signoff_ci
+	@$(SIGNOFF) --only $(CI_GROUPS) --out $(LEVEL_DIR)/signoff_ci
 
 ci-early: $(LAYOUT_DIR)/5_scan_stitch.odb
-	@$(SIGNOFF) --early $(LAYOUT_DIR)/5_scan_stitch.def --out $(BUILD)/signoff_early
+	@$(SIGNOFF) --early $(LAYOUT_DIR)/5_scan_stitch.def --out $(LEVEL_DIR)/signoff_early
 
 # Own checks outside sign-off
 .PHONY: lanes xprop
@@ -245,42 +273,59 @@ lanes:
 xprop: $(SYNTH_NETLIST)
 	@tests/xprop/run_xprop.sh --netlist $(SYNTH_NETLIST)
 
-# Whole sign-off: the layout to GDS with its timing ECO, the hand-off views, the sign-off command and
-# the own checks that it does not make. Every part runs, and the target fails if any part failed.
-SIGNOFF_OUT = $(BUILD)/signoff/saluda
+# Whole sign-off of both outlines
+# Synthesis runs once, and each level then builds its layout to GDS with its timing ECO and hand-off
+# views, runs the sign-off command and the own checks that it does not make, in a make of its own beside
+# the other. Every part runs, and the target fails if any part failed. SIGNOFF_ARGS (for example
+# --record) goes to the sign-off command of each level.
+SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
-.PHONY: own-checks scan-check gate-bist workload-power grid-report grid-report-fails
+.PHONY: signoff-level own-checks scan-check gate-bist workload-power grid-report grid-report-fails
 
-signoff: layout handoff
+signoff: $(SYNTH_NETLIST)
+	@mkdir -p $(BUILD)/signoff; \
+	status=0; runs=""; \
+	for level in $(LEVELS); do \
+		echo "signoff: $$level, log in $(BUILD)/signoff/make_$$level.log"; \
+		$(MAKE) --no-print-directory signoff-level LEVEL=$$level > $(BUILD)/signoff/make_$$level.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for level in $(LEVELS); do echo "signoff: level $$level"; cat $(BUILD)/signoff/make_$$level.log; done; \
+	exit $$status
+
+signoff-level: layout handoff
 	@status=0; \
 	mkdir -p $(BUILD)/signoff; \
 	echo "signoff: into $(SIGNOFF_OUT)"; \
-	$(SIGNOFF) --out $(SIGNOFF_OUT) > $(BUILD)/signoff/saluda.log 2>&1 & run=$$!; \
+	$(SIGNOFF) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory -k own-checks-layout || status=1; \
 	wait $$run || status=1; \
-	cat $(BUILD)/signoff/saluda.log; \
+	cat $(SIGNOFF_OUT).log; \
 	$(MAKE) --no-print-directory -k own-checks-signoff || status=1; \
 	exit $$status
 
 # The own checks that read the layout alone run beside the sign-off command, and those that compare
-# with its report follow it.
+# with its report follow it. The checks of the sources and the synthesized netlist run with the full
+# outline only.
 .PHONY: own-checks-layout own-checks-signoff
 
-own-checks-layout: pin-check scan-check gate-bist workload-power clock-report lanes xprop cell-report floorplan-picture
+SOURCE_CHECKS = $(if $(filter saluda,$(LEVEL)),lanes xprop)
+
+own-checks-layout: pin-check scan-check gate-bist workload-power clock-report $(SOURCE_CHECKS) cell-report floorplan-picture
 
 own-checks-signoff: grid-report grid-report-fails handoff-check handoff-check-fails
 
 own-checks: own-checks-layout own-checks-signoff
 
 scan-check: $(FINAL)
-	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt
+	@tests/scan/run_scan.sh --netlist $(LAYOUT_DIR)/$(TOP).v --chains $(LAYOUT_DIR)/scan_chains.txt --work $(LEVEL_DIR)/verif2/scan
 
 gate-bist: $(FINAL)
-	@tests/gate_bist/run_gate_bist.sh --netlist $(LAYOUT_DIR)/$(TOP).v
+	@tests/gate_bist/run_gate_bist.sh --netlist $(LAYOUT_DIR)/$(TOP).v --work $(LEVEL_DIR)/verif2/gate_bist
 
-POWER_DIR = $(BUILD)/verif2/power
-GRID_DIR = $(BUILD)/verif2/grid
-GRID_BROKEN = $(BUILD)/verif2/grid_broken
+POWER_DIR = $(LEVEL_DIR)/verif2/power
+GRID_DIR = $(LEVEL_DIR)/verif2/grid
+GRID_BROKEN = $(LEVEL_DIR)/verif2/grid_broken
 
 workload-power: $(FINAL)
 	@power/run_power.sh --netlist $(LAYOUT_DIR)/$(TOP).v --def $(LAYOUT_DIR)/10_final.def --work $(POWER_DIR)

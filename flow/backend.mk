@@ -3,8 +3,8 @@
 BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl flow/timing_setup.tcl $(PNR_WIRE_HOOK) $(PNR_REPAIR_HOOK)
 export FLOW_WIRE_HOOK = $(PNR_WIRE_HOOK)
 export FLOW_REPAIR_HOOK = $(PNR_REPAIR_HOOK)
-GDS_DIR = $(BUILD)/gds
-HANDOFF_DIR = $(BUILD)/handoff
+GDS_DIR = $(LEVEL_DIR)/gds
+HANDOFF_DIR = $(LEVEL_DIR)/handoff
 FINAL = $(LAYOUT_DIR)/10_final.odb
 
 .PHONY: cts groute droute eco final gds layout clock-report cell-report
@@ -142,7 +142,7 @@ define handoff_check
 endef
 
 # Read-back of the views against the sign-off run
-HANDOFF_CHECK_DIR = $(BUILD)/handoff_check
+HANDOFF_CHECK_DIR = $(LEVEL_DIR)/handoff_check
 HANDOFF_SIGNOFF = $(SIGNOFF_OUT)/report.json
 
 .PHONY: handoff-check handoff-check-fails

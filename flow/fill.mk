@@ -1,6 +1,6 @@
 # Metal fill on a copy of the final layout, its timing and its density
 
-FILL_DIR = $(BUILD)/fill
+FILL_DIR = $(LEVEL_DIR)/fill
 FILL_KIT_DIR = $(FILL_DIR)/kit
 FILL_THREADS = 4
 FILL_CORNERS = slow fast

@@ -133,19 +133,20 @@ foreach region $mouths {
     create_blockage -region $region -soft
 }
 
-# Place the pins where release 1.0 put them
+# Place the pins from the list
 # The chip's floorplan holds the block's pins in place, and the placer's own pin placement follows the
-# netlist, so every signal pin takes its listed place and layer (flow/pins.txt, written by
-# flow/pins.py from the release's final DEF).
+# netlist, so every signal pin takes its listed place and layer. The full outline's list (flow/pins.txt)
+# holds release 1.0's places, written by flow/pins.py from the release's final DEF, and the compact
+# outline's is derived from it by flow/pins_compact.py.
 set listed 0
-set pin_list [open [file join [file dirname [info script]] pins.txt]]
-while {[gets $pin_list line] >= 0} {
+set pin_file [open $pin_list]
+while {[gets $pin_file line] >= 0} {
     if {[string match #* $line] || [string trim $line] eq ""} continue
     lassign $line name layer x y width height
     place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
     incr listed
 }
-close $pin_list
+close $pin_file
 set signal_ports [llength [lmap port [get_ports *] { expr {[get_full_name $port] in {VDD VSS} ? [continue] : 1} }]]
 if {$listed != $signal_ports} {
     error "floorplan: $listed pins listed for $signal_ports signal ports"

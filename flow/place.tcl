@@ -66,9 +66,14 @@ puts [format "apb region %.0f to %.0f um wide, %.0f um tall, %d cells" $apb_left
     [dict size $apb_cells]]
 
 # Place the cells
-# Routability is left to the soft blockages at the channel mouths. The layer adjustments come only at
-# global routing, since the placer would read them as congestion and swell the cells.
-global_placement -timing_driven -density $place_density -random_seed $placement_seed
+# The layer adjustments come only at global routing, since the placer would read them as congestion
+# and swell the cells. Where the settings ask for it, the placer also spreads the cells of congested
+# areas by its own trial routes.
+set place_options [list -timing_driven -density $place_density -random_seed $placement_seed]
+if {$place_routability} {
+    lappend place_options -routability_driven
+}
+global_placement {*}$place_options
 
 # Report
 estimate_parasitics -placement

@@ -73,6 +73,7 @@ set pins_north [concat $pins_samples $pins_clock]
 set pins_west {tap_data* tap_valid tap_last tap_ready sd_in*}
 set pins_east {sd_out*}
 set pins_south {pclk presetn apb_* irq test_mode scan_en scan_in* scan_out* mbist_en mbist_done mbist_fail}
+set pin_list [file join [file dirname [info script]] pins.txt]
 set pin_layer_horizontal Metal3
 set pin_layer_vertical Metal2
 set pin_clearance 40.0
@@ -121,6 +122,7 @@ set tap_pad_clearance 10.0
 
 # Placement
 set place_density 0.60
+set place_routability 0
 set max_displacement 500
 
 # Port buffers and fanout trees
@@ -172,6 +174,12 @@ set eco_hold_margin 0.06
 # Routing
 set signal_layers Metal1-Metal5
 set layer_adjustments {Metal1 0.15 Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# Level
+# The compact outline's settings follow those of the full outline and replace what differs.
+if {[info exists ::env(FLOW_LEVEL_SETTINGS)] && $::env(FLOW_LEVEL_SETTINGS) ne ""} {
+    source $::env(FLOW_LEVEL_SETTINGS)
+}
 
 # Local overrides for trial runs
 if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
