@@ -49,8 +49,8 @@ all: dplace
 # Each make writes its own scratch copy, since both levels' makes check the synthesis stamp at once.
 define hash_stamp
 	@mkdir -p $(@D)
-	@{ cat $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } | sha256sum > $@.$$$$PPID
-	@if cmp -s $@.$$$$PPID $@; then rm -f $@.$$$$PPID; else mv -f $@.$$$$PPID $@; echo "$(@F): inputs changed"; fi
+	@{ cat $(filter-out FORCE,$^); echo '$(STAMP_TEXT)'; } | sha256sum > $@.$$PPID
+	@if cmp -s $@.$$PPID $@; then rm -f $@.$$PPID; else mv -f $@.$$PPID $@; echo "$(@F): inputs changed"; fi
 endef
 
 # Run one layout stage
