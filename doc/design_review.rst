@@ -371,3 +371,249 @@ timing on that trial database. Each row is a finding, and the rows marked
      - The hand-off Liberty must keep their gating checks as setup arcs.
      - The hand-off read-back of release 2.0
      - Checked at the clock-tree stage
+
+Release 3.0: the compact outline
+--------------------------------
+
+The compact outline (level ``saluda_compact``) was reviewed against the
+requirements and against the rules that the plan's earlier sections set for
+the full outline, by someone who had no part in its plan. The review read
+the plan's *Compact outline*, the power grid notes, the integration notes,
+the flow's settings and the constraints, and then measured the layout that
+the flow built from the work tree that became commit 94d99ff, with the
+*Compact outline* section not yet committed (*run compact-a*: floorplan and grid,
+placement, clock tree, global route, detailed route, and the timing ECO,
+which was still running when this was written). Pin positions, registers,
+Metal5 straps, pads, route guides and congestion markers were read from that
+run's DEF, guide and report files with short scripts, and compared with the
+same stages of run release-2.0b. Each row is a finding. The rows marked *no
+fault* record what was checked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C3-1
+     - The integration notes describe only the full outline. A chip team
+       that builds the compact slot from them lands its TopMetal2 straps on
+       pads that are not there (north-west VDD at 353.16 um instead of
+       233.16 um, and every other pad moved), and wires the equalizer to
+       ``sd_in`` at y = 966.00 to 1,113.84 um where the compact pins lie at
+       847.98 to 981.54 um. The die size, pin table, pad table, pad
+       currents and clock insertion delay of the compact outline are given
+       nowhere. Note also that ``sd_out[i]`` now lies 7.98 to 30.66 um below
+       ``sd_in[i]``, where the full outline kept each bit within 2.52 um.
+     - High
+     - Give the compact outline its own placement, pin, supply and clock
+       tables in the integration notes, with the figures of its own
+       release run, and say that the two sides of the bus no longer line
+       up.
+     - ``make handoff-check`` with ``LEVEL=saluda_compact``, and a review
+       of the notes against its abstract
+     - Open
+   * - C3-2
+     - Tiers over the plan's budget. The *Tiers* rule budgets each tier at
+       55% or less before the clock tree and repair, which add 15 to 20%.
+       In run compact-a the placed density is 62.6% (north), 63.0%
+       (lane band) and 60.8% (south), so every tier starts over its budget
+       and reaches about 72 to 76% after the tree and repair.
+     - Medium
+     - State a budget for the compact outline with its reason and the
+       growth it leaves, or move cells out of the band and the south tier
+       until the rule holds.
+     - A tier-density check in ``check-floorplan`` on the placed design
+       (new), against the density report of detailed placement
+     - Fixed: *Compact outline*, *Arrangement*, states the compact budget (63% a tier at placement) and its reason
+   * - C3-3
+     - The openings carry far more wires than the *Channels* table counts.
+       In run compact-a 715 nets have pins both above the northern slice
+       row (y > 797.56 um) and below it (y < 733.2 um) after detailed
+       placement, and 766 after the clock tree (57 of them clock nets),
+       against the 474 of the table. The same count on run release-2.0b
+       gives 764 against the plan's 509. The 996 adjusted tracks therefore
+       carry 0.72 to 0.77 nets a track, not 0.48.
+     - Medium
+     - Count the nets from the placed design, by opening, and size the
+       corridors from that count.
+     - A count of the nets crossing each opening on the placed design
+       (new), reported with the congestion of the trial route
+     - Fixed: *Channels* gives the counts of the placed and clocked design
+   * - C3-4
+     - The narrowed corridors and the slice channels overflow. By the
+       markers of the global route, the overflow in run compact-a
+       against run release-2.0b is 1,639 against 194 tracks in the west
+       corridor, 3,228 against 2,172 in the east corridor, 4,008 against
+       3,393 in the gap between the slices, 1,490 against 513 in the lane
+       band, and 5,357 against 2,089 in the slice channels and the hub.
+       The plan says that the channels and the hub keep the full outline's
+       loads. The worst marker in the east corridor (10 wires on 5 tracks
+       at x = 1,911.6 um, y = 198.0 um) lies at the top of the APB region,
+       which now takes 139 um of the corridor's 149.5 um. The detailed
+       route still closed with no violations, so the fault is the
+       plan's claim and the lost margin.
+     - Medium
+     - Record the overflow by region in the plan, and keep the APB region
+       out of the part of the east corridor that the slice row's wires
+       must pass.
+     - ``make congestion`` and the global route's congestion report, with
+       the overflow split by region (new)
+     - Fixed: *Channels* records the overflow by region; the APB region stays by its pins, with the reason
+   * - C3-5
+     - The trial runs that the plan cites (*full-place-a*, *compact-place-a*
+       to *compact-place-f*) are not in the table of runs, so their
+       figures cannot be traced. In the build folder of run compact-a
+       the trial route's log is older than its placement and reads
+       compact-place-a's figures (24,193 tracks of overflow, 2.1% of the
+       die, 151% at (1,800.0, 201.6) um) with a worst setup slack of
+       -14.138 ns, not those of the 0.63 target.
+     - Medium
+     - Record each trial run with its settings, its overflow and its
+       slack, and rerun the trial route on the current placement.
+     - ``make congestion`` with ``LEVEL=saluda_compact``, and the table of
+       runs
+     - Fixed: the trial runs are rows of ``runs/runs.rst``, and the trial route was run again on the current placement (11,105 tracks)
+   * - C3-6
+     - The corridor pads turn their current one way. Within 117 um of the
+       south edge, every Metal5 strap of VSS under the pads at 23.16 um and
+       1,943.16 um ends at the pad's TopMetal1 strap, and 3 of the 4 VDD
+       straps under the pads at 113.16 um and 1,853.16 um do, because each
+       corridor now holds only two or three TopMetal1 straps of a rail.
+       Those straps carry 5 x 4.2 = 21 mA (VSS) and 3 x 4.2 + 8.4 = 21 mA
+       (VDD) away from the pad, against the 40 mA that the pad is sized for
+       with half turning each way. On run release-2.0b three of the four
+       south pads had every strap continuing both ways. Note that the VDD
+       south pads meet four straps within 117 um on both outlines, not the
+       five that the plan and the power grid notes state.
+     - Medium
+     - Recompute the Metal5 near each south pad for current that turns one
+       way, extend the corridor straps to the macro keep-outs or move the
+       pads, and correct the strap count.
+     - The grid report on the compact outline's final layout, with the
+       current density near each south pad, and the sign-off ``ir`` check
+     - Open
+   * - C3-7
+     - Metal5 over the SRAMs. The plan's *Macros* and *Metal5 risk* keep
+       Metal5 over the macros for the grid and route no signal across a
+       macro, but the compact plan's table offers the tracks left between
+       the SRAM straps to the router. No step of the flow blocks them. The
+       global route of run compact-a puts 26 nets on Metal5 over the
+       SRAMs (9 over ``u_slt1``, 6 over ``u_slt0``), and run release-2.0b
+       put 47 there.
+     - Low
+     - Choose one rule. Either block Metal5 between the SRAM straps, or
+       allow it in the earlier sections and the integration notes, with the
+       count of nets.
+     - A count of signal wires on Metal5 inside the SRAM outlines in the
+       routed DEF (new)
+     - Fixed: *Macros*, *Metal5 risk* and *Compact outline* allow Metal5 between the SRAM straps and give the counts
+   * - C3-8
+     - The south pins end 18.42 um from the die's south-east corner
+       (1,966.08 um of 1,984.50 um) and 10 um short of the core edge. The
+       full outline kept them 40.8 um from the core edge, as the pin
+       clearance of the settings (40 um) asks. The corridor cannot give
+       both: the 121 pins at 0.96 um take 115.2 um, and from the keep-out
+       of ``u_cb3`` (1,836.98 um) to 40 um short of the core edge only
+       99.2 um remain, so the pins would reach the bank row.
+     - Low
+     - State the clearance that the compact outline keeps and why, or move
+       part of the south pins into the west corridor.
+     - ``pin-check`` against the list, with a clearance check on the list
+       (new)
+     - Fixed: *Pins and neighbours* states the 18.4 um and why
+   * - C3-9
+     - The wires behind the ports are not all the same or shorter. After
+       detailed placement the register farthest from its pin lies 2,315 um
+       away for ``tap_data[54]`` (2,166 um in run release-2.0b),
+       ``sd_out`` registers sit 933 um from their pins at the median
+       (622 um), ``mbist_fail`` 1,056 um (590 um) and ``mbist_done``
+       1,735 um (1,374 um). On both outlines the placer puts the stage 1
+       and tap link registers hundreds of micrometres from the west edge,
+       not at it. The budgets are met all the same. The detailed route
+       reads +0.254 ns of setup at slow on the extracted wires over all
+       endpoints, and the ECO +0.355 ns.
+     - Low
+     - Correct the plan's claim, or keep the port registers at their edges
+       with a region or a placement bound.
+     - The sign-off ``timing`` check of port budgets on the compact
+       outline
+     - Fixed: *Pins and neighbours* gives the distances and the slack
+   * - C3-10
+     - Arithmetic in the plan. The header-store mouths have 128 Metal5
+       tracks free of straps, not 140, so they offer 95 + 109 = 204
+       adjusted tracks, not 214. The 60.2% that the placement target is set
+       above is the cell and macro area over the whole core (the
+       floorplan's effective utilization), not the share of the free rows
+       that the cells fill, which is 61.6% after detailed placement.
+     - Low
+     - Correct the figures.
+     - None needed
+     - Fixed: both figures corrected
+   * - C3-11
+     - Outline arithmetic: die 1,984.50 x 1,323.00 um (2,625,494 um2, 79.7%
+       of the full outline, aspect exactly 1.5), core 1,968.00 x
+       1,307.88 um in 346 rows, 65.3% starting utilization, band 197.88 um,
+       corridors 149.5 um. A die of 347 rows exceeds the slot, and the
+       largest 1.5 to 1 die that fits also holds only 346 rows.
+     - No fault
+     - None
+     - ``check-floorplan`` and the sign-off ``die_area_um2`` goal
+     - Checked
+   * - C3-12
+     - Track counts across the lane band (477 Metal3 and Metal5 tracks
+       between the macro rows, 441 of Metal5 free of straps at the middle)
+       and across the openings (311, 208 and 311 on each of Metal2 and
+       Metal4).
+     - No fault
+     - None
+     - The DEF of the grid stage
+     - Checked
+   * - C3-13
+     - Pins: all 487 keep their side and their order along it, every pin
+       lies on the track grid of its layer, none faces a macro, and the
+       sample pins sit 40 um from the header store's end as on the full
+       outline (the sample registers 43 to 74 um from their pins).
+     - No fault
+     - None
+     - ``pin-check-placed`` and ``pin-check``
+     - Checked on the list and the placed DEF
+   * - C3-14
+     - Pads: three a rail north and two south, each 60 um from the nearest
+       pad of the other rail, over rows or the header store. The Metal5
+       and TopVia1 near each north pad equal the full outline's. The
+       TopMetal1 figure (40 mA in 6 um, 63% of the allowed) and the TopVia1
+       figure (three 18-cut crossings) hold.
+     - No fault
+     - None
+     - ``check-floorplan`` taps; the grid report
+     - Checked on the grid stage
+   * - C3-15
+     - Clock entry and SRAM clock leads: ``clk`` 40 um east of the header
+       store's end, 12 levels, register arrivals 2.197 to 2.417 ns at slow
+       after the tree (mean 2.300 ns), SRAM pins 0.762 to 0.868 ns ahead,
+       and no delay cell needed after the global route or in the ECO. Hold
+       at fast was -0.061 ns after the detailed route and +0.061 ns after
+       the ECO.
+     - No fault
+     - None
+     - The clock report and the sign-off ``timing`` check on the final
+       layout
+     - Checked through the ECO
+
+Some of the compact outline was not checked, because run compact-a had
+not reached its final layout and no sign-off ran on it. The static IR drop
+(1.6% at the peak, 2% at 1.25 times the peak) was not solved, so the plan's
+claim that the drop can only fall is unverified, and finding C3-6 could
+raise it near the south pads. The current of each pad at 1.25 times the
+peak, and the current density that follows, are not known for the compact
+outline, because they come from the grid report on a final layout. The port
+budgets, SRAM hold and clock insertion were read only from the flow's own
+timing through the ECO, not from sign-off on extracted final wires or from
+the hand-off Liberty models. The split of the crossing nets between the
+three openings that the plan gives (35, 93 and 39, with 307 free to choose)
+was not reproduced. DRC and LVS were not run.

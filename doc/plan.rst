@@ -824,8 +824,10 @@ open at one end or more.
      - R0
      - South, into the pursuit hub
 
-No signal is routed across a macro. The SRAMs block Metal1 to Metal4, and
-Metal5 over them belongs to the grid. Lane results reach the slice channels
+No signal is planned across a macro. The SRAMs block Metal1 to Metal4, and
+Metal5 over them is mostly the grid's, whose straps cover half of each SRAM.
+The router may use the Metal5 tracks between the straps, and on release 2.0
+it put 47 nets there. Lane results reach the slice channels
 through the corridors and the 100 um gap between the slices, and the
 header-store data leaves its channel through the channel's mouths.
 
@@ -1101,8 +1103,8 @@ band on Metal3 and Metal5, where the grid takes only about 4% of Metal5. The
 band, 363 um tall at the frozen outline, has about 860 tracks on each of
 Metal3 and Metal5. The bus, two copies of the broadcast trunk and the four
 result streams to the writeback heads need about 400 of those 1,720
-(estimate). Over the macro bands Metal5 belongs to the grid, and no signal
-crosses a macro.
+(estimate). Over the macro bands Metal5 is mostly the grid's, and no
+signal is planned across a macro (*Macros*).
 
 The risk becomes real in two ways:
 
@@ -1115,3 +1117,352 @@ The risk becomes real in two ways:
   the edge rows would fall below the 14.3 um a rail derived above. The straps
   are therefore not traded for tracks. The current-density map of the routed
   block is the check.
+
+Compact outline
+---------------
+
+The block also comes in a compact outline (level ``saluda_compact``) for a
+slot of at most 80% of the full outline's area. It has the same top module,
+function, clocks, modes, port budgets, neighbours (front end north,
+equalizer west, LDPC decoder east, APB south), supply taps and limits. It is
+built from the same sources, synthesized netlist, constraints and stages,
+and differs only in the settings of ``flow/compact.tcl``: outline, pins,
+taps and placement density.
+
+Outline
+~~~~~~~
+
+The slot is 1.5 wide to 1 tall and at most 2,634,735 um2. The core again
+lies 2 rows and 17 sites inside the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Full outline
+     - Compact outline
+   * - Die ``W_die`` x ``H_die``
+     - 2,222.64 x 1,481.76 um (3,293,419 um2)
+     - 1,984.50 x 1,323.00 um (2,625,494 um2, 79.7%)
+   * - Core ``W`` x ``H``
+     - 2,206.08 x 1,466.64 um, 388 rows
+     - 1,968.00 x 1,307.88 um, 346 rows, 4,100 sites
+   * - Core area
+     - 3,235,525 um2
+     - 2,573,908 um2
+   * - Starting utilization, ``(A_std + 786,290) / A_core``
+     - 51.9%
+     - 65.3% (893,917 um2 of cells after scan)
+   * - Lane band ``H - 320 - 790``
+     - 357 um
+     - 198 um
+   * - Corridors ``(W - 1,669) / 2``
+     - 269 um
+     - 149.5 um
+
+347 rows would give a die of 1,326.78 x 1,990.17 um, 2,640,495 um2, over
+the slot, so the core has 346 rows. The die width is exactly 1.5 times the
+height, and the core takes the whole sites that fit in it.
+
+Arrangement
+~~~~~~~~~~~
+
+The macro tiers are kept. The north tier is the header store's 2 x 2 block
+with its channel, and the south tier is the two slice rows with the tables
+facing the hub between them, so every SRAM keeps the channel, orientation
+and neighbours that the data flow gave it. Only the lane band and the
+corridors shrink. The only move that would give the band back a useful
+height is to take the sidelobe tables (a 138.78 um row) out of the south
+tier, and the only place for them is beside the header store, 600 um or
+more from the hub. The table read starts in the decision cycle of the
+12-cycle pursuit loop (*Pursuit loop*), so that move would put a die-wide
+wire into the loop's tightest cycle. It was not taken.
+
+The cells fit the smaller tiers because the full outline's tiers were far
+below the 55% budget. Placed at a target density of 0.63, the compact
+outline's tiers come to 62.6% (north), 63.0% (lane band) and 60.8% (south),
+against 26.6%, 51.0% and 43.9% on the full outline at the same stage (runs
+*compact-place-f* and *full-place-a*, ``runs/runs.rst``). The lane rows
+move into the north corners, which the full outline left mostly empty.
+
+The compact outline cannot keep the 55% budget of *Tiers*: the slot fixes
+the area, and the cells alone fill 61.6% of the free rows after placement.
+Its budget is therefore the placement target, 63% in every tier before the
+clock tree and repair, which add about 6 points here (the full outline's
+15 to 20% of the cell area). What that leaves is judged by the trial route
+after placement and by the global route after the tree, not by the density
+itself.
+
+.. list-table:: Trial placements of the compact outline (global route after
+   placement, before the clock tree)
+   :header-rows: 1
+
+   * - Run
+     - Placement
+     - Overflow (tracks)
+     - Die above 100%
+     - Tightest
+   * - *full-place-a*
+     - full outline, target 0.60
+     - 9,857
+     - 0.7%
+     - 142%, the 100 um gap between the slices
+   * - *compact-place-a*
+     - target 0.70
+     - 24,193
+     - 2.1%
+     - 151%, the east mouth of the southern slice channel
+   * - *compact-place-c*
+     - target 0.70, channel mouths kept clear 60 um deep
+     - 32,126
+     - 3.9%
+     - 143%
+   * - *compact-place-d*
+     - target 0.66, mouths 60 um, routability-driven
+     - 16,279
+     - 1.2%
+     - 138%
+   * - *compact-place-e*
+     - target 0.66
+     - 12,994
+     - 1.4%
+     - 137%
+   * - *compact-place-f*
+     - target 0.63
+     - 11,105
+     - 0.7%
+     - 133%, the gap between the slices
+
+At 0.70 the placer packed the corridors and the outer mouths of the slice
+channels, where the configuration, tracking and APB logic meets the slice
+datapath. Deeper clear mouths made it worse, and routability-driven
+placement changed nothing by itself (run *compact-place-b* equals run
+*compact-place-a*). A target 3 points over the floorplan's effective
+utilization (60.2%, cells and macros over the core) spreads the cells
+evenly, and the trial route then overflows as little as the full
+outline's.
+
+Channels
+~~~~~~~~
+
+Every wire between the lane band and the south tier must pass through one
+of three openings in the northern slice row: the west corridor, the 100 um
+gap between the slices or the east corridor, since the banks block Metal1
+to Metal4 and Metal5 runs only east-west. The header store's channel opens
+only at its ends.
+
+.. list-table:: Openings and the wires through them
+   :header-rows: 1
+
+   * - Opening
+     - Width
+     - Routing tracks across it (after the global route's adjustments)
+   * - West corridor
+     - 149.5 um
+     - 311 on Metal2 and 311 on Metal4 (109 + 264)
+   * - Gap between the slices
+     - 100 um
+     - 208 and 208 (73 + 177)
+   * - East corridor
+     - 149.5 um
+     - 311 and 311 (109 + 264)
+   * - Each mouth of the header-store channel
+     - 80 um
+     - 190 on Metal3 and 190 on Metal5, of which 128 are free of straps
+       (95 + 109)
+   * - Lane band, east-west
+     - 198 um
+     - 471 on Metal3 and 438 on Metal5 free of straps
+
+After placement 715 nets have pins on both sides of the northern slice row,
+and 766 after the clock tree (57 of them clock nets), against 764 on the
+full outline's release 2.0 layout after the tree. They share the 996
+adjusted tracks of the three openings, about 0.77 nets a track. About 120
+nets leave by each mouth of the header-store channel (114 and 121, against
+114 and 113 on the full outline), on some 204 adjusted tracks. In the lane
+band, the bus, two copies of the broadcast trunk and the four result
+streams need about 400 of the 909 east-west tracks (*Metal5 risk*).
+
+The openings are not idle, and the compact outline has less slack in them.
+The global route after the clock tree overflows the adjusted capacity by
+these tracks by region (the same stage of the first compact layout and of
+release 2.0's, read from the route's congestion markers):
+
+.. list-table:: Global-route overflow by region (tracks)
+   :header-rows: 1
+
+   * - Region
+     - Compact outline
+     - Full outline, release 2.0
+   * - West corridor
+     - 1,639
+     - 194
+   * - East corridor
+     - 3,228
+     - 2,172
+   * - Gap between the slices
+     - 4,008
+     - 3,393
+   * - Lane band
+     - 1,490
+     - 513
+   * - Slice channels and hub
+     - 5,357
+     - 2,089
+
+Every overflowing edge still has free tracks, and the detailed route closes
+with no violation (run *compact-a*). The worst spot of the east corridor,
+10 wires on 5 tracks at (1,911.6, 198.0) um, lies at the top of the APB
+region, which takes 139 um of the corridor's 149.5 um beside the southern
+slice channel. The region stays there, because the APB pins lie in that
+corner by the neighbour's choice and its registers must sit by them.
+
+Pins and neighbours
+~~~~~~~~~~~~~~~~~~~
+
+The pins keep their sides and their order along each side.
+``flow/pins_compact.py`` derives the compact outline's list
+(``flow/pins_compact.txt``) from the full outline's list.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Place on the compact outline
+     - Rule
+   * - North
+     - 27
+     - Samples at x = 322.56 to 345.60 um over the north-west corner,
+       ``clk`` at 1,638.72 um and ``rst_n`` at 1,718.40 um over the
+       north-east corner
+     - Moved with the header store's ends, 119.04 um west
+   * - West
+     - 203
+     - y = 811.86 to 981.54 um, on the lane band
+     - Closed up to two Metal3 tracks (0.84 um), centred on the band
+   * - East
+     - 136
+     - y = 840.00 to 953.40 um, on the lane band
+     - As the west pins
+   * - South
+     - 121
+     - x = 1,850.88 to 1,966.08 um, in the east corridor
+     - Closed up to two Metal2 tracks (0.96 um), ending 10 um short of the
+       core's east edge
+
+The west pins take 170 um of the 198 um band. On the full outline they took
+238 um with gaps of up to five tracks, which the band no longer has room for.
+The bus pins therefore no longer line up across the block: ``sd_out[i]``
+lies 8 to 31 um below ``sd_in[i]``, where the full outline kept each bit
+within 2.5 um. The south pins drop the full outline's 73 um gap and end
+18.4 um from the die's south-east corner, 10 um short of the core edge. The
+full outline kept 40 um there, but from the keep-out of ``u_cb3``
+(1,836.98 um) to 40 um short of the core edge only 99.2 um remain, and the
+121 pins need 115.2 um. They stay in the east corridor, by the APB logic,
+rather than split across the die.
+
+The port budgets are unchanged, but not every wire behind them is shorter.
+The pass-through bus runs 1,968 um from stage 1 at the west end to stage 2
+at the east end instead of 2,206 um, and the sample pins sit 40 um from the
+header store's end as before. After placement, though, the register
+farthest from its pin lies 2,315 um away for ``tap_data[54]`` (2,166 um on
+release 2.0), the ``sd_out`` registers 933 um from their pins at the median
+(622 um), ``mbist_fail`` 1,056 um (590 um) and ``mbist_done`` 1,735 um
+(1,374 um), because the placer draws the port registers towards their
+logic on both outlines. The budgets are met: the detailed route of run
+*compact-a* reads +0.254 ns of setup at slow over all endpoints, port
+paths included, and its timing ECO +0.355 ns. The sign-off timing check
+judges them on the final layout.
+
+Supply taps and grid
+~~~~~~~~~~~~~~~~~~~~
+
+The grid is the full outline's, with its pitches, widths and via arrays, on
+the smaller die: TopMetal1 straps every 60 um a rail (VSS at
+x = 23.16 um + 60 um n, VDD at 53.16 um + 60 um n), Metal5 dense over the
+tiers and sparse over the band, and the SRAM grids. Each pad is placed on
+the strap of its rail nearest its site, and the sites are chosen so that
+every pad stands over standard-cell rows or the header store as on the full
+outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pad
+     - VDD centre x
+     - VSS centre x
+     - Over
+   * - North, west
+     - 233.16 um
+     - 323.16 um
+     - the north-west corner (up to 375.7 um with the halo)
+   * - North, middle
+     - 1,013.16 um
+     - 923.16 um
+     - the header store, whose grid has ten straps a rail
+   * - North, east
+     - 1,733.16 um
+     - 1,643.16 um
+     - the north-east corner (from 1,608.6 um)
+   * - South, west
+     - 113.16 um
+     - 23.16 um
+     - the west corridor (8.16 to 147.7 um)
+   * - South, east
+     - 1,853.16 um
+     - 1,943.16 um
+     - the east corridor (1,836.6 to 1,976.2 um)
+
+The sizing load is 1.25 times the power goal, 1.25 x 101.8 = 127.25 mW,
+106.0 mA a rail, below the full outline's 141.15 mW. The five pads of a rail
+share it, and each is still sized for 40 mA as on the full outline:
+6.7 mA/um on the TopMetal1 strap that leaves it (63% of the allowed),
+three 18-cut TopVia1 crossings, and 14.3 um of Metal5 of its rail to turn
+half of it each way. The corridor pads meet five dense straps of their rail
+within 117 um of the edge as before, and the north-middle pads the header
+store's ten straps a rail. The distances from the pads to the loads are
+shorter on every side, so the static drop can only fall for the same
+currents.
+
+Over the macro field Metal5 carries the SRAM grids, whose straps cover half
+of each macro:
+
+.. list-table:: Metal5 over the macros (tracks at 0.42 um; a 3 um strap takes
+   9 of them)
+   :header-rows: 1
+
+   * - Macro
+     - Tracks over it
+     - Straps of the SRAM grid, tracks left
+     - Straps that current density needs, tracks left
+   * - Bank, 64.36 um
+     - 153
+     - 11, 54
+     - 2 a rail (4.1 mA a bank at the sizing load, 4.2 mA a 3 um strap), 117
+   * - Header store under the north-middle pads, 118.78 um
+     - 283
+     - 20, 103
+     - 5 a rail (20 mA each way, 14.3 um), 193
+   * - Other header-store macros and the tables, 118.78 um
+     - 283
+     - 20, 103
+     - 1 a rail, 265
+
+The SRAM grids are kept at their 12 um pitch. Current density alone would
+leave more tracks, but the pitch puts a strap of each rail over the
+``VDDARRAY!`` pins in the upper 19 um of a bank, and the straps over the
+header store spread the north-middle pads' current. Signals may use the
+Metal5 tracks that are left over a macro, and do on both outlines: the
+global route puts 26 nets there on the compact outline and 47 on release
+2.0, nine of them over ``u_slt1``. Nothing else crosses a macro.
+
+Clock entry and SRAM clock leads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at x = 1,638.72 um on the north edge, over the north-east
+corner, and ``pclk`` in the south pin row. The farthest register of ``clk``
+lies at most 1,631 + 1,315 = 2,946 um away by Manhattan distance, against
+3,224 um on the full outline, so the tree is no deeper. The tree, the
+register gates and the SRAM gates hung 0.8 ns ahead at slow are built by the
+same clock-tree stage and rules as on the full outline (*Clock tree*).

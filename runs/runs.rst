@@ -387,3 +387,83 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - fill.rst, *Release 2.0*
+   * - full-place-a
+     - 94d99ff
+     - placement and trial route, full outline (target 0.60)
+     - -2.66 (placed, before repair)
+     - -21.4
+     - n/a
+     - 9,857 (0.7% of the die over 100%)
+     - n/a
+     - 893,917 (cells after scan)
+     - plan.rst, *Compact outline*
+   * - compact-place-a
+     - 94d99ff with target 0.70
+     - placement and trial route, compact outline
+     - -2.95 (placed, before repair)
+     - -12.0
+     - n/a
+     - 24,193 (2.1%)
+     - n/a
+     - 893,917
+     - plan.rst, *Compact outline*
+   * - compact-place-b
+     - as compact-place-a, routability-driven
+     - placement and trial route
+     - -2.95
+     - -12.0
+     - n/a
+     - 24,193 (2.1%), equal to compact-place-a
+     - n/a
+     - 893,917
+     - plan.rst, *Compact outline*
+   * - compact-place-c
+     - as compact-place-a, mouths 60 um
+     - placement and trial route
+     - -0.18 (placed, before repair)
+     - -0.5
+     - n/a
+     - 32,126 (3.9%)
+     - n/a
+     - 893,917
+     - plan.rst, *Compact outline*
+   * - compact-place-d
+     - target 0.66, mouths 60 um, routability-driven
+     - placement and trial route
+     - -5.85 (placed, before repair)
+     - -107.8
+     - n/a
+     - 16,279 (1.2%)
+     - n/a
+     - 893,917
+     - plan.rst, *Compact outline*
+   * - compact-place-e
+     - target 0.66
+     - placement and trial route
+     - -2.70 (placed, before repair)
+     - -39.9
+     - n/a
+     - 12,994 (1.4%)
+     - n/a
+     - 893,917
+     - plan.rst, *Compact outline*
+   * - compact-place-f
+     - target 0.63 (94d99ff)
+     - placement and trial route
+     - +0.08 (placed, before repair); -14.14 on the trial route's wires
+     - 0
+     - n/a
+     - 11,105 (0.7%)
+     - n/a
+     - 893,917
+     - plan.rst, *Compact outline*
+   * - compact-a
+     - 94d99ff
+     - GDS; clock tree, global route, detailed route, ECO; sign-off started
+     - +0.355 (flow, after the ECO)
+     - 0
+     - +0.060 (fast)
+     - 16,495 after the global route's repair; all edges with free tracks
+     - 0 (router)
+     - see compact.rst
+     - compact.rst
