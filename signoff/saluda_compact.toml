@@ -72,11 +72,29 @@ fails = "bench:run/test=mbist"
 patch = "tests/faults/list_info_stale_peak.patch"
 fails = "bench:run/test=list_info"
 
+# A fault names a check, and the bench check runs only the design's own bench,
+# so the gate watch's faults run its bench through a command.
+[[fault]]
+patch = "tests/faults/read_last_stuck.patch"
+command = "tests/gate_watch/run.sh nominal"
+says = "u_ca1.u_read_gate pulsed with no read"
+
+[[fault]]
+patch = "tests/faults/best_gate_valid_stuck.patch"
+command = "tests/gate_watch/run.sh overrun fullscale"
+says = "u_gate_best pulsed with no valid candidate"
+
 # The SRAM watch reaches inside the design, so it runs in a bench of its own.
 [[extra_bench]]
 top = "saluda_tb"
 files = ["tb/saluda_tb_pkg.sv", "tb/saluda_tb.sv", "tb/sram_watch.sv"]
 plusargs = ["+test=mbist +sram_watch", "+test=apb +sram_watch", "+test=nominal +sram_watch", "+test=reset_core +sram_watch"]
+
+# The clock gate watch is bound inside the design as well.
+[[extra_bench]]
+top = "saluda_tb"
+files = ["tb/saluda_tb_pkg.sv", "tb/saluda_tb.sv", "tb/gate_watch.sv"]
+plusargs = ["+test=nominal +gate_watch", "+test=mbist +gate_watch", "+test=overrun +gate_watch", "+test=fullscale +gate_watch", "+test=reset_both +gate_watch"]
 
 [[allow]]
 what = "unread_input"
