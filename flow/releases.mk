@@ -1,19 +1,22 @@
-# Releases 1.0 and 1.1
+# Releases 1.0, 1.1 and 2.0
 # Each is rebuilt from its release commit, exported into a folder of its own under $(BUILD)/releases,
 # with that commit's make file, sign-off configuration and build folder. The sign-off command compares
 # the locked limits only in the project's own root, so in these folders its lock check has nothing to
 # compare; the release's limits are those of its commit.
+# The release's make runs with BUILD=build, because a BUILD given on this make's command line would
+# otherwise reach it through MAKEFLAGS and move its build out of the folder that its sign-off reads.
 # Release 1.1 is release 1.0's layout with functional ECO 1: the stage (flow/eco1.tcl and the scripts
 # that it calls), the patches in eco/ and its configuration signoff/saluda_eco1.toml stay in this
 # repository, and the target first checks that they equal the release commit's, which is what it runs.
 RELEASE_1_0_COMMIT = 7fd1c18
 RELEASE_1_1_COMMIT = d4a221b
+RELEASE_2_0_COMMIT = 018c80e
 RELEASES_DIR = $(BUILD)/releases
 ECO1_STAGE_FILES = eco flow/eco1.tcl flow/eco1_route.tcl flow/eco1_merge.py flow/eco1_except.py flow/eco_patch.py \
 	flow/eco_splice.py flow/eco_restore.py flow/eco_picture.py signoff/saluda_eco1.toml signoff/saluda_eco1.limits.toml \
 	tests/faults/eco1_list_info.patch
 
-.PHONY: release-1.0 release-1.1 release-1.1-files
+.PHONY: release-1.0 release-1.1 release-1.1-files release-2.0
 
 # The release commit's tree, exported with git archive: $(1) commit, $(2) folder
 define release_tree
@@ -27,7 +30,7 @@ endef
 # that commit and its own checks
 release-1.0:
 	$(call release_tree,$(RELEASE_1_0_COMMIT),$(RELEASES_DIR)/1.0)
-	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.0/src signoff THREADS=$(THREADS) \
+	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/1.0/src signoff BUILD=build THREADS=$(THREADS) \
 		2>&1 | tee $(abspath $(RELEASES_DIR))/1.0/release.log; exit $${PIPESTATUS[0]}
 
 release-1.1-files:
@@ -45,11 +48,20 @@ release-1.1: release-1.1-files
 	$(call release_tree,$(RELEASE_1_1_COMMIT),$(RELEASES_DIR)/1.1)
 	@cd $(RELEASES_DIR)/1.1/src && { \
 		status=0; \
-		$(MAKE) --no-print-directory layout eco1-gds handoff THREADS=$(THREADS) || exit 1; \
+		$(MAKE) --no-print-directory layout eco1-gds handoff BUILD=build THREADS=$(THREADS) || exit 1; \
 		mkdir -p build/signoff; \
 		echo "signoff: release 1.1 into $(RELEASES_DIR)/1.1/src/build/signoff/saluda_eco1"; \
 		signoff run signoff/saluda_eco1.toml --out build/signoff/saluda_eco1 > build/signoff/saluda_eco1.log 2>&1 \
 			|| status=1; \
 		cat build/signoff/saluda_eco1.log; \
-		$(MAKE) --no-print-directory -k eco1-own-checks THREADS=$(THREADS) || status=1; \
+		$(MAKE) --no-print-directory -k eco1-own-checks BUILD=build THREADS=$(THREADS) || status=1; \
 		exit $$status; } 2>&1 | tee $(abspath $(RELEASES_DIR))/1.1/release.log; exit $${PIPESTATUS[0]}
+
+# Release 2.0: its own make signoff with the release bars, which also compare the run with the
+# committed record (runs/signoff.csv)
+release-2.0: SHELL = /bin/bash
+release-2.0:
+	$(call release_tree,$(RELEASE_2_0_COMMIT),$(RELEASES_DIR)/2.0)
+	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/2.0/src signoff BUILD=build THREADS=$(THREADS) \
+		SIGNOFF="signoff run signoff/saluda.toml --release" \
+		2>&1 | tee $(abspath $(RELEASES_DIR))/2.0/release.log; exit $${PIPESTATUS[0]}

@@ -37,3 +37,111 @@ because the path given to ``tee`` was relative to the release's folder; the
 figures above come from the console output. The path is now absolute.
 
 ``make release-1.0`` was not run in this session.
+
+Release 2.0, rebuilt
+--------------------
+
+``make release-2.0`` exports release 2.0's commit (018c80e) into
+``$(BUILD)/releases/2.0/src`` and runs that tree's ``make signoff`` with the
+release bars, that is with ``SIGNOFF="signoff run signoff/saluda.toml
+--release"``. The run is therefore also compared with the record that the
+commit holds in ``runs/signoff.csv``. The log is written to
+``$(BUILD)/releases/2.0/release.log``. You can give the target any build
+folder, because the release's own make is always called with
+``BUILD=build``.
+
+Run *release-2.0c* was started from the project's root at commit 055b515,
+with the release target added to ``flow/releases.mk``::
+
+    make release-2.0 BUILD=/var/cache/r30-release20 THREADS=8
+
+Synthesis, the layout to GDS and the hand-off views took 21 minutes. The
+sign-off command then ran for 43 minutes beside the own checks that read the
+layout alone, and the checks that compare with its report followed. The
+whole run took 84 minutes, and make reported no error. The verdict of the
+sign-off command::
+
+    PASS  mutants      2 of 2 items passed, 1704 s
+    PASS  ir           2 of 2 items passed, 1912 s
+    PASS  routing      6 of 6 items passed, 2129 s
+    PASS  lvs          12 of 12 items passed, 2384 s
+    PASS  drc          3 of 3 items passed, 2524 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  faults       2 of 2 items passed, 97 s
+    PASS  record       16 of 16 items passed, 0 s
+    figures: ... power_mw=92.13 period_ns=7.348 setup_slack_ns=0.35912 hold_slack_ns=0.055791 ...
+    SIGNOFF PASS saluda: 30 passed; not applicable: lock, frozen, rebuilt, levels
+
+The own checks of the same run::
+
+    PINS PASS
+    SCAN PASS
+    MBIST PASS
+    POWER PASS
+    LANES CHECK PASS
+    XPROP PASS
+    CELLS PASS: 11 stages, every class known, report in build/layout/cell_report.rpt
+    GRID PASS
+    grid-report-fails: GRID FAIL on the cut-off pad, as it must
+    HANDOFF PASS
+    handoff-check failed the LEF with its pin changed, as it must
+    handoff-check failed the LEF with its size changed, as it must
+    handoff-check failed the sign-off report with setup_slack_func_slow_1p08V_125C_ns moved by 50 ps, as it must
+
+.. list-table:: Run release-2.0c against the release 2.0 record (run release-2.0b)
+   :header-rows: 1
+
+   * - Figure
+     - Run release-2.0c
+     - Run release-2.0b
+   * - Setup slack at slow (func and mbist)
+     - +0.359122 ns
+     - +0.359122 ns
+   * - Setup slack at fast (func)
+     - +2.325 ns
+     - +2.325 ns
+   * - Hold slack at slow (func)
+     - +0.141 ns
+     - +0.141 ns
+   * - Hold slack at fast (func and mbist)
+     - +0.055791 ns
+     - +0.055791 ns
+   * - Sign-off power over the peak window (goal at most 101.8 mW)
+     - 92.13 mW
+     - 92.13 mW
+   * - Static IR drop by sign-off
+     - 0.69% (8.3 mV)
+     - 0.69% (8.3 mV)
+   * - Cells placed without fill
+     - 54,033
+     - 54,033
+   * - Synthesis cells
+     - 41,976
+     - 41,976
+   * - Hold cells
+     - 1,421
+     - 1,421
+
+Every figure of ``runs/signoff.csv`` equals the run's own to the digits
+recorded. The own checks also repeat run *release-2.0b*: 13.40 mW on the
+nominal frame and 84.94 mW in the peak window, a grid drop of 10.45 mV on VDD
+and 11.49 mV on VSS at 1.25 times 92.13 mW, and hand-off views within 4.5 ps
+of sign-off's setup.
+
+Two results differ from the release 2.0 record, and neither is a change in
+the layout:
+
+* 30 checks passed, against 31 in the release run of release 2.0. The lock
+  check is not applicable in the exported tree, because the sign-off command
+  compares the locked files only in the project's root. It did not fail
+  under ``--release``, so the target keeps the release bars, but the lock was
+  not compared in this run.
+* The mutant scores are 90% of 30 and 85% of 20, against 96.7% and 95% in the
+  plain run of *release-2.0b*. Under ``--release`` only the design's own bench
+  counts, and the release run of release 2.0 gave the same 90% and 85% with
+  the same six survivors.
+
+Every figure in the sign-off report equals that of the release run of
+release 2.0 except the simulator's run time. The DRC, LVS and routing checks
+took 1.6 to 2 times as long as in that run, while other runs shared the
+machine.
