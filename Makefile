@@ -234,10 +234,10 @@ include power/breakdown.mk
 # Continuous integration
 # Sources, bench and mutants by sign-off, the model's own checks, and for each level the flow through
 # placement with its checks and equivalence, and the early sign-off of the placed design's constraints.
-# The compact outline shares the sources, so its sign-off groups are the lock's alone.
+# The compact outline shares the sources and bench, so its sign-off groups are the lock and the design.
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF = signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_ARGS)
-CI_GROUPS = $(if $(filter saluda,$(LEVEL)),lock$(COMMA)design$(COMMA)bench$(COMMA)mutants$(COMMA)coverage,lock)
+CI_GROUPS = $(if $(filter saluda,$(LEVEL)),lock$(COMMA)design$(COMMA)bench$(COMMA)mutants$(COMMA)coverage,lock$(COMMA)design)
 COMMA = ,
 
 .PHONY: ci ci-signoff ci-model ci-early ci-level signoff model-check
