@@ -14,6 +14,11 @@ foreach {role master} $sram_masters {
     read_liberty $kit/sg13g2_sram/lib/${master}_typ_1p20V_25C.lib
 }
 read_def $::env(POWER_DEF)
+
+# Propagate the clocks through the built tree
+# The constraints keep a clock ideal until the tree is built, and an ideal clock gives every pin of its network
+# a slew of 0 ns, which the power tables then extrapolate to.
+set ::clock_tree_built 1
 read_sdc $::env(POWER_SDC)
 puts "power: [llength [get_cells *]] instances, [llength [get_nets *]] nets"
 

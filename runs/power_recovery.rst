@@ -781,7 +781,8 @@ What was not measured
   script's pursuit window (658,770 to 667,617 ns), 0.5% longer.
 * Why sign-off's flip-flop internal power is 1.5 times the own script's with
   the same cell tables (the platform's and the kit's typical Liberty give
-  the same ``CLK`` power of ``sg13g2_sdfrbpq_1``) was not found.
+  the same ``CLK`` power of ``sg13g2_sdfrbpq_1``) was not found here. The
+  cause is given in *Register clock energy at sign-off* below.
 * The unit of an unnamed gate is found from its loads, so up to a few
   hundred cells may sit in a neighbouring unit.
 * The area of (d) and (e) is given from the stage logs of release 1.0's
@@ -928,3 +929,272 @@ What each change gave
   uniform activity.
 * The logic rose by 0.8 mW at peak: the useful skew and the setup repair at
   the higher margin added buffers on the slice datapaths.
+
+Register clock energy at sign-off
+---------------------------------
+
+Sign-off's power check and the own script read the same cell tables and,
+given the same activity, agree on everything but the flip-flops. The cause
+is the way the flip-flops' state-dependent tables are added up. The kit's
+``sg13g2_sdfrbpq`` cells give each of the inputs ``CLK``, ``D``, ``SCD`` and
+``SCE`` several internal-power tables with a ``when`` condition and one
+default table without a condition. The conditions of ``CLK`` are the states
+in which ``Q`` keeps its value (``D*!SCE*Q``, ``!D*!SCE*!Q``, four scan states
+and reset). An edge that changes ``Q`` is charged to the ``CLK`` to ``Q``
+table of the output. In Liberty the default table stands for the states
+that no condition covers, and the layout tool of the own script uses it
+that way. Sign-off's timer (OpenROAD, in the sign-off power step) weights
+each conditional table by the share of time in its state and then adds the
+default table in full. A clock edge at a register that holds its value is
+therefore counted twice at sign-off, and a ``D`` toggle one and a half
+times. Sign-off's flip-flop figure is high by that amount, and the own
+script's register figures stand.
+
+The comparison did find one fault of the own script. It read the functional
+constraints without the built tree, so the clocks stayed ideal and every pin
+of the clock network was looked up at a slew of 0 ns. That lies below the
+first index of the tables (0.0186 ns) and is extrapolated. The clock pin
+energy came out 1.7% high, the opposite way to sign-off's difference.
+
+Term by term
+~~~~~~~~~~~~
+
+Two registers of release 2.0 (run release-2.0b) in the peak window are
+compared: ``u_sd_pipe.sd_out[0]``, which hangs from the tree above the
+gates, and ``u_pursuit_ctrl.g_slice[0].u_slice.product_i[10]``, behind the
+slice gate ``g_slice[0].u_slice.u_gate``. Both are ``sg13g2_sdfrbpq_1``,
+with ``SCE`` low and ``RESET_B`` high throughout. Each cell gives the first
+register, then the second. Sign-off's terms are taken from its timer's
+trace of each pin (``set_debug power 2`` on sign-off's own inputs). The
+layout tool's terms were split by setting the activity of ``D``, ``SCD`` and
+``Q`` to zero in turn, with sign-off's activity given to every pin.
+
+.. list-table:: Internal power of one flip-flop, peak window of release 2.0
+   :header-rows: 1
+
+   * - Term
+     - Own script, as released
+     - Own script, fixed
+     - Sign-off
+   * - Liberty
+     - the kit's ``sg13g2_stdcell_typ_1p20V_25C.lib`` (revision 0.1.4)
+     - the same
+     - the layout platform's copy (revision 0.1.3), whose power tables of
+       ``sg13g2_sdfrbpq_1`` are the kit's
+   * - Corner
+     - typical, 1.2 V, 25 C
+     - the same
+     - the same
+   * - Tables at ``CLK``
+     - the pin's own ``rise_power`` and ``fall_power`` (one-dimensional in
+       the ``CLK`` slew), seven with ``when`` and one default
+     - the same
+     - the same
+   * - Weight of the two held-``Q`` tables
+     - 0.25 and 0.25 / 0.19 and 0.32
+     - the same
+     - the same
+   * - Weight of the default table
+     - 0.50 / 0.49 (the states not covered)
+     - the same
+     - 1
+   * - Slew at ``CLK``, rise and fall (ns)
+     - 0 and 0 (ideal clock)
+     - 0.047 and 0.037 / 0.047 and 0.038
+     - 0.045 and 0.036 / 0.045 and 0.036
+   * - Load index of the ``CLK`` tables
+     - none (the tables have no load index)
+     - none
+     - none
+   * - Load of ``Q`` for the ``CLK`` to ``Q`` table (pF)
+     - 0.014 to 0.016 / 0.030 to 0.032
+     - the same
+     - 0.015 / 0.031
+   * - ``CLK`` transitions per cycle
+     - 2
+     - 2 (1,204 and 1,202 rising edges in 1,204 cycles, with their falls)
+     - 2 (272.16 M per second)
+   * - Default table, mean of rise and fall (fJ)
+     - 11.01
+     - 10.82
+     - 10.83
+   * - ``CLK`` energy per cycle (pJ)
+     - 0.0220 / 0.0220
+     - 0.0216 / 0.0216
+     - 0.0325 / 0.0326
+   * - ``CLK`` energy per cycle of a register that holds its value (pJ)
+     - 0.0217
+     - 0.0213
+     - 0.0430
+   * - ``CLK`` pin power (uW)
+     - 2.99 / 2.99
+     - 2.94 / 2.94
+     - 4.42 / 4.44
+   * - ``Q`` internal power (uW)
+     - 1.46 / 0.62 (the ``!SCE`` table)
+     - about the same
+     - 1.95 / 0.83 (the ``!SCE`` table at 2/3, the default at 1/3)
+   * - ``D`` internal power (uW)
+     - 2.75 / 1.15
+     - the same
+     - 4.14 / 1.73
+   * - ``SCD`` internal power (uW)
+     - 2.73 / 1.14 (default table)
+     - the same
+     - 2.73 / 1.14
+   * - Internal power of the register (uW)
+     - 9.94 / 5.90
+     - 9.88 / 5.84
+     - 13.23 / 8.13
+
+The own script's ``CLK`` term of the first register by hand: the three
+tables at 0 ns give 11.13 fJ (``D*!SCE*Q``), 10.84 fJ (``!D*!SCE*!Q``) and
+11.01 fJ (default) for the mean of rise and fall, so a cycle costs
+2 x (0.25 x 11.13 + 0.25 x 10.84 + 0.50 x 11.01) = 21.99 fJ, and at
+136.09 MHz that is 2.993 uW. The layout tool reports 2.993 uW (9.936 uW
+less 2.754, 2.729 and 1.460 uW for ``D``, ``SCD`` and ``Q``). Sign-off's
+trace of the same pin adds the default in full::
+
+    power:  CLK ((D*RESET_B)*!SCE)*Q  0.27  0.25  1.10e-14  7.45e-07 no pg_pin
+    power:  CLK ((!D*RESET_B)*!SCE)*!Q  0.27  0.25  1.07e-14  7.25e-07 no pg_pin
+    power:  CLK   0.27  1.00  1.08e-14  2.95e-06 no pg_pin
+
+The fixed script's figures of both registers come from its instance powers
+of run power-2.0b. Their activity is the own dump's, which differs from
+sign-off's by less than 0.3% in these registers' power.
+
+Whole block
+~~~~~~~~~~~
+
+The layout tool was given sign-off's activity of run release-2.0b on every
+pin and sign-off's parasitics, with the clocks propagated. Sign-off's trace
+of every pin gives the excess of its default tables, summed over the
+9,043 flip-flops.
+
+.. list-table:: Peak window of release 2.0 with sign-off's activity (mW)
+   :header-rows: 1
+
+   * - Group
+     - Sign-off
+     - Layout tool
+     - Difference
+     - Default tables added in full at sign-off
+   * - Registers
+     - 27.83
+     - 20.54
+     - 7.29
+     - 7.28 (``CLK`` 4.92, ``D`` 1.82, ``Q`` 0.54)
+   * - Clock network
+     - 10.75
+     - 10.75
+     - 0.00
+     -
+   * - Logic
+     - 16.90
+     - 16.86
+     - 0.05
+     -
+   * - SRAMs
+     - 36.64
+     - 36.64
+     - 0.00
+     -
+   * - **Total**
+     - **92.13**
+     - **84.79**
+     - **7.34**
+     - **7.28**
+
+With its own extraction the layout tool reads 85.16 mW, and with the ideal
+clocks of the released script 85.40 mW. The fit of ``power/breakdown.py``
+over all registers gives nearly the ratio of release 1.1 (1.75 against
+1.86)::
+
+    breakdown: peak_idle: 13.26 mW over the cells against 13.26 mW in the group report, register clock edge 0.0214 pJ, load 0.0486 pJ
+    breakdown: peak_pursuit: 84.70 mW over the cells against 84.70 mW in the group report, register clock edge 0.0224 pJ, load 0.0473 pJ
+    breakdown: signoff_pursuit: 92.13 mW over the cells against 92.13 mW in the group report, register clock edge 0.0393 pJ, load 0.0517 pJ
+
+Fix and figures
+~~~~~~~~~~~~~~~
+
+``power/workload_power.tcl`` now sets the constraints' ``clock_tree_built``
+flag before it reads them, so the clocks are propagated through the routed
+tree and every clock pin is looked up at its own slew. Nothing else in the
+scripts changed, and the count of the state tables is kept.
+
+Release 2.0 was read again from the layout of run release-2.0b, with its
+sources, as run *power-2.0b*::
+
+    power/run_power.sh --netlist /var/cache/rel20/src/build/layout/saluda.v \
+        --def /var/cache/rel20/src/build/layout/10_final.def \
+        --sources /var/cache/r30-power/src20 --work /var/cache/r30-power/2.0 \
+        --keep-dumps --breakdown --threads 2
+
+It ended with ``POWER PASS``. The steps of ``make power-breakdown`` were then
+run one by one into ``/var/cache/r30-power/2.0/breakdown``, with sign-off's
+instance powers of run release-2.0b.
+
+Release 1.1's layout was rebuilt from commit d4a221b in
+``/var/cache/r30-power/r11/src`` with ``nice -n 10 make layout eco1-gds
+THREADS=8``, which took 29 minutes. The ECO stage's log repeats that of run
+release-1.1c line for line where *Functional ECO 1* quotes it (137 cells
+added, 213 nets rerouted, restore checks with 1,204, 240, 22 and 5
+violations, setup +0.180 ns at slow). It was read as run *power-1.1b*,
+with the bench and constraints of the ECO's own checks::
+
+    power/run_power.sh --netlist /var/cache/r30-power/r11/src/build/eco1/layout/saluda.v \
+        --def /var/cache/r30-power/r11/src/build/eco1/layout/10_final.def \
+        --sources /var/cache/r30-power/r11/src/build/eco1/verif/sources \
+        --work /var/cache/r30-power/1.1 --breakdown --threads 2
+
+It ended with ``POWER PASS``. The released ``workload_power.tcl`` was run once
+more on the same dumps of the rebuilt layout and gave 29.16 mW on the nominal
+frame and 102.49 mW in the peak window, the figures of run power-1.1, so the
+rebuilt layout stands for the released one and the fix alone moves the
+figures below.
+
+.. list-table:: Nominal frame and peak window before and after the fix (mW)
+   :header-rows: 1
+
+   * - Release and window
+     - Before
+     - After
+     - Sign-off
+   * - 1.1, nominal frame
+     - 29.16 (power-1.1)
+     - 28.97 (power-1.1b)
+     -
+   * - 1.1, peak window
+     - 102.49 (power-1.1)
+     - 102.19 (power-1.1b)
+     - 113.15 (release-1.1c)
+   * - 2.0, nominal frame
+     - 13.40 (release-2.0b)
+     - 13.31 (power-2.0b)
+     -
+   * - 2.0, peak window
+     - 84.94 (release-2.0b)
+     - 84.70 (power-2.0b)
+     - 92.13 (release-2.0b)
+
+The fix lowers the registers and the clock network about equally (peak
+window of release 1.1 by 0.15 and 0.16 mW, of release 2.0 by 0.15 and
+0.09 mW), and leaves the logic and the SRAMs as they were. The targets of
+release 2.0 (24.8 mW on the nominal frame, 101.8 mW at sign-off) are met
+as before. The savings estimated above from release 1.1's figures were not
+worked out again.
+
+What was not checked
+~~~~~~~~~~~~~~~~~~~~
+
+* Which count is right for the states in which ``Q`` changes is a question
+  of the kit's characterization. The own script follows Liberty's rule for
+  the default table. The ``SCD`` default table is counted by both tools
+  while ``SCE`` is low, a state for which the kit gives no table of its
+  own. It makes up 3.05 mW of sign-off's registers in the peak window of
+  release 2.0, and the layout tool counts it in the same way in the two
+  registers above.
+* Only ``sg13g2_sdfrbpq_1`` was taken apart term by term. The excess of
+  ``sg13g2_sdfrbpq_2`` (0.45 mW) comes from sign-off's trace alone.
+* Sign-off's figure was not corrected. The grid report still sizes the grid
+  for the higher figure, which is sign-off's.
