@@ -9,6 +9,10 @@ if {[design_is_routed]} {
     read_extracted clock_$stage
     file delete {*}[glob $stage_dir/clock_${stage}_*.spef]
     set wires extracted
+} elseif {[file exists $stage_dir/$stage.guide]} {
+    read_guides $stage_dir/$stage.guide
+    estimate_parasitics -global_routing
+    set wires "estimated from the global routes"
 } else {
     estimate_parasitics -placement
     set wires "estimated from the placement"
