@@ -459,11 +459,61 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - plan.rst, *Compact outline*
    * - compact-a
      - 94d99ff
-     - GDS; clock tree, global route, detailed route, ECO; sign-off started
+     - GDS, hand-off views, sign-off, own checks
      - +0.355 (flow, after the ECO)
      - 0
      - +0.060 (fast)
      - 16,495 after the global route's repair; all edges with free tracks
      - 0 (router)
-     - see compact.rst
-     - compact.rst
+     - 1,007,100 (cells), 65.3% at the start
+     - compact.rst: sign-off 30 checks passed, the record not yet written; 90.35 mW, skew 0.368 ns
+   * - skew-b
+     - 055b515 + taps and balance after global routing
+     - detailed route and extraction from release-2.0b's detail placement
+     - +0.062
+     - 0
+     - -0.065 (fast)
+     - n/a
+     - 0 (router)
+     - n/a
+     - clock_skew.rst: register skew 0.265 ns at slow, 0.219 ns at fast
+   * - skew-e
+     - as skew-b + balance in the timing ECO with the setup check
+     - timing ECO on the detailed route of skew-b
+     - +0.323
+     - 0
+     - +0.033 (fast)
+     - n/a
+     - 0 (router)
+     - n/a
+     - clock_skew.rst: register skew 0.220 ns at slow, 0.195 ns at fast
+   * - compact-b
+     - dc7a888's stages + taps and both register balances (skew-e's)
+     - timing ECO
+     - +0.272
+     - 0
+     - +0.048 (fast)
+     - n/a
+     - 0 (router)
+     - n/a
+     - clock_skew.rst: register skew 0.532 ns at slow after the ECO
+   * - compact-c
+     - as compact-b without the balance after global routing
+     - timing ECO
+     - +0.316
+     - 0
+     - +0.039 (fast)
+     - n/a
+     - 0 (router)
+     - n/a
+     - clock_skew.rst: 0.402 ns
+   * - full-c
+     - as compact-c, full outline
+     - timing ECO
+     - +0.366
+     - 0
+     - -0.017 (fast)
+     - n/a
+     - 0 (router)
+     - n/a
+     - clock_skew.rst: 0.308 ns; hold missed
