@@ -416,7 +416,7 @@ fault* record what was checked and found sound.
        up.
      - ``make handoff-check`` with ``LEVEL=saluda_compact``, and a review
        of the notes against its abstract
-     - Open
+     - Fixed: the integration notes' *Compact outline* gives the die, pins, pads with their currents, clock insertion, port arcs and fill allowance of run release-3.0a, and the bus offset
    * - C3-2
      - Tiers over the plan's budget. The *Tiers* rule budgets each tier at
        55% or less before the clock tree and repair, which add 15 to 20%.
@@ -496,7 +496,7 @@ fault* record what was checked and found sound.
        pads, and correct the strap count.
      - The grid report on the compact outline's final layout, with the
        current density near each south pad, and the sign-off ``ir`` check
-     - Open
+     - Checked on run release-3.0a: the south pads carry 14.3 to 17.7 mA at 1.25 x peak, under the 21 mA that their straps take one way, and the grid report passes (worst 80.0% of the allowed); the strap count is corrected in the power grid notes
    * - C3-7
      - Metal5 over the SRAMs. The plan's *Macros* and *Metal5 risk* keep
        Metal5 over the macros for the grid and route no signal across a

@@ -15,7 +15,10 @@ pins, supply pads and port budgets, and draws less power. It adds 28 clock
 gates to the RTL and was laid out anew, with a clock tree made by the tree
 builder that puts the registers 10 to 12 levels below ``clk`` instead of 13
 to 19. What changes for you is the clock insertion delay (see Clocks), the
-scan chain lengths and the supply currents.
+scan chain lengths and the supply currents. Release 3.0 keeps release 2.0's
+full outline unchanged (run release-3.0a rebuilt its final layout byte for
+byte) and adds a compact outline for a smaller slot, whose differences are
+given in *Compact outline* at the end.
 
 Figures that come from a layout name their run. *Run release-2.0b* is the
 whole ``make signoff`` of commit 0a6c160 (release 2.0) in a clean clone,
@@ -774,3 +777,204 @@ Not read back: the Liberty models are not checked against flat timing of a
 chip, the LEF is not used by a placer or router, and the SDC is checked only
 through the timing above. The GDS is checked by DRC and LVS in sign-off, not
 in the read-back.
+
+Compact outline
+---------------
+
+The block also comes in a compact outline, level ``saluda_compact``, for a
+slot of 80% of the full outline's area. It has the same function, ports,
+clocks, modes, port budgets, neighbours and supply pads, and is built from
+the same netlist by the same stages. Everything above holds for it except
+what this section gives. Its figures come from run *release-3.0a*, the whole
+``make signoff`` of commit dc7a888 in a clean clone, which builds both
+outlines. Its hand-off views are in ``build/compact/handoff``.
+
+Placement and pins
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Compact outline
+   * - Die width x height
+     - 1,984.50 x 1,323.00 um (2,625,494 um2); core 1,968.00 x 1,307.88 um
+   * - Orientation, layers, keep-outs
+     - As the full outline: R0, Metal1 to Metal5 and TopMetal1 inside,
+       TopMetal2 free for the chip
+
+The pins keep their sides and their order along each side, but not their
+places, which ``flow/pins_compact.txt`` lists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Pins
+     - Place
+   * - North
+     - ``smp_*`` (25), ``clk``, ``rst_n``
+     - Samples at x = 322.56 to 345.60 um, 0.96 um apart; ``clk`` at
+       1,638.72 um and ``rst_n`` at 1,718.40 um; Metal2
+   * - West
+     - ``tap_*``, ``sd_in`` (203)
+     - y = 811.86 to 981.54 um, 0.84 um apart, Metal3
+   * - East
+     - ``sd_out`` (136)
+     - y = 840.00 to 953.40 um, 0.84 um apart, Metal3
+   * - South
+     - APB, ``irq``, test and scan pins (121)
+     - x = 1,850.88 to 1,966.08 um, 0.96 um apart, Metal2
+
+The two sides of the pass-through bus no longer face each other bit for
+bit: ``sd_out[i]`` lies 8 to 31 um below ``sd_in[i]``, where the full
+outline kept each bit within 2.5 um.
+
+Supply pads
+~~~~~~~~~~~
+
+Each pad is 30 x 30 um on TopMetal1 at the die edge, centred on the x below.
+The north pads span y = 1,293.00 to 1,323.00 um and the south pads y = 0 to
+30 um. The currents are those of the grid report at sign-off's peak power
+(90.35 mW) and at 1.25 times it, for which the grid is checked.
+
+.. list-table:: Supply pads and their currents (mA), run release-3.0a
+   :header-rows: 1
+
+   * - Pad
+     - VDD x (um)
+     - VDD at the peak
+     - VDD at 1.25 x peak
+     - VSS x (um)
+     - VSS at the peak
+     - VSS at 1.25 x peak
+   * - North, west
+     - 233.16
+     - 14.04
+     - 17.55
+     - 323.16
+     - 12.22
+     - 15.28
+   * - North, middle
+     - 1,013.16
+     - 22.89
+     - 28.61
+     - 923.16
+     - 22.78
+     - 28.48
+   * - North, east
+     - 1,733.16
+     - 12.62
+     - 15.78
+     - 1,643.16
+     - 14.77
+     - 18.46
+   * - South, west
+     - 113.16
+     - 12.57
+     - 15.72
+     - 23.16
+     - 11.40
+     - 14.25
+   * - South, east
+     - 1,853.16
+     - 13.17
+     - 16.46
+     - 1,943.16
+     - 14.12
+     - 17.65
+   * - All five
+     -
+     - 75.29
+     - 94.12
+     -
+     - 75.29
+     - 94.12
+
+The block's own drop is 10.65 mV (VDD) and 11.01 mV (VSS) at 1.25 x peak,
+so your share of the 24 mV budget is the rest, as for the full outline.
+
+Clocks
+~~~~~~
+
+.. list-table:: Clock insertion delay of the compact outline, early to late, from its hand-off Liberty models at the least clock slew (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Slow
+     - Typical
+     - Fast
+   * - ``clk``
+     - 1.341 to 2.484
+     - 0.873 to 1.637
+     - 0.600 to 1.137
+   * - ``pclk``
+     - 0.773 to 0.887
+     - 0.499 to 0.563
+     - 0.337 to 0.380
+
+By the clock report on the extracted final layout, the ``clk`` registers'
+mean arrival is 2.373 ns at slow and 1.019 ns at fast, 0.25 ns and 0.08 ns
+earlier than on the full outline (2.624 and 1.102 ns), and the ``pclk``
+registers' 0.983 and 0.411 ns. Balance each outline to its own models.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets are the full outline's, and sign-off times them on the
+compact outline's extracted layout with +0.355 ns of setup at slow and
++0.060 ns of hold at fast over all paths, port paths included. The views'
+largest port arcs differ from the full outline's because the port registers
+sit elsewhere:
+
+.. list-table:: Largest value of each port group's arcs in the slow Liberty model (ns)
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - Compact
+     - Full (release 2.0)
+   * - ``smp_*``
+     - setup
+     - -0.428
+     - -0.587
+   * - ``tap_*`` in
+     - setup
+     - 1.386
+     - 0.950
+   * - ``tap_*`` out
+     - clock to output
+     - 6.297
+     - 6.408
+   * - ``sd_in``
+     - setup
+     - 0.118
+     - -0.129
+   * - ``sd_out``
+     - clock to output
+     - 5.969
+     - 5.944
+   * - ``apb_*`` in
+     - setup
+     - 1.279
+     - 1.327
+   * - ``apb_*`` out, ``irq``
+     - clock to output
+     - 3.440, 3.382
+     - 3.464, 3.294
+   * - ``mbist_done``, ``mbist_fail``
+     - clock to output
+     - 6.256, 5.976
+     - 6.011, 5.804
+
+Each value is the largest over the model's slew and load indices, so it is a
+bound, not the value at your slew and load.
+
+Fill
+~~~~
+
+Fill to the kit's rules on a copy of the compact outline's final layout
+(run *fill-3.0*) costs less than on the full outline. Floating, it takes
+0.038 ns of setup at slow and 0.007 ns of hold at fast; grounded, 0.117 ns
+and 0.017 ns. Against sign-off's +0.355 and +0.060 ns both leave positive
+slack (``runs/fill.rst``, *Compact outline*).

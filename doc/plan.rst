@@ -1419,11 +1419,17 @@ The sizing load is 1.25 times the power goal, 1.25 x 101.8 = 127.25 mW,
 share it, and each is still sized for 40 mA as on the full outline:
 6.7 mA/um on the TopMetal1 strap that leaves it (63% of the allowed),
 three 18-cut TopVia1 crossings, and 14.3 um of Metal5 of its rail to turn
-half of it each way. The corridor pads meet five dense straps of their rail
-within 117 um of the edge as before, and the north-middle pads the header
-store's ten straps a rail. The distances from the pads to the loads are
-shorter on every side, so the static drop can only fall for the same
-currents.
+half of it each way. The north-middle pads meet the header store's ten
+straps a rail. The corridor pads meet four (VDD) or five (VSS) dense straps
+of their rail within 117 um of the edge, but in the narrower corridors most
+of those straps end at the pad's own TopMetal1 strap, so the current turns
+one way only, about 21 mA on those straps. The grid report of run
+release-3.0a puts 14.3 to 17.7 mA on each south pad at 1.25 times the peak,
+so the straps carry it (review finding C3-6). The worst static drop there
+is 10.65 mV (VDD) and 11.01 mV (VSS) at 1.25 times the peak, against
+10.45 and 11.49 mV on the full outline's release 2.0 at its own, slightly
+higher peak: the shorter distances did not lower the VDD drop, whose worst
+point lies at the west edge of the lane band, far from every pad.
 
 Over the macro field Metal5 carries the SRAM grids, whose straps cover half
 of each macro:

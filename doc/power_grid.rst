@@ -207,9 +207,11 @@ Pads and straps
 * **Metal5.** A 3 um strap carries 4.2 mA. At most half of a pad's 40 mA
   turns each way, and 20 mA needs 20 / 1.4 = 14.3 um of Metal5 of the rail,
   five straps. Every pad reaches that many within about 120 um of its edge.
-  The corner pads in the north and the corridor pads in the south meet five
-  dense straps of their rail within 117 um, and the north-middle pads, which
-  stand over the header store, meet ten SRAM straps within its 118.78 um.
+  The corner pads in the north and the VSS corridor pads in the south meet
+  five dense straps of their rail within 117 um, the VDD corridor pads four,
+  and the north-middle pads, which stand over the header store, meet ten
+  SRAM straps within its 118.78 um. The measured pad currents (below) stay
+  far under the 40 mA, so four straps carry them.
 * **Via4.** A 64x64 bank draws 4.5 mA at the sizing load (run 7fd1c18) and
   has 276 Via4 arrays on VDD, so Via4 is far from its limit.
 * **Followpins.** A 0.44 um rail carries 0.31 mA. It meets a via stack of

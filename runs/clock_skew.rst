@@ -230,6 +230,11 @@ and the routed stages read the extraction that sign-off runs.
      - 0.529
      - +0.359 / +0.044
 
+The rows of compact-a, compact-b, compact-c and full-c were read by ``make
+clock-report``, whose routed checkpoints take the layout tool's own
+extraction, and those of release-2.0b with sign-off's. On release 2.0's final
+layout the two read 0.542 and 0.529 ns.
+
 On the compact outline the balance after global routing overshot. One
 ``sg13g2_buf_2`` put in front of ``clkbuf_9_5__f_clk`` at the end of a
 500 um trunk net into the south tier took 0.515 ns on the extracted wires,

@@ -342,3 +342,41 @@ whole chip.
 
 The kit's script still leaves 15, 4 and 9 windows under the minimum on
 Metal2 to Metal4 (``M2Fil.h``, ``M3Fil.h``, ``M4Fil.h``).
+
+Compact outline
+---------------
+
+The same fills and timing sessions ran on the compact outline's final layout
+of run *compact-a*, whose final DEF equals that of run *release-3.0a* byte
+for byte, with ``make LEVEL=saluda_compact -o
+build/compact/layout/10_final.odb -o build/compact/gds/saluda.gds
+fill-timing fill-density`` at 4 threads (run *fill-3.0*). Without fill these
+sessions read +0.270 ns of setup at slow and +0.060 ns of hold at fast,
+where sign-off reads +0.355 and +0.060 ns.
+
+.. list-table:: Change of WNS with fill on the compact outline, layout tool (ns)
+   :header-rows: 1
+
+   * - Fill
+     - Setup, slow
+     - Hold, fast
+   * - Kit's script, floating
+     - -0.011
+     - -0.002
+   * - Kit's script, grounded
+     - -0.027
+     - -0.005
+   * - Rules fill, floating
+     - -0.038
+     - -0.007
+   * - Rules fill, grounded
+     - -0.117
+     - -0.017
+
+The worst setup endpoint with fill is ``g_slice[0].u_slice.cmp_mag[19]`` and
+the worst hold endpoint ``u_capture.sample[7]``. Fill costs the compact
+outline less than the full one (0.063 and 0.014 ns floating on release 2.0),
+and floating fill to the rules leaves +0.317 ns of setup and +0.053 ns of
+hold against sign-off's figures. The rules fill covers 1.7% (Metal1) to
+16.0% (Metal4) of the die on the signal layers, with no spacing or size
+fault.
