@@ -517,3 +517,33 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0 (router)
      - n/a
      - clock_skew.rst: 0.308 ns; hold missed
+   * - release-3.0a
+     - dc7a888 (clean clone)
+     - both levels: GDS, hand-off views, sign-off with the record (PASS, 29 checks each), own checks
+     - +0.355 compact / +0.359 full
+     - 0
+     - +0.060 / +0.056 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,007,112 / 1,026,350 (cells)
+     - compact.rst; README: 90.35 / 92.13 mW
+   * - release-3.0b
+     - 5e7ca1e, on release-3.0a's build
+     - release runs of both levels (PASS, 31 checks each)
+     - as release-3.0a
+     - 0
+     - as release-3.0a
+     - n/a
+     - n/a
+     - n/a
+     - README, Status
+   * - fill-3.0
+     - 94d99ff (compact-a's layout, equal to release-3.0a's)
+     - fill timing and density, compact outline
+     - -0.038 floating, -0.117 grounded (change)
+     - n/a
+     - -0.007, -0.017 (fast, change)
+     - n/a
+     - n/a
+     - n/a
+     - fill.rst, *Compact outline*
