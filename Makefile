@@ -222,7 +222,7 @@ FORCE:
 # Back end: clock tree, routing, GDS and hand-off views
 include flow/backend.mk
 
-# Releases 1.0 and 1.1, each rebuilt from its release commit in a folder of its own
+# Releases 1.0, 1.1, 2.0 and 3.0, each rebuilt from its release commit in a folder of its own
 include flow/releases.mk
 
 # Metal fill on a copy of the final layout, its timing and its density

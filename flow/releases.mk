@@ -1,4 +1,4 @@
-# Releases 1.0, 1.1 and 2.0
+# Releases 1.0, 1.1, 2.0 and 3.0
 # Each is rebuilt from its release commit, exported into a folder of its own under $(BUILD)/releases,
 # with that commit's make file, sign-off configuration and build folder. The sign-off command compares
 # the locked limits only in the project's own root, so in these folders its lock check has nothing to
@@ -11,12 +11,13 @@
 RELEASE_1_0_COMMIT = 7fd1c18
 RELEASE_1_1_COMMIT = d4a221b
 RELEASE_2_0_COMMIT = 018c80e
+RELEASE_3_0_COMMIT = a8ffc4a
 RELEASES_DIR = $(BUILD)/releases
 ECO1_STAGE_FILES = eco flow/eco1.tcl flow/eco1_route.tcl flow/eco1_merge.py flow/eco1_except.py flow/eco_patch.py \
 	flow/eco_splice.py flow/eco_restore.py flow/eco_picture.py signoff/saluda_eco1.toml signoff/saluda_eco1.limits.toml \
 	tests/faults/eco1_list_info.patch
 
-.PHONY: release-1.0 release-1.1 release-1.1-files release-2.0
+.PHONY: release-1.0 release-1.1 release-1.1-files release-2.0 release-3.0
 
 # The release commit's tree, exported with git archive: $(1) commit, $(2) folder
 define release_tree
@@ -65,3 +66,12 @@ release-2.0:
 	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/2.0/src signoff BUILD=build THREADS=$(THREADS) \
 		SIGNOFF="signoff run signoff/saluda.toml --release" \
 		2>&1 | tee $(abspath $(RELEASES_DIR))/2.0/release.log; exit $${PIPESTATUS[0]}
+
+# Release 3.0: its own make signoff, which builds both outlines side by side from one synthesis, with
+# the release bars for each level, which also compare each level's run with the record of that commit
+release-3.0: SHELL = /bin/bash
+release-3.0:
+	$(call release_tree,$(RELEASE_3_0_COMMIT),$(RELEASES_DIR)/3.0)
+	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/3.0/src signoff BUILD=build THREADS=$(THREADS) \
+		SIGNOFF_ARGS=--release \
+		2>&1 | tee $(abspath $(RELEASES_DIR))/3.0/release.log; exit $${PIPESTATUS[0]}
