@@ -1370,10 +1370,9 @@ farthest from its pin lies 2,315 um away for ``tap_data[54]`` (2,166 um on
 release 2.0), the ``sd_out`` registers 933 um from their pins at the median
 (622 um), ``mbist_fail`` 1,056 um (590 um) and ``mbist_done`` 1,735 um
 (1,374 um), because the placer draws the port registers towards their
-logic on both outlines. The budgets are met: the detailed route of run
-*compact-a* reads +0.254 ns of setup at slow over all endpoints, port
-paths included, and its timing ECO +0.355 ns. The sign-off timing check
-judges them on the final layout.
+logic on both outlines. The budgets were met all the same (run *compact-a*
+read +0.355 ns of setup at slow after its timing ECO). Release 3.1 places
+these registers by their pins (*Port registers*).
 
 Supply taps and grid
 ~~~~~~~~~~~~~~~~~~~~
@@ -1472,3 +1471,219 @@ lies at most 1,631 + 1,315 = 2,946 um away by Manhattan distance, against
 3,224 um on the full outline, so the tree is no deeper. The tree, the
 register gates and the SRAM gates hung 0.8 ns ahead at slow are built by the
 same clock-tree stage and rules as on the full outline (*Clock tree*).
+
+Port registers
+--------------
+
+Chip integration times the block from its hand-off views, and re-budgets
+the ports as the chip closes. The views' port timing should therefore rest
+on the port's own pin, buffer and register, not on wires inside the block
+that the integrator can neither see nor move. Every register that a signal
+port reaches, or that drives it, through combinational cells alone is placed
+next to that port's pin on both outlines. The reset synchronizers go next to
+their reset pins. No register is added or removed, and the cycle behaviour at
+the ports that the interface specification gives does not change.
+
+Left to the placer, these registers follow their logic. On release 3.0 the
+register of ``tap_data[54]`` lies 2,315 um from its pin on the compact
+outline (2,166 um on the full outline), the ``sd_out`` registers 933 um at
+the median (622 um), ``mbist_done`` 1,735 um (1,374 um) and ``mbist_fail``
+1,056 um (590 um), and ``u_tap_link`` sits in the north-east corner while its
+67 pins are on the west edge.
+
+Groups
+~~~~~~
+
+The registers are found by a query of the netlist, not by name: from each
+signal port the query walks through combinational cells to the first
+register, integrated clock gate or macro on every branch. The groups below
+are what it finds on the scan netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Ports
+     - Registers
+     - Area (um2)
+     - Pins, compact / full outline (um)
+   * - Samples
+     - ``smp_i``, ``smp_q``, ``smp_valid``
+     - 24 input registers, ``smp_strobe`` and the gate
+       ``u_capture.u_gate_sample`` of ``u_capture``
+     - 1,620
+     - north, x = 322.6 to 345.6 / 441.6 to 464.6
+   * - Tap link
+     - ``tap_data``, ``tap_valid``, ``tap_last``, ``tap_ready``
+     - 71 of ``u_tap_link``: 66 output registers, ``next_tap[3:0]`` and
+       ``list_done``, all of which ``tap_ready`` reaches
+     - 4,508
+     - west, y = 811.9 to 937.0 / 876.1 to 1,067.6
+   * - Pass-through stage 1
+     - ``sd_in``
+     - 136 of ``u_sd_pipe.west_stage``
+     - 8,636
+     - west, y = 848.0 to 981.5 / 966.0 to 1,113.8
+   * - Pass-through stage 2
+     - ``sd_out``
+     - 136 of ``u_sd_pipe.sd_out``
+     - 8,636
+     - east, y = 840.0 to 953.4 / 967.7 to 1,113.8
+   * - APB and interrupt
+     - ``apb_*``, ``irq``
+     - 81: 35 of ``u_apb_slave``, 44 request registers and the request gate
+       of ``u_cdc_handshake``, and ``u_irq_sync.q``
+     - 5,100
+     - south, x = 1,850.9 to 1,925.8 / 1,986.2 to 2,061.1
+   * - BIST status
+     - ``mbist_done``, ``mbist_fail``
+     - 2 of ``u_mbist_ctrl``
+     - 129
+     - south, x = 1,926.7 and 1,928.6 / 2,062.1 and 2,064.0
+   * - Reset synchronizers
+     - ``rst_n``, ``presetn``
+     - ``meta`` and ``released`` of ``u_core_reset`` and of ``u_apb_reset``
+     - 254
+     - north at x = 1,718.4 / 1,837.4, south at x = 1,930.6 / 2,065.9
+
+The test controls (``scan_en``, ``test_mode``, ``mbist_en``) and the scan
+ports are not placed this way. The test controls reach hundreds of registers
+across the die, and the chain ends follow the chain order. ``rst_n`` also
+reaches 978 reset pins through the test-mode bypass of ``u_core_reset``, so
+only its synchronizer is placed by the pin. ``apb_enable``, ``apb_addr[0]``
+and ``apb_addr[1]`` reach no register.
+
+Placement
+~~~~~~~~~
+
+The placement stage puts each of these 456 registers on a free place in the
+rows before global placement, where its farthest pin is nearest. Registers
+that serve several pins (the tap link's, which ``tap_ready`` reaches as well)
+go first. Each register takes 1.25 times its width of row, which leaves room
+beside it for the port buffer, repeaters and hold cells that come later. The
+registers are fixed during global placement, so that the placer builds the
+rest of the logic around them, and are then released to legalization. The
+registers that land in the APB region join its group, because the region is
+a fence to legalization and would push any other cell out of it.
+
+The scan flops are 63.5 um2 (16.8 um wide), so each register takes 21.1 um
+of row. Packed against its edge over the span of its pins, each group needs
+the depth below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Row length (um)
+     - Rows over the pins, compact / full
+     - Depth, compact / full (um)
+   * - West (stage 1 and tap link, 207 registers)
+     - 4,370
+     - 45 / 63
+     - 97 / 69
+   * - East (stage 2, 136 registers)
+     - 2,870
+     - 30 / 39
+     - 96 / 74
+   * - South (APB, BIST status, APB reset, 86 registers), across the APB
+       region's 139 / 258 um
+     - 1,815
+     - 13 / 7
+     - 49 / 26
+   * - North (samples, 26 registers)
+     - 550
+     - 5 over 110 um
+     - 19
+
+Every group fits well inside the 150 um target. The west edge is the
+tightest. On the compact outline 203 pins share the 198 um lane band (170 um
+of pins on Metal3 at two tracks), and 207 registers stand in the first 97 um
+of the band's rows, where the lane array had cells before. The wires that
+leave the group eastwards are the 136 bits of the pass-through, the tap
+link's 64 data inputs, its selects and enable and the header word from
+``u_tracking``, about 280 nets against the band's 909 east-west tracks on
+Metal3 and Metal5. On release 3.0 the same nets entered at the same pins and
+ran to registers in the middle of the die, so the count across the band does
+not rise. Only the cell density at the west end does.
+
+Longer paths
+~~~~~~~~~~~~
+
+Moving the registers lengthens the paths between them and their logic. The
+table gives the longest register-to-register distance (Manhattan, between
+cell centres) of each group before and after, with the other registers where
+release 3.0 placed them, and a delay of 0.7 ns a millimetre of buffered wire
+at slow (*Ports*). Every path has 7.13 ns less the clock-to-output, setup
+time and 5% derates, about 6.2 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Release 3.0, compact / full (um)
+     - Port registers placed (um)
+     - Wire at slow (ns)
+   * - ``west_stage`` to ``sd_out`` (whole bus)
+     - 355 / 315
+     - 2,014 / 2,224
+     - 1.4 / 1.6
+   * - Tap list entry (``u_pursuit_ctrl.u_list``) or ``hdr_word`` to
+       ``tap_data``
+     - 2,067 / 2,335
+     - 2,402 / 2,463
+     - 1.7 / 1.7
+   * - ``list_done`` to ``u_config_regs``
+     - 1,860 / 2,095
+     - 2,678 / 2,969
+     - 1.9 / 2.1
+   * - ``u_capture.smp_strobe`` to ``u_tracking``
+     - 1,909 / 2,228
+     - 2,391 / 2,708
+     - 1.7 / 1.9
+   * - ``u_core_reset.released`` to the farthest reset pin (recovery)
+     - 2,302 / 2,449
+     - 2,427 / 2,617
+     - 1.7 / 1.8
+   * - BIST state to ``mbist_done``
+     - 1,531 / 1,134
+     - 1,838 / 1,487
+     - 1.3 / 1.0
+   * - ``cmd_wdata`` to ``hold_wdata`` (crossing, bounded at 7.348 ns)
+     - 200 / 209
+     - 337 / 450
+     - 0.2 / 0.3
+
+The tap link's output multiplexer has 16 inputs a bit from the tap list and
+its select from ``next_tap``, which is now on the west edge. Its path runs
+from ``next_tap`` to the multiplexer near the list and back to ``tap_data``,
+so it carries the wire twice, about 3 ns at most on either outline. The list
+is stable while the list is sent, so only the select and the last stage
+switch in that cycle.
+
+Hold, clocks and scan
+~~~~~~~~~~~~~~~~~~~~~
+
+The input budgets count from the mean clock arrival with a minimum external
+delay of zero. A register next to its input pin gets its data about 0.1 ns
+after the mean arrival at fast (the drive, the port buffer and less than
+150 um of wire), where release 3.0's long wires added 0.5 ns or more. Any
+such register whose clock arrives after the mean by more than that, less
+its hold time, needs a hold cell. At most the 136 ``sd_in``, 25 sample and
+44 APB input registers can need one, about 200 cells a level, against 524 on
+the compact outline's release 3.0 and the target of fewer than 1,421.
+
+The groups lie at the die's edges, and the west group is the farthest from
+the clock pin (2,000 um on the compact outline). The tree builder clusters
+them like any other registers (8 sinks, 100 um) and balances the insertion.
+Sign-off holds the registers on port paths within 0.5 ns of the mean arrival
+at slow (with macros), where release 3.0 read 0.103 ns on the compact outline
+and 0.217 ns on the full one.
+
+The chains are stitched by location after global placement, so each group
+joins the chains that pass by it and the chain ends stay at the scan pins.
+Shift runs at 40 ns, and its hold paths are repaired with the rest.
+
+No register needs to stand as an exception. ``tap_ready`` reaches all 71
+registers of the tap link in the same cycle, as the interface specification
+gives it, and
+all 71 are in the west group.
