@@ -65,6 +65,56 @@ dict for {name inst} $apb_cells {
 puts [format "apb region %.0f to %.0f um wide, %.0f um tall, %d cells" $apb_left $core_urx $apb_region_height \
     [dict size $apb_cells]]
 
+# Place the port registers by their pins
+# Every register that a held port reaches, or that drives it, through combinational cells goes to the
+# free place nearest to its pins, and so do the reset synchronizers' registers. Left to the placer,
+# they follow their logic, up to 2,300 um inside the block.
+source [file join [file dirname [info script]] port_place.tcl]
+set masters [port_register_masters]
+set targets {}
+foreach bterm [$block getBTerms] {
+    set port [$bterm getName]
+    set held 0
+    foreach pattern $port_register_ports {
+        if {[string match $pattern $port]} { set held 1 }
+    }
+    if {!$held} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        set registers [port_fanout_registers $bterm $masters]
+    } else {
+        set registers [port_fanin_registers $bterm $masters]
+    }
+    foreach register $registers {
+        set inst [lindex $register 0]
+        if {[[$inst getMaster] isBlock]} continue
+        dict lappend targets [$inst getName] [port_pin_centre $bterm]
+    }
+}
+foreach {port pattern} $port_reset_syncs {
+    set pin [port_pin_centre [$block findBTerm $port]]
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [$inst getName]] && [port_is_register $inst $masters]} {
+            dict lappend targets [$inst getName] $pin
+        }
+    }
+}
+set port_placed [place_port_registers $targets $port_register_spacing $port_register_reach]
+
+# Keep the port registers inside the APB region in its group
+# The region is a fence to legalization, which would move any other cell out of it.
+set apb_box [lindex [$apb_region getBoundaries] 0]
+foreach item $port_placed {
+    set inst [lindex $item 0]
+    set box [$inst getBBox]
+    if {[$inst getGroup] eq "NULL" && [$box xMin] >= [$apb_box xMin] && [$box yMin] >= [$apb_box yMin]
+        && [$box xMax] <= [$apb_box xMax] && [$box yMax] <= [$apb_box yMax]} {
+        $apb_group addInst $inst
+    }
+}
+set distances [lsort -real [lmap item $port_placed { lindex $item 1 }]]
+puts [format "port registers: %d placed by their pins, %.1f um from the farthest pin at the median, %.1f um at most" \
+    [llength $port_placed] [lindex $distances [expr {[llength $distances] / 2}]] [lindex $distances end]]
+
 # Place the cells
 # The layer adjustments come only at global routing, since the placer would read them as congestion
 # and swell the cells. Where the settings ask for it, the placer also spreads the cells of congested
@@ -74,6 +124,11 @@ if {$place_routability} {
     lappend place_options -routability_driven
 }
 global_placement {*}$place_options
+
+# Free the port registers for legalization
+foreach item $port_placed {
+    [lindex $item 0] setPlacementStatus PLACED
+}
 
 # Report
 estimate_parasitics -placement

@@ -123,6 +123,15 @@ set tap_pad_clearance 10.0
 # Placement
 set place_density 0.60
 set place_routability 0
+
+# Port registers
+# The registers behind these ports, and the reset synchronizers beside their reset pins, are placed
+# before global placement. Each takes 1.25 times its width of row, which leaves room beside it for
+# the port buffer, repeaters and hold cells. The target is 150 um from every pin that it serves.
+set port_register_ports {smp_* tap_* sd_in* sd_out* apb_* irq mbist_done mbist_fail}
+set port_reset_syncs {rst_n u_core_reset.* presetn u_apb_reset.*}
+set port_register_spacing 1.25
+set port_register_reach 150.0
 set max_displacement 500
 
 # Port buffers and fanout trees
