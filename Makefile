@@ -99,7 +99,7 @@ $(LAYOUT_DIR)/3_pdn.odb: $(STAMP_DIR)/pdn.hash
 place: $(LAYOUT_DIR)/5_scan_stitch.odb
 $(LAYOUT_DIR)/5_scan_stitch.v: $(LAYOUT_DIR)/5_scan_stitch.odb ;
 
-$(STAMP_DIR)/place.hash: flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/3_pdn.odb FORCE
+$(STAMP_DIR)/place.hash: flow/place.tcl flow/port_place.tcl flow/port_query.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(LAYOUT_DIR)/3_pdn.odb FORCE
 	$(hash_stamp)
 $(LAYOUT_DIR)/4_place.odb: $(STAMP_DIR)/place.hash
 	$(call layout_stage,place)
