@@ -137,7 +137,8 @@ $(LAYOUT_DIR)/placed.png: flow/picture.tcl $(LAYOUT_DIR)/6_detail_place.odb
 	@echo "picture: $@"
 
 # Checks run by CI
-ci-flow: place ci-checks ci-checks-fails check-floorplan check-floorplan-fails pin-check-placed pin-check-fails equiv
+ci-flow: place ci-checks ci-checks-fails check-floorplan check-floorplan-fails pin-check-placed pin-check-fails \
+	port-regs-placed port-regs-fails equiv
 
 MODES = func shift mbist
 
@@ -228,6 +229,9 @@ include flow/releases.mk
 # Metal fill on a copy of the final layout, its timing and its density
 include flow/fill.mk
 
+# Distance from each signal pin to its registers, with the port's slack
+include flow/port_regs.mk
+
 # Power by group, unit and clock part, and the registers clocked without loading
 include power/breakdown.mk
 
@@ -311,7 +315,8 @@ signoff-level: layout handoff
 
 SOURCE_CHECKS = $(if $(filter saluda,$(LEVEL)),lanes xprop)
 
-own-checks-layout: pin-check scan-check gate-bist workload-power clock-report $(SOURCE_CHECKS) cell-report floorplan-picture
+own-checks-layout: pin-check port-regs scan-check gate-bist workload-power clock-report $(SOURCE_CHECKS) cell-report \
+	floorplan-picture
 
 own-checks-signoff: grid-report grid-report-fails handoff-check handoff-check-fails
 
