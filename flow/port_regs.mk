@@ -61,3 +61,11 @@ port-regs-fails: $(LAYOUT_DIR)/5_scan_stitch.odb
 	elif tail -n 1 $$summary | grep -qxF "PORT REGISTERS FAIL" && grep -F "register $$moved at" $$summary; then \
 		echo "port-regs failed the placement with $$moved moved to the core's centre, as it must"; \
 	else tail -n 5 $(PORT_REGS_BROKEN)/check.log; echo "port-regs stopped without the expected verdict"; exit 1; fi
+
+# Slack and hand-off Liberty timing of each interface, for the records
+# It reads the last final-layout measure of the level.
+.PHONY: interface-table
+
+interface-table:
+	@$(PORT_REGS_PYTHON) flow/interface_table.py --measure $(PORT_REGS_DIR) --handoff $(HANDOFF_DIR) --top $(TOP) \
+		--out $(PORT_REGS_DIR)/interface_table.rst
