@@ -84,6 +84,11 @@ patch = "tests/faults/best_gate_valid_stuck.patch"
 command = "tests/gate_watch/run.sh overrun fullscale"
 says = "u_gate_best pulsed with no valid candidate"
 
+[[fault]]
+patch = "tests/faults/lane_group_final_pass.patch"
+command = "tests/gate_watch/run.sh nominal"
+says = "g_group[4].u_gate_lane pulsed in the final pass"
+
 # The SRAM watch reaches inside the design, so it runs in a bench of its own.
 [[extra_bench]]
 top = "saluda_tb"
