@@ -8,12 +8,13 @@
 # Release 1.1 is release 1.0's layout with functional ECO 1: the stage (flow/eco1.tcl and the scripts
 # that it calls), the patches in eco/ and its configuration signoff/saluda_eco1.toml stay in this
 # repository, and the target first checks that they equal the release commit's, which is what it runs.
+# The folder's README is left out of the comparison, since it describes the later trees too.
 RELEASE_1_0_COMMIT = 7fd1c18
 RELEASE_1_1_COMMIT = d4a221b
 RELEASE_2_0_COMMIT = 018c80e
 RELEASE_3_0_COMMIT = a8ffc4a
 RELEASES_DIR = $(BUILD)/releases
-ECO1_STAGE_FILES = eco flow/eco1.tcl flow/eco1_route.tcl flow/eco1_merge.py flow/eco1_except.py flow/eco_patch.py \
+ECO1_STAGE_FILES = eco/design_eco1.json eco/model.patch eco/rtl.patch eco/tb.patch flow/eco1.tcl flow/eco1_route.tcl flow/eco1_merge.py flow/eco1_except.py flow/eco_patch.py \
 	flow/eco_splice.py flow/eco_restore.py flow/eco_picture.py signoff/saluda_eco1.toml signoff/saluda_eco1.limits.toml \
 	tests/faults/eco1_list_info.patch
 
