@@ -617,3 +617,245 @@ timing through the ECO, not from sign-off on extracted final wires or from
 the hand-off Liberty models. The split of the crossing nets between the
 three openings that the plan gives (35, 93 and 39, with 307 free to choose)
 was not reproduced. DRC and LVS were not run.
+
+Release 3.1: port registers
+---------------------------
+
+Release 3.1 places every register behind a signal port next to its pin on
+both outlines, by a query in the placement stage before global placement.
+It was reviewed against the requirements and the plan by someone who had no
+part in it. The review read the plan's *Port registers*, *Ports*, *Clock
+tree* and *Compact outline*, the interface specification, the constraints,
+the flow's settings, the placement, port query, scan, detailed placement and
+clock-tree scripts and the sign-off limits of both levels, as committed up to
+b947a38. It then measured a trial build of both outlines with the change,
+from placement through the timing ECO to the final layout, and compared it
+with the same stages of release 3.0's layouts and sign-off as rebuilt from
+commit a8ffc4a. The
+port query of the flow was run on the trial's databases, timing and clock
+arrivals were read with the flow's own constraints on the placement
+estimates, the global routes and the extracted detailed routes, and the trial
+global route after placement was run again on release 3.0's compact
+placement for comparison. Cell places, densities, hold cells and scan chains
+were read from the DEF files with short scripts. Each row is a finding, and
+the rows marked *no fault* record what was checked and found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - P-1
+     - The compact outline's register clock skew at slow rises to 0.42 ns
+       after the tree, 0.57 ns after the global route and 0.61 ns on the
+       final layout's extracted wires, against 0.21, 0.37 and 0.37 ns on
+       release 3.0 and the 0.40 ns target. The latest registers are all 64
+       ``hdr_word`` and the 17 ``win_offset`` registers behind
+       ``u_tracking.u_gate_update``. The placer pulled ``hdr_word`` west
+       after the tap link (median x 270 um, against 1,884 um), so that one
+       gated subtree now spans x = 8 to 1,836 um. Other gated groups spread
+       as well, by the half-perimeter of their registers (``u_gate_frame``
+       2,465 um against 1,070 um, ``u_gate_pick`` 1,693 against 682 um).
+       Scan hold cells after the global route rise from 40 to 164.
+     - High
+     - Report each register gate's span after placement and keep the
+       registers of a gate together, with ``hdr_word`` placed by
+       ``u_tracking`` (its path to ``tap_data`` has +2.35 ns at the global
+       route). Hold the spread at the clock-tree stage under 0.24 ns,
+       because it grew by 0.16 to 0.19 ns from the tree to the routed block
+       on both releases.
+     - The clock report after the tree and after the global route, and the
+       sign-off ``clock_skew_ns`` of the compact outline
+     - Open
+   * - P-2
+     - The BIST controller follows its two status registers to the
+       south-east corner. ``u_mbist_ctrl`` moves from the lane band (median
+       cell at 1,059, 943 um on release 3.0) into the hub and the southern
+       slice channel (1,462, 355 um), the most congested part of the
+       compact outline. Its compare path ``expected[2]`` to ``mismatch[2]``
+       reads -1.36 ns at slow after the global route and -0.70 ns on the
+       extracted detailed route, against +0.72 and +0.98 ns on release 3.0,
+       and only the sizing ECO brings it back (+0.72 ns on the final
+       layout). On the full outline the controller moves the same way, and
+       its compare path is the worst of the final layout at +0.32 ns, against
+       the +0.30 ns target in ``func`` and ``mbist``. Release 3.0's worst
+       path on that level read +0.36 ns at sign-off.
+     - Medium
+     - Keep ``u_mbist_ctrl`` where release 3.0 placed it, with a region in
+       the lane band's centre for all its cells but ``mbist_done`` and
+       ``mbist_fail``, and let only those two go to their pins. The
+       state-to-status path then spans about 1,800 um, which *Longer
+       paths* already allows (1.3 ns).
+     - Setup at slow after the global route and on the final layout, in
+       ``func`` and ``mbist`` (sign-off ``timing``)
+     - Open
+   * - P-3
+     - *Longer paths* assumes that the other registers stay where release
+       3.0 placed them. They do not. The tap list (998 flops) moves from
+       the north-east to the north-west corner (median x 212 um against
+       1,818 um on the compact outline, 296 against 1,884 um on the full
+       one), and with it the word multiplexer. ``tap_ready`` now runs from
+       its pin to the multiplexer's select, up to 400 um east, and back to
+       ``tap_data``, so the register at the pin saves no wire. Its setup is
+       +0.25 ns after the global route and +0.35 ns on the final layout,
+       the compact level's worst path (release 3.0: +0.57 ns and +0.49 ns at
+       sign-off). The trial route after placement overflows 13,353 tracks
+       against 11,105, with 1,230 tracks in the west corridor against 651.
+     - Medium
+     - Give the table from a placed trial, not from release 3.0's places,
+       with ``tap_ready``'s path through the select and multiplexer. Keep
+       the tap list by the hub with a region, or place the multiplexer
+       with the link and accept the list's wires west.
+     - Sign-off ``timing`` port budgets of ``tap_*``, and the slack of
+       each port in the port-register measure
+     - Open
+   * - P-4
+     - Hold on the short port paths is repaired by turning port buffers into
+       delay cells, which the hold-cell count (cells named ``hold``) does
+       not see, and outputs need it as well. After the global route the
+       full outline has 305 port buffers as delay cells (158 inputs and 147
+       outputs) and the compact one 163, against 3 and 26 on release 3.0.
+       After that stage's repair 28 compact outputs still miss hold at fast,
+       the worst ``tap_data[60]`` by 0.092 ns with its register clocked
+       0.32 ns before the reference register. The plan budgets only 205
+       input registers. The final layouts meet hold at every port, with 743
+       named hold cells and 163 delay-cell port buffers on the compact
+       outline and 786 and 310 on the full one, against 524 and 26, and
+       1,421 and 3, on release 3.0. Both stay under 1,421 counted either
+       way.
+     - Low
+     - Count port buffers that repair turns into delay cells with the hold
+       cells and in the 1,421 comparison, and budget the 239 output
+       registers of the held ports too, with room for their cells at the
+       edges (P-5).
+     - The cell report on the final layout and hold at fast in sign-off
+       ``timing``
+     - Open
+   * - P-5
+     - The slot of 1.25 times a register's width (21.12 um) leaves 4.32 um,
+       which holds one ``sg13g2_dlygate4sd3_1`` and not a port buffer,
+       repeaters and hold cells as well. The room is also not kept, because
+       the registers are fixed at their own width during global placement,
+       which fills the gaps. The band's west strip (x = 8 to 110 um) holds
+       cells over 89.1% of its area after detailed placement, 92.4% after
+       the tree and 95.8% on the final layout (133 delay cells), against
+       70.9% on release 3.0's final layout and the compact budget of 63%
+       plus about 6 points. The east strip is at 85.0%. The routes still
+       closed with no violation on both outlines.
+     - Low
+     - Keep the room through global placement (cell padding or a partial
+       blockage over each group), or state the measured edge density and
+       budget the ECO's cells from it.
+     - The density of the edge strips after detailed placement and after
+       the tree (new, with the tier density report)
+     - Open
+   * - P-6
+     - The reset synchronizers are found by instance name
+       (``u_core_reset.*``, ``u_apb_reset.*`` in the settings), not by a
+       query as the plan states. If an instance is renamed, the placement
+       finds nothing, reports no error and still prints a count, and the
+       measure only reports the reset ports.
+     - Low
+     - Find each synchronizer from its reset port, or stop with an error
+       unless exactly two registers are found for each reset.
+     - The placement log's count of 456 registers, checked in CI
+     - Open
+   * - P-7
+     - Figures in the plan. The south group has 85 registers (81 APB and
+       interrupt, 2 BIST status, 2 APB reset), not 86. The port skew of
+       release 3.0 is quoted as 0.103 ns (compact, ``func``) against
+       0.217 ns (full, in ``shift``, and 0.207 ns in ``func``). The
+       sign-off limit applies at every corner, is 0.6 ns for ``pclk`` and
+       1.2 ns in
+       ``shift``, and its port registers include the scan chain ends. At
+       slow ``sg13g2_sdfrbpq_1`` takes 0.37 to 0.54 ns of setup and 0.33 to
+       0.84 ns from clock to output on these paths, which leaves 5.8 to
+       6.4 ns before the derates, not 6.2 ns.
+     - Low
+     - Correct the figures.
+     - None needed
+     - Open
+   * - P-8
+     - West edge tracks. After the tree the global route overflows 373
+       tracks in the compact lane band (release 3.0: 1,490) and 69 tracks
+       in its western 160 um (210). The trial route after placement
+       overflows 16 tracks in the western 100 um of the band (25). The
+       detailed route closed with no violation on both outlines.
+     - No fault
+     - None
+     - The global route after the tree and the detailed route
+     - Checked on the trial
+   * - P-9
+     - The query finds 452 registers for the held ports and the placement
+       adds the 4 synchronizer registers, 456 in all, with the groups,
+       masters and areas of the plan. ``apb_enable``, ``apb_addr[0]`` and
+       ``apb_addr[1]`` reach no register. On the final layouts the farthest
+       register lies 119.4 um from its pin on the compact outline and
+       115.4 um on the full one.
+     - No fault
+     - None
+     - The port-register measure at placement and on the final layout
+     - Checked on the trial's final layouts
+   * - P-10
+     - Clock insertion at the boundary groups. After the global route every
+       group lies within -0.11 to +0.13 ns of the mean arrival at slow on
+       the compact outline and within -0.14 to +0.05 ns on the full one,
+       and the scan chain ends within 0.26 ns, against the 0.5 ns limit. On
+       the compact final layout the groups lie within -0.09 to +0.10 ns and
+       the chain ends within 0.22 ns. The ``pclk`` registers lie within
+       0.04 ns.
+     - No fault
+     - None
+     - Sign-off ``timing`` port skew
+     - Checked on the trial's final layouts
+   * - P-11
+     - Scan. The 15 ``clk`` chains hold 596 to 598 flops and the ``pclk``
+       chain 89. The west group falls in chain 0 (x = 8 to 92 um) and the
+       east group in chain 14, and every chain ends at the south-east
+       pins. The chains take 420 mm of wire against 399 mm on release 3.0.
+       ``mbist_fail`` ends chain 14 and ``apb_ready`` starts chain 15, both
+       by the scan pins.
+     - No fault
+     - None
+     - The scan shift simulation and sign-off ``timing`` in ``shift``
+     - Checked on the trial
+   * - P-12
+     - The other paths of *Longer paths* after the global route on the
+       compact outline: the pass-through +4.5 ns, ``list_done`` to
+       ``u_config_regs`` +1.6 ns, ``smp_strobe`` to ``u_tracking``
+       +1.2 ns, the core reset's release (recovery) +3.1 ns and the BIST
+       state to ``mbist_done`` +2.8 ns at slow.
+     - No fault
+     - None
+     - Sign-off ``timing``
+     - Checked to the global route
+   * - P-13
+     - Group sizes and depths: areas of 1,620, 4,508, 8,636, 5,100, 129
+       and 254 um2, a slot of 21.12 um, row lengths of 4,370, 2,870 and
+       550 um, 45 and 63 rows over the west pins, 30 and 39 over the east
+       ones, and depths of 97 and 69 um (west) and 96 and 74 um (east).
+       The budgets left inside the ports are the period less the external
+       delay and 0.22 ns.
+     - No fault
+     - None
+     - None needed
+     - Checked
+
+Some of the change was not checked. Sign-off and the hand-off views were
+not run on the trial, so its final figures come from the flow's constraints
+on the final layout's extracted wires, not from the sign-off command. The
+``mbist`` and ``shift`` modes were read only from the flow's reports, since
+the review timed ``func``. The port-register measure and the interface table
+were not run as make targets. The review used the flow's query and
+constraints in its own sessions instead. Power, IR drop, DRC, LVS, the bench
+and equivalence were not run on the trial. The slice 1 compare paths, which
+also fail on the compact trial's detailed route (-0.69 ns against +0.51 ns
+on release 3.0), run through the gap between the slices and were not traced
+to the change. Changes in the work tree after commit b947a38 (a second
+global placement after the move, a second repair round after the global
+route) were not reviewed.
