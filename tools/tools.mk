@@ -32,3 +32,8 @@ PNR_WIRE_HOOK = tools/wire_rules.tcl
 # Hold repair options of the layout tool
 # The back-end stages source this hook, where it is set, and pass its options to every hold repair.
 PNR_REPAIR_HOOK = tools/repair_rules.tcl
+
+# Clock tree retuning of the layout tool
+# The global-route stage sources this hook, where it is set, and evens out the clock tree on the
+# global routes.
+PNR_CLOCK_HOOK = tools/clock_rules.tcl
