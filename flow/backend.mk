@@ -1,8 +1,9 @@
 # Back end of the layout
 
-BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl flow/timing_setup.tcl $(PNR_WIRE_HOOK) $(PNR_REPAIR_HOOK)
+BACKEND_COMMON = $(FLOW_COMMON) flow/backend.tcl flow/timing_setup.tcl $(PNR_WIRE_HOOK) $(PNR_REPAIR_HOOK) $(PNR_CLOCK_HOOK)
 export FLOW_WIRE_HOOK = $(PNR_WIRE_HOOK)
 export FLOW_REPAIR_HOOK = $(PNR_REPAIR_HOOK)
+export FLOW_CLOCK_HOOK = $(PNR_CLOCK_HOOK)
 GDS_DIR = $(LEVEL_DIR)/gds
 HANDOFF_DIR = $(LEVEL_DIR)/handoff
 FINAL = $(LAYOUT_DIR)/10_final.odb

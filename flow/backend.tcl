@@ -178,6 +178,14 @@ set hold_repair_options {}
 if {[info exists ::env(FLOW_REPAIR_HOOK)] && $::env(FLOW_REPAIR_HOOK) ne ""} {
     source $::env(FLOW_REPAIR_HOOK)
 }
+
+# Even out the clock tree
+# The layout tool's hook, named by FLOW_CLOCK_HOOK, defines even_clock_tree. Without it the tree
+# stays as built.
+if {[info exists ::env(FLOW_CLOCK_HOOK)] && $::env(FLOW_CLOCK_HOOK) ne ""} {
+    source $::env(FLOW_CLOCK_HOOK)
+}
+
 proc repair_hold {margin} {
     global hold_repair_options
     repair_timing -hold -hold_margin $margin {*}$hold_repair_options

@@ -35,9 +35,29 @@ global_connect
 estimate_parasitics -global_routing
 report_corners $stage_dir/8_groute_before_repair.rpt
 
+# Even out the clock tree on the routes
+# The routes of the tree go round the SRAM rows where its estimates went straight, and spread the
+# register clocks by 0.57 ns at slow on the compact outline, against 0.36 ns at the clock-tree stage.
+# The layout tool's hook evens them out ahead of the timing repair, which then works on the final
+# clock arrivals.
+if {[info procs even_clock_tree] ne ""} {
+    puts "groute: evening out the clock tree"
+    global_route -start_incremental
+    even_clock_tree $clock_even_skew
+    detailed_placement -max_displacement $max_displacement
+    global_route -end_incremental -congestion_report_file $stage_dir/8_groute_congestion.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    report_corners $stage_dir/8_groute_evened.rpt
+}
+
 # Repair what the routes broke
-if {[worst_slack -max] < $repair_setup_margin || [worst_slack -min] < 0} {
-    puts "groute: repairing timing"
+# Legalizing the repair's cells and routing them again can undo much of it, so a second round repairs
+# on the new routes where the first fell short.
+set round 0
+while {$round < $groute_repair_rounds && ([worst_slack -max] < $repair_setup_margin || [worst_slack -min] < 0)} {
+    incr round
+    puts "groute: repairing timing, round $round"
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $repair_setup_margin

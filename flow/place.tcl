@@ -92,11 +92,14 @@ foreach bterm [$block getBTerms] {
 }
 foreach {port pattern} $port_reset_syncs {
     set pin [port_pin_centre [$block findBTerm $port]]
+    set found 0
     foreach inst [$block getInsts] {
         if {[string match $pattern [$inst getName]] && [port_is_register $inst $masters]} {
             dict lappend targets [$inst getName] $pin
+            incr found
         }
     }
+    if {$found != 2} { error "expected the 2 registers of the synchronizer $pattern of $port, found $found" }
 }
 set port_placed [place_port_registers $targets $port_register_spacing $port_register_reach]
 

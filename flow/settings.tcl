@@ -175,6 +175,15 @@ set clock_balance_rounds 4
 # routed ECO, which only sizes, could take no further than +0.19 ns.
 set repair_setup_margin 0.3
 
+# After the global route's repair, its cells are legalized and routed again. On the compact outline
+# with the port registers by their pins, that took the repair's +0.36 ns to -1.23 ns at slow, so a
+# second round repairs on the new routes where the first fell short.
+set groute_repair_rounds 2
+
+# The clock tree is evened out on the global routes to 0.30 ns of register skew at slow, which leaves
+# 0.10 ns of the compact outline's 0.40 ns for the detailed routes and the timing ECO.
+set clock_even_skew 0.30
+
 # Timing ECO
 # The routed block's hold is repaired to a margin on the extracted wires. The margin shrinks by
 # about a quarter when the touched nets are routed again.
