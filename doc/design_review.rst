@@ -671,7 +671,10 @@ the rows marked *no fault* record what was checked and found sound.
        on both releases.
      - The clock report after the tree and after the global route, and the
        sign-off ``clock_skew_ns`` of the compact outline
-     - Open
+     - Fixed otherwise: the global route's repair runs a second round on
+       the new routes (+0.583 ns at slow on the compact outline, run
+       ports-groute-e). The controller keeps the place the placer gives
+       it
    * - P-2
      - The BIST controller follows its two status registers to the
        south-east corner. ``u_mbist_ctrl`` moves from the lane band (median
@@ -693,7 +696,10 @@ the rows marked *no fault* record what was checked and found sound.
        paths* already allows (1.3 ns).
      - Setup at slow after the global route and on the final layout, in
        ``func`` and ``mbist`` (sign-off ``timing``)
-     - Open
+     - Open. The clock-tree retuning on the global routes kept no round
+       for ``clk`` on the compact outline (0.571 ns, run ports-groute-e),
+       and the incremental placement that keeps the gate groups together
+       read 1.18 ns (run ports-place-c)
    * - P-3
      - *Longer paths* assumes that the other registers stay where release
        3.0 placed them. They do not. The tap list (998 flops) moves from
@@ -713,7 +719,8 @@ the rows marked *no fault* record what was checked and found sound.
        with the link and accept the list's wires west.
      - Sign-off ``timing`` port budgets of ``tap_*``, and the slack of
        each port in the port-register measure
-     - Open
+     - Plan corrected (*Longer paths*). The list stays where the placer
+       puts it
    * - P-4
      - Hold on the short port paths is repaired by turning port buffers into
        delay cells, which the hold-cell count (cells named ``hold``) does
@@ -735,7 +742,8 @@ the rows marked *no fault* record what was checked and found sound.
        edges (P-5).
      - The cell report on the final layout and hold at fast in sign-off
        ``timing``
-     - Open
+     - Fixed in the records: the README counts the buffers sized to
+       delay cells beside the hold cells
    * - P-5
      - The slot of 1.25 times a register's width (21.12 um) leaves 4.32 um,
        which holds one ``sg13g2_dlygate4sd3_1`` and not a port buffer,
@@ -753,7 +761,8 @@ the rows marked *no fault* record what was checked and found sound.
        budget the ECO's cells from it.
      - The density of the edge strips after detailed placement and after
        the tree (new, with the tier density report)
-     - Open
+     - Plan states the measured density (*Hold, clocks and scan*); no
+       padding added
    * - P-6
      - The reset synchronizers are found by instance name
        (``u_core_reset.*``, ``u_apb_reset.*`` in the settings), not by a
@@ -764,7 +773,8 @@ the rows marked *no fault* record what was checked and found sound.
      - Find each synchronizer from its reset port, or stop with an error
        unless exactly two registers are found for each reset.
      - The placement log's count of 456 registers, checked in CI
-     - Open
+     - Fixed: the placement stops unless it finds exactly two registers
+       for each synchronizer
    * - P-7
      - Figures in the plan. The south group has 85 registers (81 APB and
        interrupt, 2 BIST status, 2 APB reset), not 86. The port skew of
@@ -779,7 +789,7 @@ the rows marked *no fault* record what was checked and found sound.
      - Low
      - Correct the figures.
      - None needed
-     - Open
+     - Fixed in the plan
    * - P-8
      - West edge tracks. After the tree the global route overflows 373
        tracks in the compact lane band (release 3.0: 1,490) and 69 tracks

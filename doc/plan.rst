@@ -1550,8 +1550,10 @@ The test controls (``scan_en``, ``test_mode``, ``mbist_en``) and the scan
 ports are not placed this way. The test controls reach hundreds of registers
 across the die, and the chain ends follow the chain order. ``rst_n`` also
 reaches 978 reset pins through the test-mode bypass of ``u_core_reset``, so
-only its synchronizer is placed by the pin. ``apb_enable``, ``apb_addr[0]``
-and ``apb_addr[1]`` reach no register.
+only its synchronizer is placed by the pin. The synchronizers' registers
+are found by their instance names, and the placement stops unless it finds
+exactly two for each reset. ``apb_enable``, ``apb_addr[0]`` and
+``apb_addr[1]`` reach no register.
 
 Placement
 ~~~~~~~~~
@@ -1565,6 +1567,18 @@ registers are fixed during global placement, so that the placer builds the
 rest of the logic around them, and are then released to legalization. The
 registers that land in the APB region join its group, because the region is
 a fence to legalization and would push any other cell out of it.
+
+Fixed before global placement, the registers also draw part of their logic
+after them. On both outlines the tap list of ``u_pursuit_ctrl`` and the
+link's multiplexer move to the north-west corner, ``u_mbist_ctrl`` moves into
+the hub and the ``hdr_word`` registers follow the tap link west. A first
+placement as release 3.0's, followed by an incremental one after the move,
+keeps the units in place, but its port paths came out 1.5 to 2.1 ns worse on
+the trial route, so it was not taken (``runs/port_registers.rst``). The
+global route answers the moved logic instead. Its repair runs a second round
+on the new routes, since legalizing and routing the first round's cells
+took the compact outline from +0.36 to -1.23 ns at slow, and the clock tree
+is evened out on the routes ahead of the repair.
 
 The scan flops are 63.5 um2 (16.8 um wide), so each register takes 21.1 um
 of row. Packed against its edge over the span of its pins, each group needs
@@ -1585,9 +1599,9 @@ the depth below.
      - 2,870
      - 30 / 39
      - 96 / 74
-   * - South (APB, BIST status, APB reset, 86 registers), across the APB
+   * - South (APB, BIST status, APB reset, 85 registers), across the APB
        region's 139 / 258 um
-     - 1,815
+     - 1,794
      - 13 / 7
      - 49 / 26
    * - North (samples, 26 registers)
@@ -1613,8 +1627,9 @@ Moving the registers lengthens the paths between them and their logic. The
 table gives the longest register-to-register distance (Manhattan, between
 cell centres) of each group before and after, with the other registers where
 release 3.0 placed them, and a delay of 0.7 ns a millimetre of buffered wire
-at slow (*Ports*). Every path has 7.13 ns less the clock-to-output, setup
-time and 5% derates, about 6.2 ns.
+at slow (*Ports*). Every path has 7.13 ns less the clock-to-output (0.33 to
+0.84 ns for ``sg13g2_sdfrbpq_1`` on these paths) and the setup time (0.37 to
+0.54 ns), 5.8 to 6.4 ns before the 5% derates.
 
 .. list-table::
    :header-rows: 1
@@ -1653,6 +1668,11 @@ time and 5% derates, about 6.2 ns.
      - 337 / 450
      - 0.2 / 0.3
 
+The table keeps the other registers where release 3.0 placed them, which
+the placement does not (*Placement*). With the tap list in the north-west
+corner, ``tap_ready``'s path runs from its pin to the multiplexer's select,
+up to 400 um east, and back to ``tap_data``.
+
 The tap link's output multiplexer has 16 inputs a bit from the tap list and
 its select from ``next_tap``, which is now on the west edge. Its path runs
 from ``next_tap`` to the multiplexer near the list and back to ``tap_data``,
@@ -1670,14 +1690,23 @@ after the mean arrival at fast (the drive, the port buffer and less than
 such register whose clock arrives after the mean by more than that, less
 its hold time, needs a hold cell. At most the 136 ``sd_in``, 25 sample and
 44 APB input registers can need one, about 200 cells a level, against 524 on
-the compact outline's release 3.0 and the target of fewer than 1,421.
+the compact outline's release 3.0 and the target of fewer than 1,421. The
+repair also sizes port buffers up into delay cells, on outputs as well, and
+the cell report counts those apart (buffers sized to delay cells). Both
+count against the 1,421.
+
+The registers take their share of row only while they are placed. Global
+placement fills the gaps beside them, so the west strip of the compact lane
+band ends near 90% full after detailed placement, against 70% on release
+3.0. Its detailed route closed with no violation in the trials.
 
 The groups lie at the die's edges, and the west group is the farthest from
 the clock pin (2,000 um on the compact outline). The tree builder clusters
 them like any other registers (8 sinks, 100 um) and balances the insertion.
-Sign-off holds the registers on port paths within 0.5 ns of the mean arrival
-at slow (with macros), where release 3.0 read 0.103 ns on the compact outline
-and 0.217 ns on the full one.
+Sign-off holds the registers on port paths, the scan chain ends among them,
+within 0.5 ns of the mean arrival of ``clk`` at every corner (with macros),
+0.6 ns for ``pclk`` and 1.2 ns in ``shift``. Release 3.0 read 0.103 ns on the
+compact outline and 0.207 ns on the full one in ``func`` at slow.
 
 The chains are stitched by location after global placement, so each group
 joins the chains that pass by it and the chain ends stay at the scan pins.

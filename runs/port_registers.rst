@@ -1,0 +1,132 @@
+Port registers by their pins
+============================
+
+Release 3.1 places the 456 registers behind the signal ports, and the reset
+synchronizers, next to their pins on both outlines (design plan, *Port
+registers*). These runs chose how, and judged each choice at placement and
+global route before the release run. The trials reused release 3.0's
+synthesis and floorplan, which the change does not touch.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - Farthest register from its pin, compact / full (um)
+     - Overflow, compact / full (tracks)
+     - Setup at slow, compact / full (ns)
+     - Register skew at slow, compact / full (ns)
+   * - *ports-place-a*
+     - Registers fixed before global placement, at the free place nearest
+       to the mean of their pins
+     - 260 / 269 (the APB region pushed out every register that was not in
+       its group)
+     - 15,110 / 7,724 (trial route after placement)
+     - -0.587 / +0.310 (trial route)
+     - n/a
+   * - *ports-place-b*
+     - As *ports-place-a*, at the place whose farthest pin is nearest,
+       registers of several pins first, and the registers in the APB region
+       added to its group (commit 8955140)
+     - 109 / 103
+     - 13,353 / 7,896 (trial route)
+     - +0.687 / +0.670 (trial route)
+     - n/a
+   * - *ports-b*
+     - *ports-place-b* through the tree, global route, detailed route and
+       timing ECO
+     - as *ports-place-b*
+     - 18,448 / 9,695 (global route after the tree)
+     - -1.229 / +0.237 (global route), -0.697 / +0.362 (detailed route),
+       +0.354 / +0.320 (timing ECO)
+     - 0.61 / n/a (final, design review P-2)
+   * - *ports-place-c*
+     - A first global placement as release 3.0's, then the registers moved
+       and fixed, and an incremental global placement
+     - 96 / 93 (before legalization)
+     - 14,596 / 8,774 (trial route), 11,088 on the full outline's global
+       route
+     - -1.379 / -0.846 (trial route), -0.043 / +0.253 (global route, two
+       repair rounds)
+     - 1.182 / 0.449 (global route)
+   * - *ports-groute-c*
+     - *ports-b*'s clock tree, global route with a second repair round
+     - as *ports-place-b*
+     - as *ports-b*
+     - +0.600 / +0.371 (global route)
+     - 0.568 / n/a
+   * - *ports-groute-d*
+     - As *ports-groute-c*, and the layout tool's clock-tree retuning after
+       the repair, judged by worst slack
+     - as *ports-place-b*
+     - as *ports-b*
+     - +0.326 / +0.371
+     - 0.569 / 0.563 (only the ``pclk`` round was kept)
+   * - *ports-groute-e*
+     - As *ports-groute-c*, with the retuning ahead of the repair, judged
+       by skew against 0.30 ns (commit ec83d23)
+     - as *ports-place-b*
+     - as *ports-b*
+     - +0.583 / +0.558
+     - 0.571 / 0.498
+
+The skew figures are the clock report's (``flow/clock_report.tcl``) on each
+run's global-route checkpoint, and the overflow is the global router's total.
+
+Placement
+---------
+
+In run *ports-place-a* the legalizer moved 45 APB and BIST registers out of
+the APB region, up to 269 um from their pins, because the region is a fence
+to every cell outside its group. The registers that land in the region now
+join its group. The tap link's registers, which ``tap_ready`` reaches as well
+as their own pins, came out up to 140 um from ``tap_ready``. They are now
+placed first and at the place whose farthest pin is nearest, which took the
+worst register on both outlines to 109 um after detailed placement.
+
+Fixed before global placement, the registers draw their logic after them.
+On both outlines the pursuit controller's tap list and the link's
+multiplexer move to the north-west corner, the BIST controller moves into the
+hub and the ``hdr_word`` registers of ``u_tracking`` follow the tap link west
+(design review P-1 to P-3). The full outline gains from it (7,896 tracks of
+overflow on the trial route against 9,857 for release 3.0's placement), the
+compact one loses (13,353 against 11,105). Run *ports-place-c* kept release
+3.0's arrangement instead, with a second, incremental placement after moving
+the registers. Its wires from the port registers back to their units cost
+1.5 to 2.1 ns on the trial route, and its compact global route read 1.18 ns
+of register skew, so it was not taken.
+
+Global route
+------------
+
+In run *ports-b* the global route's repair reached +0.364 ns at slow on the
+compact outline, and legalizing its 682 new buffers and routing them again
+took that to -1.229 ns:
+
+::
+
+    final |  118 | 1877 | 682 | 0 | 67 | +0.2% | 0.364 | 0.0 | 0 | u_mbist_ctrl.mismatch\[1\]$_DFF_PP0_/D
+    timing func_slow  setup wns  -1.229 tns    -8.298  hold wns   0.079 tns     0.000
+
+The detailed route still read -0.697 ns, and only the timing ECO, which sizes
+and delays register clocks, took it to +0.354 ns. A second repair round on
+the new routes (run *ports-groute-c*) reaches +0.600 ns on the compact
+outline and +0.371 ns on the full one.
+
+Clock skew
+----------
+
+The compact outline's register skew at slow reads 0.57 ns on the global
+routes in every trial that keeps the arrangement of *ports-place-b*, against
+0.368 ns for release 3.0 and the target of 0.40 ns. The latest registers
+differ from run to run (``hdr_word`` behind ``u_tracking.u_gate_update`` in
+*ports-b*, the south writeback heads in *ports-groute-c*), and the earliest
+are ``u_tracking``'s, so the spread comes from the tree's routes round the
+SRAM rows (``runs/clock_skew.rst``) over clock-gate groups that the port
+registers stretch. The layout tool's clock-tree retuning on the global routes
+kept no round for ``clk`` on the compact outline, judged either by worst
+slack or by skew, and took the full outline from 0.563 to 0.498 ns. It stays
+in the flow for that.
