@@ -380,3 +380,49 @@ and floating fill to the rules leaves +0.317 ns of setup and +0.053 ns of
 hold against sign-off's figures. The rules fill covers 1.7% (Metal1) to
 16.0% (Metal4) of the die on the signal layers, with no spacing or size
 fault.
+
+Release 3.1
+-----------
+
+The same fills and timing sessions ran on both final layouts of run
+*release-3.1a* with ``make fill-timing`` at 4 threads for each level (run
+*fill-3.1*). The density deck (``make fill-density``, about 24 minutes a run
+on one thread) was not run for release 3.1, so the fill's densities are
+release 3.0's. Without fill these sessions read +0.212 ns (compact) and
++0.560 ns (full) of setup at slow, and +0.056 and +0.055 ns of hold at fast,
+where sign-off reads +0.311 / +0.636 and +0.059 / +0.057 ns.
+
+.. list-table:: Change of WNS with fill, layout tool (ns)
+   :header-rows: 1
+
+   * - Fill
+     - Compact setup, slow
+     - Compact hold, fast
+     - Full setup, slow
+     - Full hold, fast
+   * - Kit's script, floating
+     - -0.009
+     - -0.000
+     - -0.011
+     - KIT_FULL_FH
+   * - Kit's script, grounded
+     - -0.016
+     - -0.007
+     - KIT_FULL_GS
+     - KIT_FULL_GH
+   * - Rules fill, floating
+     - -0.027
+     - -0.003
+     - -0.036
+     - -0.007
+   * - Rules fill, grounded
+     - -0.063
+     - -0.014
+     - -0.110
+     - -0.016
+
+Release 3.0 read -0.038 and -0.117 ns of setup and -0.007 and -0.017 ns of
+hold on the compact outline with the rules fill, and release 2.0 -0.063 and
+-0.168, -0.014 and -0.031 ns on the full one. Floating fill to the rules
+leaves about +0.28 ns (compact) and +0.60 ns (full) of setup and +0.056 and
++0.050 ns of hold against sign-off's figures.

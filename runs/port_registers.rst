@@ -130,3 +130,175 @@ registers stretch. The layout tool's clock-tree retuning on the global routes
 kept no round for ``clk`` on the compact outline, judged either by worst
 slack or by skew, and took the full outline from 0.563 to 0.498 ns. It stays
 in the flow for that.
+
+Release run
+-----------
+
+Run *release-3.1a* (``make signoff SIGNOFF_ARGS=--record`` of commit ec83d23
+in a clean clone) placed the registers as in *ports-place-b*, with the two
+global-route changes of *ports-groute-e*. The port-register measure on the
+final layouts:
+
+::
+
+    saluda_compact                                   saluda
+    interface     ports  registers  median um  max um  over   median um  max um  over
+    samples       25     26         44.1       62.2    0      42.3       57.8    0
+    tap link      67     71         70.9       107.6   0      75.6       103.4   0
+    sd_in         136    136        97.2       122.1   0      90.0       115.4   0
+    sd_out        136    136        80.9       100.7   0      70.3       92.8    0
+    APB           81     80         59.0       74.7    0      58.7       76.2    0
+    irq           1      1          77.4       77.4    0      71.6       71.6    0
+    mbist status  2      2          75.2       76.0    0      72.4       72.8    0
+    PORT REGISTERS PASS                                PORT REGISTERS PASS
+
+The same measure on release 3.0's final layouts put 424 (compact) and 427
+(full) registers over 150 um.
+
+Interfaces, release 3.0 beside 3.1
+----------------------------------
+
+Worst slack over the modes ``func``, ``mbist`` and ``shift`` from the
+measure (setup at slow, hold at fast), and the port timing of the hand-off
+Liberty at slow (``make interface-table``; the worst port of each
+interface, at the tables' first entry: no transition, least load). Release
+3.0's figures are the same scripts run on that release's build (run
+*release-3.0a*).
+
+.. list-table:: Compact outline (ns)
+   :header-rows: 1
+
+   * - Interface
+     - Setup slow, 3.0 / 3.1
+     - Hold fast, 3.0 / 3.1
+     - Liberty input setup / hold, 3.0
+     - Liberty input setup / hold, 3.1
+     - Liberty clock to output late, 3.0 / 3.1
+   * - Samples
+     - +3.003 / +3.271
+     - +0.059 / +0.107
+     - -0.872 / +1.819
+     - -1.056 / +1.724
+     - n/a
+   * - Tap link
+     - +0.487 / +0.489
+     - +0.093 / +0.077
+     - +0.937 / +0.976
+     - +1.008 / +1.637
+     - +4.488 / +3.303
+   * - ``sd_in``
+     - +1.130 / +1.763
+     - +0.122 / +0.069
+     - -0.400 / +1.502
+     - -0.964 / +1.777
+     - n/a
+   * - ``sd_out``
+     - +1.135 / +2.464
+     - +0.112 / +0.143
+     - n/a
+     - n/a
+     - +4.160 / +2.837
+   * - APB
+     - +9.919 / +9.897
+     - +0.064 / +0.072
+     - +0.825 / +0.609
+     - +1.002 / +0.415
+     - +1.825 / +1.828
+   * - ``irq``
+     - +10.694 / +10.755
+     - +0.237 / +0.260
+     - n/a
+     - n/a
+     - +1.751 / +1.606
+   * - BIST status
+     - +0.723 / +1.817
+     - +0.540 / +0.229
+     - n/a
+     - n/a
+     - +4.579 / +3.455
+
+.. list-table:: Full outline (ns)
+   :header-rows: 1
+
+   * - Interface
+     - Setup slow, 3.0 / 3.1
+     - Hold fast, 3.0 / 3.1
+     - Liberty input setup / hold, 3.0
+     - Liberty input setup / hold, 3.1
+     - Liberty clock to output late, 3.0 / 3.1
+   * - Samples
+     - +2.881 / +3.465
+     - +0.113 / +0.076
+     - -1.035 / +2.119
+     - -1.023 / +1.546
+     - n/a
+   * - Tap link
+     - +0.681 / +0.831
+     - +0.157 / +0.078
+     - +0.429 / +1.472
+     - +0.900 / +1.510
+     - +4.599 / +3.181
+   * - ``sd_in``
+     - +1.013 / +1.868
+     - +0.114 / +0.057
+     - -0.567 / +1.880
+     - -0.850 / +1.583
+     - n/a
+   * - ``sd_out``
+     - +1.421 / +2.536
+     - +0.137 / +0.072
+     - n/a
+     - n/a
+     - +4.136 / +2.570
+   * - APB
+     - +9.887 / +9.796
+     - +0.077 / +0.093
+     - +0.876 / +0.519
+     - +1.024 / +0.438
+     - +1.856 / +1.939
+   * - ``irq``
+     - +10.787 / +10.668
+     - +0.233 / +0.296
+     - n/a
+     - n/a
+     - +1.667 / +1.757
+   * - BIST status
+     - +1.208 / +1.869
+     - +0.467 / +0.301
+     - n/a
+     - n/a
+     - +4.356 / +3.209
+
+With the registers at the pins, the clock-to-output of the tap link,
+``sd_out`` and the BIST status falls by 1.1 to 1.6 ns, and the setup that
+the views ask at ``sd_in`` falls by 0.3 to 0.6 ns, because the data no
+longer crosses the die between the pin and its register. Hold at fast
+on the input ports is smaller for the same reason (``sd_in`` +0.057 ns on the
+full outline, the block's worst hold path). The tap link's setup at slow
+stays near +0.49 ns on the compact outline: ``tap_ready`` still runs to the
+word multiplexer by the tap list and back (design review P-3).
+
+Clock skew
+~~~~~~~~~~
+
+.. list-table:: Register clock skew at slow (ns)
+   :header-rows: 1
+
+   * - Checkpoint
+     - Compact 3.0 / 3.1
+     - Full 3.0 / 3.1
+   * - Global route (clock report)
+     - 0.368 / 0.571
+     - 0.470 / 0.498
+   * - Final, clock report on sign-off's extraction
+     - 0.373 / 0.608
+     - 0.542 / 0.664
+   * - Sign-off
+     - 0.368 / 0.603
+     - 0.529 / 0.660
+
+On the full outline the two latest registers, ``u_mbist_ctrl.mismatch[1]``
+and ``[3]`` at 2.602 ns, stand 0.16 ns after the next; they hang on the BIST
+gate, which the placer drew into the hub after the status registers.
+Without them the spread is 0.499 ns. The compact outline misses its 0.40 ns
+target (README, Status).

@@ -145,3 +145,43 @@ Every figure in the sign-off report equals that of the release run of
 release 2.0 except the simulator's run time. The DRC, LVS and routing checks
 took 1.6 to 2 times as long as in that run, while other runs shared the
 machine.
+
+Releases 1.0, 1.1 and 3.0 after release 3.1
+--------------------------------------------
+
+``make release-1.0`` (run *release-1.0c*), ``make release-3.0`` (run
+*release-3.0c*, both levels side by side) and ``make release-1.1`` (run
+*release-1.1c*) started together from commits 86c2062 and 5617f4a, beside the
+trial layouts of release 3.1. Four sign-off runs then shared the 48 GB
+machine, and the out-of-memory killer stopped two of them:
+
+::
+
+    Out of memory: Killed process 4730 (python3) total-vm:11705216kB, anon-rss:6258316kB
+    Out of memory: Killed process 12405 (python3) total-vm:12217600kB, anon-rss:5948116kB
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - *release-3.0c*, ``saluda_compact``
+     - ``SIGNOFF PASS saluda_compact: 30 passed; not applicable: lock,
+       frozen, rebuilt, levels`` with the release bars (record 16 of 16);
+       PINS, SCAN, MBIST, POWER, CELLS, GRID and HANDOFF PASS, and the
+       broken-input checks failed as they must
+   * - *release-3.0c*, ``saluda``
+     - none: the sign-off command was killed after 15 of its checks had
+       passed; the own checks of the layout passed (PINS, SCAN, MBIST,
+       POWER, LANES CHECK, XPROP), and those that read the sign-off report
+       failed for want of it
+   * - *release-1.0c*
+     - none: the sign-off command was killed after its mutants check; the
+       own checks of the layout passed (SCAN, MBIST, POWER)
+   * - *release-1.1c*
+     - stopped by hand in its sign-off, so that the sign-off runs of
+       release 3.1 could run
+
+``make release-1.0`` and ``make release-1.1`` were started again after the
+release runs of 3.1 (runs *release-1.0d* and *release-1.1e*), with no other
+sign-off beside them. ``make release-3.0`` was not run again.

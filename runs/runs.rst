@@ -547,3 +547,103 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - fill.rst, *Compact outline*
+   * - ports-place-a
+     - 481d825 work tree (registers fixed before global placement, mean of pins)
+     - placement and trial route, both levels
+     - -0.587 compact / +0.310 full (trial route)
+     - n/a
+     - n/a
+     - 15,110 / 7,724
+     - n/a
+     - n/a
+     - port_registers.rst; 45 registers pushed out of the APB region
+   * - ports-place-b
+     - 8955140
+     - placement and trial route, both levels
+     - +0.687 / +0.670 (trial route)
+     - n/a
+     - n/a
+     - 13,353 / 7,896
+     - n/a
+     - n/a
+     - port_registers.rst; farthest port register 109 / 103 um
+   * - ports-b
+     - 8955140
+     - both levels to GDS (one repair round at global route)
+     - -1.229 / +0.237 (global route), +0.354 / +0.320 (timing ECO)
+     - 0 after the ECO
+     - +0.056 / +0.044 (fast, ECO)
+     - 18,448 / 9,695 (global route)
+     - 0 (router)
+     - n/a
+     - port_registers.rst; design review P-1 to P-13
+   * - ports-place-c
+     - 8955140 with an incremental second placement
+     - placement, tree and global route, both levels
+     - -1.379 / -0.846 (trial route), -0.043 / +0.253 (global route)
+     - n/a
+     - n/a
+     - 14,596 / 8,774 (trial route)
+     - n/a
+     - n/a
+     - port_registers.rst; skew 1.182 / 0.449 ns on the global routes
+   * - ports-groute-c
+     - 8955140 with a second repair round, on ports-b's tree
+     - global route, both levels
+     - +0.600 / +0.371
+     - 0
+     - +0.003 / -0.012 (fast)
+     - as ports-b
+     - n/a
+     - n/a
+     - port_registers.rst; compact skew 0.568 ns
+   * - ports-groute-d
+     - as ports-groute-c, clock retuning after the repair
+     - global route, both levels
+     - +0.326 / +0.371
+     - 0
+     - n/a
+     - as ports-b
+     - n/a
+     - n/a
+     - port_registers.rst; skew 0.569 / 0.563 ns
+   * - ports-groute-e
+     - ec83d23's global-route stage, on ports-b's tree
+     - global route, both levels
+     - +0.583 / +0.558
+     - 0
+     - +0.002 / -0.012 (fast)
+     - as ports-b
+     - n/a
+     - n/a
+     - port_registers.rst; skew 0.571 / 0.498 ns
+   * - release-3.1a
+     - ec83d23 (clean clone)
+     - both levels: GDS, hand-off views, sign-off with the record (PASS, 29 checks each; the compact one run again alone after the out-of-memory killer stopped it), own checks
+     - +0.311 compact / +0.636 full
+     - 0
+     - +0.059 / +0.057 (fast)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - 1,019,129 / 1,013,039 (cells)
+     - port_registers.rst; README: 91.35 / 89.61 mW, skew 0.603 / 0.660 ns
+   * - release-3.1b
+     - 39fb135, on release-3.1a's build
+     - release runs of both levels (PASS, 31 checks each)
+     - as release-3.1a
+     - 0
+     - as release-3.1a
+     - n/a
+     - n/a
+     - n/a
+     - README, Status
+   * - fill-3.1
+     - ec83d23 (release-3.1a's layouts)
+     - fill timing, both levels
+     - -0.027 / -0.036 floating, -0.063 / -0.110 grounded (change)
+     - n/a
+     - -0.003 / -0.007, -0.014 / -0.016 (fast, change)
+     - n/a
+     - n/a
+     - n/a
+     - fill.rst, *Release 3.1*
