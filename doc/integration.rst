@@ -173,7 +173,10 @@ abstract of run 7fd1c18, which the read-back found equal to the final DEF for
 every pin. Release 2.0 keeps every pin where release 1.1 had it. In run
 release-2.0b the pin check found all 487 signal pins of the final DEF at
 their places in the list taken from release 1.1's final DEF (``pins: 487
-signal pins in build/layout/10_final.def, 487 listed, 0 differ``).
+signal pins in build/layout/10_final.def, 487 listed, 0 differ``). Release
+3.1 keeps them there on the full outline, and the compact outline keeps its
+own list (*Compact outline*): in run release-3.1a the pin check found 0 of
+487 pins moved on each.
 
 .. list-table::
    :header-rows: 1
@@ -921,54 +924,60 @@ registers' 0.983 and 0.411 ns. Balance each outline to its own models.
 Port timing
 ~~~~~~~~~~~
 
-The port budgets are the full outline's, and sign-off times them on the
-compact outline's extracted layout with +0.355 ns of setup at slow and
-+0.060 ns of hold at fast over all paths, port paths included. The views'
-largest port arcs differ from the full outline's because the port registers
-sit elsewhere:
+The port budgets are the same on both outlines. From release 3.1 every
+register behind a port sits within 150 um of its pin on both outlines (the
+farthest 122 um on the compact outline and 115 um on the full one), so the
+views' port timing is the pin, the port buffer and that register, and no
+longer rests on wires inside the block. Sign-off times the budgets on the
+extracted layouts with +0.311 ns (compact) and +0.636 ns (full) of setup at
+slow and +0.059 and +0.057 ns of hold at fast over all paths.
 
-.. list-table:: Largest value of each port group's arcs in the slow Liberty model (ns)
+.. list-table:: Worst port of each interface in the slow Liberty model, at
+   the tables' first entry (no transition, least load), release 3.1 (ns)
    :header-rows: 1
 
    * - Ports
      - Arc
      - Compact
-     - Full (release 2.0)
+     - Full
    * - ``smp_*``
-     - setup
-     - -0.428
-     - -0.587
+     - setup / hold
+     - -1.056 / +1.724
+     - -1.023 / +1.546
    * - ``tap_*`` in
-     - setup
-     - 1.386
-     - 0.950
+     - setup / hold
+     - +1.008 / +1.637
+     - +0.900 / +1.510
    * - ``tap_*`` out
-     - clock to output
-     - 6.297
-     - 6.408
+     - clock to output, late / early
+     - +3.303 / +2.690
+     - +3.181 / +2.560
    * - ``sd_in``
-     - setup
-     - 0.118
-     - -0.129
+     - setup / hold
+     - -0.964 / +1.777
+     - -0.850 / +1.583
    * - ``sd_out``
-     - clock to output
-     - 5.969
-     - 5.944
+     - clock to output, late / early
+     - +2.837 / +2.691
+     - +2.570 / +2.401
    * - ``apb_*`` in
-     - setup
-     - 1.279
-     - 1.327
+     - setup / hold
+     - +1.002 / +0.415
+     - +1.024 / +0.438
    * - ``apb_*`` out, ``irq``
-     - clock to output
-     - 3.440, 3.382
-     - 3.464, 3.294
+     - clock to output, late
+     - +1.828, +1.606
+     - +1.939, +1.757
    * - ``mbist_done``, ``mbist_fail``
-     - clock to output
-     - 6.256, 5.976
-     - 6.011, 5.804
+     - clock to output, late / early
+     - +3.455 / +3.244
+     - +3.209 / +3.005
 
-Each value is the largest over the model's slew and load indices, so it is a
-bound, not the value at your slew and load.
+Release 3.0's values stand beside these in ``runs/port_registers.rst``, and
+``make interface-table`` writes the table for the typical and fast models as
+well. The arcs count from the clock
+pin, so they include the block's clock insertion (about 2.1 to 2.3 ns at
+slow). A value at your own slew and load comes from the tables.
 
 Fill
 ~~~~
