@@ -404,12 +404,12 @@ where sign-off reads +0.311 / +0.636 and +0.059 / +0.057 ns.
      - -0.009
      - -0.000
      - -0.011
-     - KIT_FULL_FH
+     - +0.001
    * - Kit's script, grounded
      - -0.016
      - -0.007
-     - KIT_FULL_GS
-     - KIT_FULL_GH
+     - -0.024
+     - -0.001
    * - Rules fill, floating
      - -0.027
      - -0.003
