@@ -185,3 +185,21 @@ machine, and the out-of-memory killer stopped two of them:
 ``make release-1.0`` and ``make release-1.1`` were started again after the
 release runs of 3.1 (runs *release-1.0d* and *release-1.1e*), with no other
 sign-off beside them. ``make release-3.0`` was not run again.
+
+::
+
+    release-1.1e: SIGNOFF PASS saluda_eco1: 31 passed; not applicable: lock, rebuilt, levels
+                  SCAN, MBIST, POWER, GRID, XPROP and HANDOFF PASS; make exit 0
+    release-1.0d: FAIL  record       13 of 16 items passed, 0 s
+                          fail cell_area_um2: 1.0709e+06, recorded as 1.0959e+06 (within 2.19e+04)
+                          fail power_mw: 112.92, recorded as 109.9 (within 2.2)
+                          fail wire_length_um: 5.1368e+06, recorded as 4.9659e+06 (within 9.93e+04)
+                  SIGNOFF FAIL saluda (not signed off): 29 passed; failed: record; not applicable: lock, frozen, rebuilt, levels
+                  SCAN, MBIST, POWER, GRID, LANES CHECK, XPROP and HANDOFF PASS; make exit 2
+
+Release 1.0 rebuilt from its commit at the same 8 threads does not reproduce
+the layout of its record: setup (+0.327 against +0.315 ns) and hold
+(+0.085 against +0.066 ns) stay within their bands, the cell area, power and
+wire length do not. Release 1.1, which builds release 1.0's layout from its
+own commit's flow and then the ECO, matched its record (16 of 16). The cause
+was not traced in this release.
