@@ -647,3 +647,33 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - fill.rst, *Release 3.1*
+   * - release-3.0c
+     - a8ffc4a (make release-3.0)
+     - both levels; the full level's sign-off killed by the out-of-memory killer
+     - compact as release-3.0a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - releases.rst; compact SIGNOFF PASS, 30 checks with the release bars
+   * - release-1.0d
+     - 7fd1c18 (make release-1.0)
+     - GDS, views, sign-off, own checks
+     - +0.327
+     - 0
+     - +0.085 (fast)
+     - n/a
+     - 0
+     - 1,070,900 (cells)
+     - releases.rst; SIGNOFF FAIL on the record only
+   * - release-1.1e
+     - d4a221b (make release-1.1)
+     - release 1.0's layout, ECO 1, views, sign-off, own checks
+     - as its record
+     - 0
+     - as its record
+     - n/a
+     - 0
+     - n/a
+     - releases.rst; SIGNOFF PASS, 31 checks
