@@ -9,7 +9,10 @@
 # that it calls), the patches in eco/ and its configuration signoff/saluda_eco1.toml stay in this
 # repository, and the target first checks that they equal the release commit's, which is what it runs.
 # The folder's README is left out of the comparison, since it describes the later trees too.
-RELEASE_1_0_COMMIT = 7fd1c18
+# Release 1.0's record (runs/signoff.csv) was committed in f9d1633, one commit after the tree that it
+# signs off (7fd1c18), which still holds the record of an earlier run. The two differ only in the
+# README, doc/ and runs/, so the release is rebuilt from the record's commit.
+RELEASE_1_0_COMMIT = f9d1633
 RELEASE_1_1_COMMIT = d4a221b
 RELEASE_2_0_COMMIT = 018c80e
 RELEASE_3_0_COMMIT = a8ffc4a
