@@ -302,3 +302,79 @@ and ``[3]`` at 2.602 ns, stand 0.16 ns after the next; they hang on the BIST
 gate, which the placer drew into the hub after the status registers.
 Without them the spread is 0.499 ns. The compact outline misses its 0.40 ns
 target (README, Status).
+
+On the final compact layout of run *release-3.1a*, 227 of the 8,954
+registers arrive more than 0.40 ns after the earliest (2.137 ns, midway
+between early and late arrival at slow, sign-off's extraction). All of them
+hang behind five clock gates, and each of the five ends in a long clock net:
+
+.. list-table:: Latest register groups, compact outline, run release-3.1a
+   :header-rows: 1
+
+   * - Gate
+     - Registers over 2.537 ns
+     - Latest (ns)
+     - Cause on its clock path
+   * - ``u_tracking.u_gate_update``
+     - 78 of 88
+     - 2.677
+     - The gate's registers lie from x = 37 um (``hdr_word`` by the tap
+       pins) to x = 1,836 um (``win_offset``), so its subtree starts with
+       2,003 um of wire. Ahead of the gate, ``clkbuf_3_3__f_clk`` is an
+       ``sg13g2_buf_2`` on 706 um of wire (0.374 ns slew, 0.42 ns step).
+   * - ``u_header_store.u_read_gate``, ``u_hs1.u_read_gate``,
+       ``u_hs3.u_read_gate``
+     - 144 of 144
+     - 2.588
+     - The three gates share ``clknet_leaf_22_clk`` with two loads 350 um
+       south: 2,823 um of wire (0.45 pF), 0.53 ns of slew and 0.35 ns of
+       wire delay at the gates.
+   * - ``u_profile_writeback.g_head[2].u_gate_head``
+     - 5 of 318
+     - 2.740
+     - ``clkbuf_leaf_10__00824_`` hangs at the end of 1,807 um of wire
+       (``clknet_4_1__f__00824_``), 0.425 ns slew at its input.
+
+A fourth attempt hung register gates on other nets of the built tree, as the
+flow hangs the SRAM gates, so that a late gate's registers meet the mean.
+Both variants ran from release-3.1a's placements (commit ec83d23) at 4
+threads, to the global routes, and each is kept as a patch on that commit:
+
+* *skew-gates-a* (``runs/skew_gates_a.patch``) moved, at the clock-tree
+  stage, every gate whose registers arrived more than 0.10 ns after the mean,
+  in two passes. The tracking gate read 0.235 ns late at the first pass and
+  0.108 ns at the second.
+* *skew-gates-c* (``runs/skew_gates_c.patch``) moved, at the clock-tree
+  stage and again on the global routes, the gates of the latest and the
+  earliest register, trying eight nets for each and keeping only a move
+  that narrowed the whole spread. It made three moves on the compact
+  outline's tree (0.434 to 0.284 ns by placement estimates) and four on its
+  global routes (0.550 to 0.411 ns, late arrivals), and none on the full
+  outline's tree.
+
+.. list-table:: Global routes, register skew at slow (clock report) and setup after repair (ns)
+   :header-rows: 1
+
+   * - Run
+     - Compact skew / setup
+     - Full skew / setup
+   * - *ports-groute-e* (release 3.1's stages)
+     - 0.571 / +0.583
+     - 0.498 / +0.558
+   * - *skew-gates-a*
+     - 0.482 / +0.204
+     - 0.646 / +0.484
+   * - *skew-gates-c*
+     - 0.493 / +0.076
+     - 0.757 / +0.074
+
+Neither reached 0.40 ns on the global routes, where release 3.1's stages
+read 0.04 ns under the final layout, and both cost setup: a gate hung
+earlier takes its registers' capture edge with it, and the repair on the
+routes then ended at +0.20 and +0.08 ns on the compact outline, against
++0.58 ns with release 3.1's stages and the +0.30 ns that sign-off must read.
+The full outline got worse in both. On the full outline the layout tool's
+clock-tree retuning kept a round after the moves of *skew-gates-c*, which
+spread the registers again. The attempt was therefore not taken, and the
+limits in the table above stand: register groups that span the core behind
+one gate, and clock nets of up to 2.8 mm on the thin metals.

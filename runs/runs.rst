@@ -617,6 +617,26 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - port_registers.rst; skew 0.571 / 0.498 ns
+   * - skew-gates-a
+     - ec83d23 with runs/skew_gates_a.patch, on release-3.1a's placements, 4 threads
+     - clock tree and global route, both levels
+     - +0.204 / +0.484
+     - 0
+     - +0.003 / +0.001 (fast)
+     - 18,231 / 10,144 tracks over the adjusted capacity, none without free tracks
+     - n/a
+     - 1,802,584 / 1,798,603
+     - port_registers.rst; skew 0.482 / 0.646 ns, not taken
+   * - skew-gates-c
+     - ec83d23 with runs/skew_gates_c.patch, on release-3.1a's placements, 4 threads
+     - clock tree and global route, both levels
+     - +0.076 / +0.074
+     - 0
+     - +0.002 / +0.003 (fast)
+     - 18,183 / 9,695 tracks over the adjusted capacity, none without free tracks
+     - n/a
+     - 1,806,051 / 1,800,345
+     - port_registers.rst; skew 0.493 / 0.757 ns, not taken
    * - release-3.1a
      - ec83d23 (clean clone)
      - both levels: GDS, hand-off views, sign-off with the record (PASS, 29 checks each; the compact one run again alone after the out-of-memory killer stopped it), own checks
