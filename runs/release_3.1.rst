@@ -101,3 +101,20 @@ Release runs, run release-3.1b
     PASS  goals        3 of 3 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS saluda_compact: 31 passed; not applicable: frozen, rebuilt, levels
+
+Release run with the skew row, run release-3.1c
+-----------------------------------------------
+
+Once the compact outline's missed skew target stood in ``signoff/pending`` as
+a row of the project's own (commit 3d526bc), the compact level's release run
+was repeated on the same build, with its own output folder, to show that the
+row leaves the release bars as they were:
+
+::
+
+    signoff run signoff/saluda_compact.toml --release --out build/signoff/release_saluda_compact_c
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1393 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS saluda_compact: 31 passed; not applicable: frozen, rebuilt, levels

@@ -202,4 +202,90 @@ the layout of its record: setup (+0.327 against +0.315 ns) and hold
 (+0.085 against +0.066 ns) stay within their bands, the cell area, power and
 wire length do not. Release 1.1, which builds release 1.0's layout from its
 own commit's flow and then the ECO, matched its record (16 of 16). The cause
-was not traced in this release.
+was not traced in release 3.1.
+
+Release 1.0's record
+--------------------
+
+Run *release-1.0d* reproduced release 1.0 exactly. Its figures equal those
+that release 1.0's own sign-off wrote, to every digit that the record holds.
+The record in commit 7fd1c18 is an older one: it holds the figures of the
+sign-off run of commit dcf273a, committed in 0448530. Release 1.0's own
+record was written by ``make signoff`` on a clean checkout of 7fd1c18 and
+committed one commit later, in f9d1633, which changes only the README,
+``doc/`` and ``runs/``. Between dcf273a and 7fd1c18 only the layout flow
+changed (wider Metal5 straps and the south taps moved, the APB region, hold
+repair of misses only with the 0.8 ns SRAM clock lead, and a clock branch
+fanout of 7). These took 2,657 hold cells out, so the cell area fell and the
+wire length and power rose.
+
+.. list-table:: Release 1.0's figures
+   :header-rows: 1
+
+   * - Figure
+     - Record in 7fd1c18 (run of dcf273a)
+     - Record in f9d1633 (release 1.0)
+     - Run *release-1.0d*
+   * - Cell area (um2)
+     - 1.09586e+06
+     - 1.07085e+06
+     - 1,070,853
+   * - Power (mW)
+     - 109.896
+     - 112.918
+     - 112.918
+   * - Wire length (um)
+     - 4.96592e+06
+     - 5.13677e+06
+     - 5,136,765
+   * - Setup / hold (ns)
+     - +0.3148 / +0.0657
+     - +0.3266 / +0.0854
+     - +0.3266 / +0.0854
+   * - Standard cells placed, without fill
+     - 58,395
+     - 55,675
+     - 55,675
+
+The tool versions that the logs of run *release-1.0d* print equal those
+that ``tools/README.rst`` names at 7fd1c18, and both runs used 8 threads.
+``make release-1.0`` now exports f9d1633, whose sources and flow equal those
+of 7fd1c18, so that the sign-off compares the rebuild with release 1.0's own
+record (``flow/releases.mk``).
+
+Releases 1.0 and 3.0 to their verdicts
+--------------------------------------
+
+Run *release-3.0d* ran the full level of run *release-3.0c* to its verdict.
+In release-3.0c's export of commit a8ffc4a, with its build, the target that
+``make signoff`` runs for each level was called for the full level alone::
+
+    make signoff-level LEVEL=saluda BUILD=build THREADS=8 SIGNOFF_ARGS=--release
+
+Every layout stage found its inputs unchanged by content and was not run
+again, so the sign-off command and the own checks ran on release-3.0c's
+layout. Run *release-1.0e*, ``make release-1.0`` from commit 43aa845, ran
+beside it, and no third sign-off shared the machine.
+
+::
+
+    release-3.0d: PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF PASS saluda: 30 passed; not applicable: lock, frozen, rebuilt, levels
+                  PINS, SCAN, MBIST, POWER, LANES CHECK, XPROP, CELLS, GRID and HANDOFF PASS;
+                  grid-report-fails and handoff-check-fails failed on their broken inputs; make exit 0
+    release-1.0e: PASS  record       16 of 16 items passed, 0 s
+                  SIGNOFF PASS saluda: 30 passed; not applicable: lock, frozen, rebuilt, levels
+                  SCAN, MBIST, POWER, GRID, LANES CHECK, XPROP, HANDOFF and CELLS PASS; make exit 0
+
+With run *release-3.0c*'s compact level (``SIGNOFF PASS saluda_compact: 30
+passed``, record 16 of 16), ``make release-3.0`` has a verdict for both
+levels: both signed off with the release bars against release 3.0's record.
+The full level read setup +0.359 ns and hold +0.056 ns, 92.13 mW, as its
+record.
+
+Run *release-1.0e* rebuilt the same layout as *release-1.0d* (cell area
+1.0709e+06 um2, 112.92 mW, wire length 5.1368e+06 um, setup +0.3266 ns and
+hold +0.0854 ns), and with release 1.0's own record every figure passed.
+Releases 1.0, 1.1, 2.0 and 3.0 have each been rebuilt to a SIGNOFF PASS with
+the make targets of this repository (runs *release-1.0e*, *release-1.1e*,
+*release-2.0c*, and *release-3.0c* with *release-3.0d*).

@@ -697,3 +697,33 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0
      - n/a
      - releases.rst; SIGNOFF PASS, 31 checks
+   * - release-3.0d
+     - a8ffc4a (release-3.0c's export and build)
+     - full level: sign-off with the release bars, own checks
+     - +0.359
+     - 0
+     - +0.056 (fast)
+     - n/a
+     - 0
+     - 1,026,400 (cells)
+     - releases.rst; SIGNOFF PASS, 30 checks, record 16 of 16
+   * - release-1.0e
+     - f9d1633 (make release-1.0 from 43aa845)
+     - GDS, views, sign-off, own checks
+     - +0.327
+     - 0
+     - +0.085 (fast)
+     - n/a
+     - 0
+     - 1,070,900 (cells)
+     - releases.rst; SIGNOFF PASS, 30 checks, record 16 of 16
+   * - release-3.1c
+     - 3d526bc, on release-3.1a's build
+     - release run of the compact level with the skew row in signoff/pending
+     - as release-3.1a
+     - 0
+     - as release-3.1a
+     - n/a
+     - n/a
+     - n/a
+     - release_3.1.rst; SIGNOFF PASS, 31 checks
