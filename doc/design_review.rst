@@ -671,10 +671,14 @@ the rows marked *no fault* record what was checked and found sound.
        on both releases.
      - The clock report after the tree and after the global route, and the
        sign-off ``clock_skew_ns`` of the compact outline
-     - Fixed otherwise: the global route's repair runs a second round on
-       the new routes (+0.583 ns at slow on the compact outline, run
-       ports-groute-e). The controller keeps the place the placer gives
-       it
+     - Open, and listed in ``signoff/pending``. The clock-tree retuning on
+       the global routes kept no round for ``clk`` on the compact outline
+       (0.571 ns, run ports-groute-e), the incremental placement that keeps
+       the gate groups together read 1.18 ns (run ports-place-c), and
+       register gates hung on other nets of the tree read 0.482 and
+       0.493 ns on the global routes at the cost of setup (runs
+       skew-gates-a and -c). The final layout reads 0.603 ns at sign-off
+       (run release-3.1a)
    * - P-2
      - The BIST controller follows its two status registers to the
        south-east corner. ``u_mbist_ctrl`` moves from the lane band (median
@@ -696,10 +700,10 @@ the rows marked *no fault* record what was checked and found sound.
        paths* already allows (1.3 ns).
      - Setup at slow after the global route and on the final layout, in
        ``func`` and ``mbist`` (sign-off ``timing``)
-     - Open. The clock-tree retuning on the global routes kept no round
-       for ``clk`` on the compact outline (0.571 ns, run ports-groute-e),
-       and the incremental placement that keeps the gate groups together
-       read 1.18 ns (run ports-place-c)
+     - Fixed otherwise: the global route's repair runs a second round on
+       the new routes (+0.583 ns at slow on the compact outline, run
+       ports-groute-e). The controller keeps the place the placer gives
+       it
    * - P-3
      - *Longer paths* assumes that the other registers stay where release
        3.0 placed them. They do not. The tap list (998 flops) moves from

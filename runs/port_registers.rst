@@ -42,7 +42,7 @@ Trials
      - 18,448 / 9,695 (global route after the tree)
      - -1.229 / +0.237 (global route), -0.697 / +0.362 (detailed route),
        +0.354 / +0.320 (timing ECO)
-     - 0.61 / n/a (final, design review P-2)
+     - 0.61 / n/a (final, design review P-1)
    * - *ports-place-c*
      - A first global placement as release 3.0's, then the registers moved
        and fixed, and an incremental global placement
