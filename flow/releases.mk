@@ -1,4 +1,4 @@
-# Releases 1.0, 1.1, 2.0 and 3.0
+# Releases 1.0, 1.1, 2.0, 3.0 and 3.1
 # Each is rebuilt from its release commit, exported into a folder of its own under $(BUILD)/releases,
 # with that commit's make file, sign-off configuration and build folder. The sign-off command compares
 # the locked limits only in the project's own root, so in these folders its lock check has nothing to
@@ -16,12 +16,15 @@ RELEASE_1_0_COMMIT = f9d1633
 RELEASE_1_1_COMMIT = d4a221b
 RELEASE_2_0_COMMIT = 018c80e
 RELEASE_3_0_COMMIT = a8ffc4a
+# Release 3.1's records of both outlines were committed in 39fb135, after its tree (ec83d23); the commits
+# between them change the plan, the review, runs/ and a planted fault's row, none of the build's inputs.
+RELEASE_3_1_COMMIT = 39fb135
 RELEASES_DIR = $(BUILD)/releases
 ECO1_STAGE_FILES = eco/design_eco1.json eco/model.patch eco/rtl.patch eco/tb.patch flow/eco1.tcl flow/eco1_route.tcl flow/eco1_merge.py flow/eco1_except.py flow/eco_patch.py \
 	flow/eco_splice.py flow/eco_restore.py flow/eco_picture.py signoff/saluda_eco1.toml signoff/saluda_eco1.limits.toml \
 	tests/faults/eco1_list_info.patch
 
-.PHONY: release-1.0 release-1.1 release-1.1-files release-2.0 release-3.0
+.PHONY: release-1.0 release-1.1 release-1.1-files release-2.0 release-3.0 release-3.1
 
 # The release commit's tree, exported with git archive: $(1) commit, $(2) folder
 define release_tree
@@ -79,3 +82,26 @@ release-3.0:
 	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/3.0/src signoff BUILD=build THREADS=$(THREADS) \
 		SIGNOFF_ARGS=--release \
 		2>&1 | tee $(abspath $(RELEASES_DIR))/3.0/release.log; exit $${PIPESTATUS[0]}
+
+# Release 3.1: the parts of its own make signoff, with the release bars for each level. Its make signoff
+# runs both levels' sign-off commands side by side, and twice one of them was stopped by the out-of-memory
+# killer, so the layouts and hand-off views of both levels are built side by side and the two
+# signoff-level targets of that commit then run one after the other. Every part runs, and the target
+# fails if any part failed.
+release-3.1: SHELL = /bin/bash
+release-3.1:
+	$(call release_tree,$(RELEASE_3_1_COMMIT),$(RELEASES_DIR)/3.1)
+	@cd $(RELEASES_DIR)/3.1/src && { \
+		status=0; \
+		$(MAKE) --no-print-directory synth BUILD=build THREADS=$(THREADS) || exit 1; \
+		$(MAKE) --no-print-directory layout handoff LEVEL=saluda BUILD=build THREADS=$(THREADS) > make_layout_saluda.log 2>&1 & full=$$!; \
+		$(MAKE) --no-print-directory layout handoff LEVEL=saluda_compact BUILD=build THREADS=$(THREADS) > make_layout_compact.log 2>&1 & compact=$$!; \
+		wait $$full || status=1; wait $$compact || status=1; \
+		cat make_layout_saluda.log make_layout_compact.log; \
+		[ $$status -eq 0 ] || exit 1; \
+		for level in saluda saluda_compact; do \
+			echo "release-3.1: level $$level"; \
+			$(MAKE) --no-print-directory signoff-level LEVEL=$$level BUILD=build THREADS=$(THREADS) SIGNOFF_ARGS=--release \
+				|| status=1; \
+		done; \
+		exit $$status; } 2>&1 | tee $(abspath $(RELEASES_DIR))/3.1/release.log; exit $${PIPESTATUS[0]}
