@@ -223,7 +223,7 @@ FORCE:
 # Back end: clock tree, routing, GDS and hand-off views
 include flow/backend.mk
 
-# Releases 1.0, 1.1, 2.0 and 3.0, each rebuilt from its release commit in a folder of its own
+# Releases 1.0 to 3.1, each rebuilt from its release commit in a folder of its own
 include flow/releases.mk
 
 # Metal fill on a copy of the final layout, its timing and its density
@@ -278,10 +278,12 @@ xprop: $(SYNTH_NETLIST)
 	@tests/xprop/run_xprop.sh --netlist $(SYNTH_NETLIST)
 
 # Whole sign-off of both outlines
-# Synthesis runs once, and each level then builds its layout to GDS with its timing ECO and hand-off
-# views, runs the sign-off command and the own checks that it does not make, in a make of its own beside
-# the other. Every part runs, and the target fails if any part failed. SIGNOFF_ARGS (for example
-# --record) goes to the sign-off command of each level.
+# Synthesis runs once, and both levels then build their layouts to GDS with their timing ECOs and
+# hand-off views side by side. The sign-off command runs for one level at a time, with the own checks
+# of that level beside it, because two sign-off runs and their checks side by side outgrew the
+# machine's 48 GB and one was stopped by the out-of-memory killer. Every part runs, and the target
+# fails if any part failed. SIGNOFF_ARGS (for example --record) goes to the sign-off command of each
+# level.
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
 .PHONY: signoff-level own-checks scan-check gate-bist workload-power grid-report grid-report-fails
@@ -290,11 +292,15 @@ signoff: $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/signoff; \
 	status=0; runs=""; \
 	for level in $(LEVELS); do \
-		echo "signoff: $$level, log in $(BUILD)/signoff/make_$$level.log"; \
-		$(MAKE) --no-print-directory signoff-level LEVEL=$$level > $(BUILD)/signoff/make_$$level.log 2>&1 & runs="$$runs $$!"; \
+		echo "signoff: layout of $$level, log in $(BUILD)/signoff/make_$$level.log"; \
+		$(MAKE) --no-print-directory layout handoff LEVEL=$$level > $(BUILD)/signoff/make_$$level.log 2>&1 & runs="$$runs $$!"; \
 	done; \
 	for run in $$runs; do wait $$run || status=1; done; \
-	for level in $(LEVELS); do echo "signoff: level $$level"; cat $(BUILD)/signoff/make_$$level.log; done; \
+	for level in $(LEVELS); do \
+		echo "signoff: level $$level"; \
+		$(MAKE) --no-print-directory signoff-level LEVEL=$$level >> $(BUILD)/signoff/make_$$level.log 2>&1 || status=1; \
+		cat $(BUILD)/signoff/make_$$level.log; \
+	done; \
 	exit $$status
 
 signoff-level: layout handoff
