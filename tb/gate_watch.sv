@@ -4,6 +4,8 @@
 // the top module, whose names are the same in the RTL, in flattened RTL and in
 // netlists. A flattened design keeps no other names, so every rule is stated
 // on gated clocks, SRAM pins and ports alone. Runs check only with +gate_watch.
+// The clock tree may split a gate into copies (cell u_cell_clone1, 2 and so
+// on), and each copy is held to its gate's rule.
 package gate_watch_pkg;
 
   typedef enum int {
@@ -55,12 +57,18 @@ package gate_watch_pkg;
     array_event_t what;
   } mark_t;
 
-  localparam int GATE_LIMIT = 128;
+  localparam int GATE_LIMIT = 256;
   localparam int MACRO_LIMIT = 16;
 
   // gate cells and SRAM arrays in elaboration order
+  // gate_name is the gate whose rule applies, gate_label the cell in messages,
+  // and gate_copy 0 for the gate's own cell, k for copy k and -1 for a cell
+  // of another name.
   int gate_count = 0;
   string gate_name [0:GATE_LIMIT-1];
+  string gate_label [0:GATE_LIMIT-1];
+  int gate_copy [0:GATE_LIMIT-1];
+  int gate_original [0:GATE_LIMIT-1];
   gate_kind_t gate_kind [0:GATE_LIMIT-1];
   int gate_macro [0:GATE_LIMIT-1];
   int gate_number [0:GATE_LIMIT-1];
@@ -111,6 +119,25 @@ package gate_watch_pkg;
 
   function automatic bit ends_with(string text, string tail);
     return text.len() >= tail.len() && text.substr(text.len() - tail.len(), text.len() - 1) == tail;
+  endfunction
+
+  function automatic string last_level(string path);
+    for (int index = path.len() - 1; index >= 0; index--)
+      if (path[index] == ".") return path.substr(index + 1, path.len() - 1);
+    return path;
+  endfunction
+
+  // 0 for the gate's cell, k for its copy u_cell_clone<k>, -1 for another name
+  function automatic int copy_number(string instance_name);
+    string head;
+    string tail;
+    head = "u_cell_clone";
+    if (instance_name == "u_cell") return 0;
+    if (!starts_with(instance_name, head) || instance_name.len() == head.len()) return -1;
+    tail = instance_name.substr(head.len(), instance_name.len() - 1);
+    for (int index = 0; index < tail.len(); index++)
+      if (tail[index] < "0" || tail[index] > "9") return -1;
+    return tail.atoi() > 0 ? tail.atoi() : -1;
   endfunction
 
   // the number in the first brackets of a name, or -1
@@ -170,8 +197,13 @@ package gate_watch_pkg;
     gate_count++;
     if (index >= GATE_LIMIT) return -1;
     gate_name[index] = design_path(path, 2);
-    gate_kind[index] = kind_of(gate_name[index]);
+    gate_copy[index] = copy_number(last_level(design_path(path, 1)));
+    if (gate_copy[index] == 0) gate_label[index] = gate_name[index];
+    else if (gate_copy[index] > 0) gate_label[index] = $sformatf("%s (copy %0d)", gate_name[index], gate_copy[index]);
+    else gate_label[index] = design_path(path, 1);
+    gate_kind[index] = gate_copy[index] < 0 ? GATE_OTHER : kind_of(gate_name[index]);
     gate_macro[index] = -1;
+    gate_original[index] = -1;
     gate_number[index] = bracket_number(gate_name[index]);
     return index;
   endfunction
@@ -184,12 +216,7 @@ package gate_watch_pkg;
     if (index >= MACRO_LIMIT) return -1;
     macro_wrapper[index] = design_path(path, 3);
     macro_bank[index] = width == 64 && depth == 64;
-    last = macro_wrapper[index];
-    for (int place = last.len() - 1; place >= 0; place--)
-      if (last[place] == ".") begin
-        last = last.substr(place + 1, last.len() - 1);
-        break;
-      end
+    last = last_level(macro_wrapper[index]);
     macro_slice[index] = trailing_number(last);
     if (starts_with(last, "u_ca")) macro_role[index] = MACRO_SET_A;
     else if (starts_with(last, "u_cb")) macro_role[index] = MACRO_SET_B;
@@ -366,7 +393,7 @@ module gate_watch_core (
 
   bit enabled = 1'b0;
   bit census_passed = 1'b0;
-  int checked = 0;
+  int copies = 0;
   int hub = -1;
   int handshake_command = -1;
   int groups = 0;
@@ -384,9 +411,12 @@ module gate_watch_core (
   bit [MACRO_LIMIT-1:0] functional_read;
   bit [MACRO_LIMIT-1:0] functional_write;
 
+  // APB requests of the request gate, and pulses of each handshake cell
   longint requests = 0;
-  longint commands = 0;
-  longint answers = 0;
+  longint handshake_pulses [0:GATE_LIMIT-1];
+
+  // pulses of each cell that the armed watch took in
+  longint pulses_seen [0:GATE_LIMIT-1];
 
   // the correlation's read run and the frame's phase
   int store_run = 0;
@@ -496,6 +526,7 @@ module gate_watch_core (
     int stores;
     int limit;
     string missing;
+    string unmapped;
     if (gate_count > GATE_LIMIT || macro_count > MACRO_LIMIT) begin
       complain($sformatf("%0d gates and %0d SRAM arrays, more than the watch holds", gate_count, macro_count));
       return;
@@ -507,10 +538,29 @@ module gate_watch_core (
             gate_macro[gate] = macro;
         if (gate_macro[gate] < 0) gate_kind[gate] = GATE_OTHER;
       end
+      if (gate_copy[gate] != 0) continue;
       if (gate_kind[gate] == GATE_HUB) hub = gate;
       if (gate_kind[gate] == GATE_COMMAND) handshake_command = gate;
       if (found.exists(gate_kind[gate])) found[gate_kind[gate]]++;
       else found[gate_kind[gate]] = 1;
+    end
+
+    // A copy counts only beside its gate's own cell.
+    unmapped = "";
+    copies = 0;
+    for (int gate = 0; gate < gate_count; gate++) begin
+      bit paired;
+      paired = gate_kind[gate] != GATE_OTHER && gate_copy[gate] >= 0;
+      if (paired && gate_copy[gate] > 0) begin
+        paired = 1'b0;
+        for (int other = 0; other < gate_count; other++)
+          if (gate_copy[other] == 0 && gate_name[other] == gate_name[gate]) begin
+            paired = 1'b1;
+            gate_original[gate] = other;
+          end
+        if (paired) copies++;
+      end
+      if (!paired) unmapped = {unmapped, " ", gate_label[gate]};
     end
     groups = found.exists(GATE_LANE) ? found[GATE_LANE] : 0;
     passes = groups > 0 ? (LAGS + 4 * groups - 1) / (4 * groups) : 0;
@@ -532,13 +582,13 @@ module gate_watch_core (
     for (gate_kind_t kind = GATE_READ; kind <= GATE_ANSWER; kind = gate_kind_t'(kind + 1))
       if (!found.exists(kind) || found[kind] != expected_count(kind))
         missing = $sformatf("%s %0d of %s;", missing, found.exists(kind) ? found[kind] : 0, kind.name());
-    if (found.exists(GATE_OTHER))
-      missing = $sformatf("%s %0d gates that no rule covers;", missing, found[GATE_OTHER]);
+    if (unmapped != "")
+      missing = $sformatf("%s clock gate cells that no rule covers:%s;", missing, unmapped);
 
     // every numbered gate once, from 0 up
     for (int gate = 0; gate < gate_count; gate++) begin
       limit = number_limit(gate_kind[gate]);
-      if (limit == 0) continue;
+      if (limit == 0 || gate_copy[gate] != 0) continue;
       if (!numbers.exists(gate_kind[gate])) numbers[gate_kind[gate]] = '0;
       if (gate_number[gate] < 0 || gate_number[gate] >= limit || numbers[gate_kind[gate]][gate_number[gate]])
         missing = $sformatf("%s %s out of place;", missing, gate_name[gate]);
@@ -549,10 +599,9 @@ module gate_watch_core (
       complain($sformatf("the design does not match the watch:%s", missing));
       return;
     end
-    checked = gate_count;
     census_passed = 1'b1;
-    saluda_tb.note($sformatf("gate watch on %0d of %0d clock gates, %0d lane groups of %0d passes", checked, gate_count,
-                             groups, passes));
+    saluda_tb.note($sformatf("gate watch on %0d clock gate cells, %0d gates and %0d copies, %0d lane groups of %0d passes",
+                             gate_count, gate_count - copies, copies, groups, passes));
   endfunction
 
   // record the arrays' events of edge n and follow the frame through them
@@ -611,44 +660,50 @@ module gate_watch_core (
       case (gate_kind[gate])
         GATE_READ:
           if (pulsed(gate, n) && !read_at[previous][gate_macro[gate]])
-            complain($sformatf("%s pulsed with no read of its SRAM at the edge before", gate_name[gate]));
+            complain($sformatf("%s pulsed with no read of its SRAM at the edge before", gate_label[gate]));
         GATE_MACRO:
           if (pulsed(gate, n) && !access_at[now][gate_macro[gate]] && !(port[now].bist_on && !port[now].bist_done))
-            complain($sformatf("%s pulsed with its SRAM idle and no BIST running", gate_name[gate]));
+            complain($sformatf("%s pulsed with its SRAM idle and no BIST running", gate_label[gate]));
         GATE_BEST:
           if (pulsed(gate, n) && !event_at[slot(n - CANDIDATE_EDGES)].bank_read)
-            complain($sformatf("%s pulsed with no valid candidate (no bank read %0d edges before)", gate_name[gate], CANDIDATE_EDGES));
+            complain($sformatf("%s pulsed with no valid candidate (no bank read %0d edges before)", gate_label[gate], CANDIDATE_EDGES));
         GATE_SAMPLE:
           if (pulsed(gate, n) && !port[now].sample_valid)
-            complain($sformatf("%s pulsed with smp_valid low", gate_name[gate]));
+            complain($sformatf("%s pulsed with smp_valid low", gate_label[gate]));
         GATE_PAIR:
           if (pulsed(gate, n) && !port[previous].sample_valid)
-            complain($sformatf("%s pulsed with no sample strobe (smp_valid low at the edge before)", gate_name[gate]));
+            complain($sformatf("%s pulsed with no sample strobe (smp_valid low at the edge before)", gate_label[gate]));
         GATE_BIST:
           if (pulsed(gate, n) && !port[now].bist_on && !in_reset(n))
-            complain($sformatf("%s pulsed with mbist_en low and no reset", gate_name[gate]));
+            complain($sformatf("%s pulsed with mbist_en low and no reset", gate_label[gate]));
         GATE_LINK:
           if (pulsed(gate, n - 1) && !port[previous].list_valid && !port[now].list_valid && !in_reset(n - 1))
-            complain($sformatf("%s pulsed with no list sent, tap_valid low on both sides of the edge", gate_name[gate]));
+            complain($sformatf("%s pulsed with no list sent, tap_valid low on both sides of the edge", gate_label[gate]));
         GATE_SEQUENCE:
           if (pulsed(gate, n - 1) && !pulsed(hub, n - 1) && !pulsed(hub, n) && !in_reset(n - 1))
-            complain($sformatf("%s pulsed outside the pursuit and its start", gate_name[gate]));
+            complain($sformatf("%s pulsed outside the pursuit and its start", gate_label[gate]));
         GATE_COMMAND:
           if (pulsed(gate, n)) begin
-            commands++;
-            if (commands > requests)
-              complain($sformatf("%s pulsed for %0d commands after %0d APB requests", gate_name[gate], commands, requests));
+            handshake_pulses[gate]++;
+            if (handshake_pulses[gate] > requests)
+              complain($sformatf("%s pulsed for %0d commands after %0d APB requests", gate_label[gate], handshake_pulses[gate],
+                                 requests));
           end
         default: ;
       endcase
+
+      // A copy shares its gate's clock, enable and test enable, so it must pulse with it.
+      if (gate_original[gate] >= 0 && pulsed(gate, n) != pulsed(gate_original[gate], n))
+        complain($sformatf("%s %s", gate_label[gate], pulsed(gate, n) ? "pulsed without its gate" : "missed a pulse of its gate"));
     end
 
     // count answers once the commands of this edge are in
     for (int gate = 0; gate < gate_count; gate++)
       if (gate_kind[gate] == GATE_ANSWER && pulsed(gate, n)) begin
-        answers++;
-        if (answers > commands)
-          complain($sformatf("%s pulsed for %0d answers after %0d commands", gate_name[gate], answers, commands));
+        handshake_pulses[gate]++;
+        if (handshake_pulses[gate] > handshake_pulses[handshake_command])
+          complain($sformatf("%s pulsed for %0d answers after %0d commands", gate_label[gate], handshake_pulses[gate],
+                             handshake_pulses[handshake_command]));
       end
   endfunction
 
@@ -656,7 +711,7 @@ module gate_watch_core (
   function automatic void check_late(longint m);
     int now;
     int number;
-    int loaded;
+    bit [ENTRIES-1:0] loaded;
     bit reset_before;
     now = slot(m);
     reset_before = in_reset(m);
@@ -668,75 +723,75 @@ module gate_watch_core (
     end
     if (port[now].reset_low) entries_open = 1'b0;
 
-    loaded = 0;
+    loaded = '0;
     for (int gate = 0; gate < gate_count; gate++) begin
       if (!pulsed(gate, m)) continue;
       number = gate_number[gate];
       case (gate_kind[gate])
         GATE_STORE_READ:
           if (!event_at[slot(m - STORE_EDGES)].store_read)
-            complain($sformatf("%s pulsed with no header-store read %0d edges before", gate_name[gate], STORE_EDGES));
+            complain($sformatf("%s pulsed with no header-store read %0d edges before", gate_label[gate], STORE_EDGES));
         GATE_FEED:
           if (!event_at[slot(m - FEED_EDGES)].store_read && !event_at[slot(m - FEED_EDGES - 1)].store_read)
-            complain($sformatf("%s pulsed with no header-store read %0d or %0d edges before", gate_name[gate],
+            complain($sformatf("%s pulsed with no header-store read %0d or %0d edges before", gate_label[gate],
                                FEED_EDGES, FEED_EDGES + 1));
         GATE_LANE:
           if (!feeds_group(m - LANE_EDGES, number) && !feeds_group(m - LANE_EDGES - 1, number)) begin
             if (event_at[slot(m - LANE_EDGES)].store_read || event_at[slot(m - LANE_EDGES - 1)].store_read)
-              complain($sformatf("%s pulsed in the final pass, where its lags pass %0d", gate_name[gate], LAGS - 1));
+              complain($sformatf("%s pulsed in the final pass, where its lags pass %0d", gate_label[gate], LAGS - 1));
             else
-              complain($sformatf("%s pulsed with no header-store read %0d or %0d edges before", gate_name[gate],
+              complain($sformatf("%s pulsed with no header-store read %0d or %0d edges before", gate_label[gate],
                                  LANE_EDGES, LANE_EDGES + 1));
           end
         GATE_RESULT:
           if (event_at[slot(m + number + DRAIN_EDGES)].profile_write == '0 && !reset_within(m, m + number + DRAIN_EDGES))
-            complain($sformatf("%s pulsed with no drained word written %0d edges later", gate_name[gate], number + DRAIN_EDGES));
+            complain($sformatf("%s pulsed with no drained word written %0d edges later", gate_label[gate], number + DRAIN_EDGES));
         GATE_HEAD: begin
           bit written;
           written = 1'b0;
           for (int ahead = 0; ahead <= DRAIN_EDGES; ahead++)
             if (event_at[slot(m + ahead)].profile_write[number]) written = 1'b1;
           if (!written && !reset_within(m, m + DRAIN_EDGES))
-            complain($sformatf("%s pulsed with no write of its set-A bank in the next %0d edges", gate_name[gate], DRAIN_EDGES));
+            complain($sformatf("%s pulsed with no write of its set-A bank in the next %0d edges", gate_label[gate], DRAIN_EDGES));
         end
         GATE_HUB:
           if (!(event_at[slot(m - HUB_OPEN_EDGES)].pursuit && event_at[slot(m + HUB_SHUT_EDGES - 1)].pursuit)
               && !reset_within(m, m + HUB_SHUT_EDGES - 1))
-            complain($sformatf("%s pulsed outside the pursuit", gate_name[gate]));
+            complain($sformatf("%s pulsed outside the pursuit", gate_label[gate]));
         GATE_SLICE:
           if (!(event_at[slot(m - HUB_OPEN_EDGES - 1)].pursuit && event_at[slot(m + HUB_SHUT_EDGES - 2)].pursuit)
               && !reset_before)
-            complain($sformatf("%s pulsed outside the pursuit", gate_name[gate]));
+            complain($sformatf("%s pulsed outside the pursuit", gate_label[gate]));
         GATE_PICK:
           if (!(event_at[slot(m - START_EDGES)].pursuit && !event_at[slot(m - START_EDGES - 1)].pursuit)
               && !last_read(m - DECISION_EDGES) && !reset_before)
             complain($sformatf("%s pulsed at neither the pursuit's start nor a decision (%0d edges after a pass's last read)",
-                               gate_name[gate], DECISION_EDGES));
+                               gate_label[gate], DECISION_EDGES));
         GATE_ENTRY: begin
-          loaded++;
+          if (number >= 0 && number < ENTRIES) loaded[number] = 1'b1;
           if (!last_read(m - ENTRY_EDGES))
-            complain($sformatf("%s pulsed with no pick (no pass ended %0d edges before)", gate_name[gate], ENTRY_EDGES));
+            complain($sformatf("%s pulsed with no pick (no pass ended %0d edges before)", gate_label[gate], ENTRY_EDGES));
           else if (number > 0 && !entries_loaded[number - 1])
-            complain($sformatf("%s pulsed before entry %0d was taken", gate_name[gate], number - 1));
+            complain($sformatf("%s pulsed before entry %0d was taken", gate_label[gate], number - 1));
           if (number >= 0 && number < ENTRIES) entries_loaded[number] = 1'b1;
         end
         GATE_COUNT:
           if (!port[slot(m - 1)].sample_valid && !port[now].enable_off && !port[slot(m - 1)].enable_off && !reset_before)
-            complain($sformatf("%s pulsed with no sample strobe while enabled", gate_name[gate]));
+            complain($sformatf("%s pulsed with no sample strobe while enabled", gate_label[gate]));
         GATE_FRAME:
           if (!(port[slot(m - 1)].sample_valid && event_at[slot(m + FRAME_EDGES)].store_read
                 && !event_at[slot(m + FRAME_EDGES - 1)].store_read) && !reset_within(m, m + FRAME_EDGES))
-            complain($sformatf("%s pulsed with no window end and correlation start", gate_name[gate]));
+            complain($sformatf("%s pulsed with no window end and correlation start", gate_label[gate]));
         GATE_UPDATE:
           if (!list_starts(m + LIST_EDGES) && !reset_within(m, m + LIST_EDGES))
-            complain($sformatf("%s pulsed with no list starting %0d edges later", gate_name[gate], LIST_EDGES));
+            complain($sformatf("%s pulsed with no list starting %0d edges later", gate_label[gate], LIST_EDGES));
         GATE_SETTINGS:
           if (!pulsed(handshake_command, m - 1) && !pulsed(handshake_command, m - 2) && !port[slot(m - 1)].list_end && !reset_before)
-            complain($sformatf("%s pulsed with no command, answer or list end", gate_name[gate]));
+            complain($sformatf("%s pulsed with no command, answer or list end", gate_label[gate]));
         default: ;
       endcase
     end
-    if (loaded > 1) complain($sformatf("%0d tap-list entries loaded at one edge", loaded));
+    if ($countones(loaded) > 1) complain($sformatf("tap-list entries %b loaded at one edge", loaded));
 
     // The list's count must match the entries that the pursuit took.
     if (list_starts(m) && entries_open) begin
@@ -793,9 +848,10 @@ module gate_watch_core (
     while (clk_pulses.size() > 0) begin
       mark = clk_pulses.pop_front();
       if (mark.stamp != stamp[now]) begin
-        if (armed) complain($sformatf("%s pulsed away from a clk edge", gate_name[mark.index]));
+        if (armed) complain($sformatf("%s pulsed away from a clk edge", gate_label[mark.index]));
       end else begin
         pulse_at[now][mark.index] = 1'b1;
+        if (armed) pulses_seen[mark.index]++;
       end
     end
 
@@ -829,13 +885,14 @@ module gate_watch_core (
     while (pclk_pulses.size() > 0) begin
       mark = pclk_pulses.pop_front();
       if (mark.stamp != pclk_stamp) begin
-        if (armed) complain($sformatf("%s pulsed away from a pclk edge", gate_name[mark.index]));
+        if (armed) complain($sformatf("%s pulsed away from a pclk edge", gate_label[mark.index]));
       end else if (census_passed) begin
         took = 1'b1;
-        requests++;
+        if (gate_copy[mark.index] == 0) requests++;
+        if (armed) pulses_seen[mark.index]++;
         if (armed && (!apb_selected || apb_answered || !(request_free || apb_reset_low != 3'b000)))
           complain($sformatf("%s pulsed outside the first edge of an APB transfer (apb_sel %b, apb_ready %b)",
-                             gate_name[mark.index], apb_selected, apb_answered));
+                             gate_label[mark.index], apb_selected, apb_answered));
       end
     end
     if (took) request_free = 1'b0;
@@ -854,6 +911,27 @@ module gate_watch_core (
     if (apb_reset_low != 3'b000) begin
       enable_on = 1'b0;
       ctrl_pending = 1'b0;
+    end
+  end
+
+  // sum up the cells and their pulses
+  final begin
+    longint gate_pulses;
+    longint copy_pulses;
+    int quiet_copies;
+    if (census_passed) begin
+      gate_pulses = 0;
+      copy_pulses = 0;
+      quiet_copies = 0;
+      for (int gate = 0; gate < gate_count; gate++)
+        if (gate_copy[gate] == 0) gate_pulses += pulses_seen[gate];
+        else begin
+          copy_pulses += pulses_seen[gate];
+          if (pulses_seen[gate] == 0) quiet_copies++;
+        end
+      saluda_tb.note($sformatf("gate watch done on %0d clock gate cells, %0d of them copies, with %0d pulses of gates and %0d %s",
+                               gate_count, copies, gate_pulses, copy_pulses,
+                               $sformatf("of copies (%0d copies never pulsed)", quiet_copies)));
     end
   end
 
