@@ -286,7 +286,7 @@ xprop: $(SYNTH_NETLIST)
 # level.
 SIGNOFF_OUT = $(BUILD)/signoff/$(LEVEL)
 
-.PHONY: signoff-level own-checks scan-check gate-bist workload-power grid-report grid-report-fails
+.PHONY: signoff-level own-checks scan-check gate-bist gate-watch gate-watch-fails workload-power grid-report grid-report-fails
 
 signoff: $(SYNTH_NETLIST)
 	@mkdir -p $(BUILD)/signoff; \
@@ -321,7 +321,8 @@ signoff-level: layout handoff
 
 SOURCE_CHECKS = $(if $(filter saluda,$(LEVEL)),lanes xprop)
 
-own-checks-layout: pin-check port-regs scan-check gate-bist workload-power clock-report $(SOURCE_CHECKS) cell-report \
+own-checks-layout: pin-check port-regs scan-check gate-bist gate-watch gate-watch-fails workload-power clock-report \
+	$(SOURCE_CHECKS) cell-report \
 	floorplan-picture
 
 own-checks-signoff: grid-report grid-report-fails handoff-check handoff-check-fails
@@ -333,6 +334,13 @@ scan-check: $(FINAL)
 
 gate-bist: $(FINAL)
 	@tests/gate_bist/run_gate_bist.sh --netlist $(LAYOUT_DIR)/$(TOP).v --work $(LEVEL_DIR)/verif2/gate_bist
+
+# Clock gate watch on the final netlist, every gate and gate copy, and on a copy with one gate tied open
+gate-watch: $(FINAL)
+	@tests/gate_watch/run.sh --netlist $(LAYOUT_DIR)/$(TOP).v --work $(LEVEL_DIR)/verif2/gate_watch
+
+gate-watch-fails: $(FINAL)
+	@tests/gate_watch/run.sh --netlist $(LAYOUT_DIR)/$(TOP).v --fault --work $(LEVEL_DIR)/verif2/gate_watch_fault
 
 POWER_DIR = $(LEVEL_DIR)/verif2/power
 GRID_DIR = $(LEVEL_DIR)/verif2/grid

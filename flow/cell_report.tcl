@@ -28,6 +28,7 @@ set classes {
     plain_register "Registers, plain"
     scan_register  "Registers, scan"
     clock_gate     "Clock gates"
+    gate_copy      "Clock gate copies"
     tie            "Tie cells"
     placement      "Placement repeaters"
     port_buffer    "Port buffers"
@@ -178,7 +179,7 @@ proc classify {name master type origin kind} {
     if {[string match sg13g2_tie* $master]} { return tie }
     if {$master in $plain_masters} { return plain_register }
     if {$master in $scan_masters} { return scan_register }
-    if {$master eq $clock_gate} { return clock_gate }
+    if {$master eq $clock_gate} { return [expr {[regexp {_clone[0-9]+$} $name] ? "gate_copy" : "clock_gate"}] }
     if {$origin eq $first_stage} { return synthesis }
     if {[regexp {^hold[0-9]+$} $name]} { return [expr {$kind in {sram sram_bist} ? "hold_sram" : "hold_other"}] }
     if {[regexp {^clk_delay[0-9]+$} $name]} { return clock_delay }

@@ -40,13 +40,121 @@ foreach gate $sram_gates {
 }
 detailed_placement -max_displacement $max_displacement
 
+# Split the widely spread register gates
+# The builder balances a gate's subtree only as a whole, so a gate whose registers spread over the
+# core clocks its far registers late. Such a gate gets a copy with the same clock, enable and test
+# enable for each further cluster of its registers (named after the gate, with _clone and a number),
+# and every gate goes to the middle of its registers.
+proc cluster_box {members} {
+    set xs [lmap member $members { lindex $member 1 }]
+    set ys [lmap member $members { lindex $member 2 }]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc cluster_spread {members} {
+    lassign [cluster_box $members] x0 y0 x1 y1
+    expr {($x1 - $x0) + ($y1 - $y0)}
+}
+# Cut along the wider side of the box where the two halves' spreads add up to the least
+proc split_cluster {members span least} {
+    set count [llength $members]
+    lassign [cluster_box $members] x0 y0 x1 y1
+    if {($x1 - $x0) + ($y1 - $y0) <= $span || $count < 2 * $least} { return [list $members] }
+    set axis [expr {$x1 - $x0 >= $y1 - $y0 ? 1 : 2}]
+    set members [lsort -real -index $axis $members]
+    set ahead {}
+    set box {}
+    foreach member $members {
+        lassign $member - x y
+        set box [expr {[llength $box] ? [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+            [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]] : [list $x $y $x $y]}]
+        lassign $box a b c d
+        lappend ahead [expr {($c - $a) + ($d - $b)}]
+    }
+    set best_cost 1e18
+    set best $least
+    set box {}
+    for {set at [expr {$count - 1}]} {$at >= $least} {incr at -1} {
+        lassign [lindex $members $at] - x y
+        set box [expr {[llength $box] ? [list [expr {min([lindex $box 0], $x)}] [expr {min([lindex $box 1], $y)}] \
+            [expr {max([lindex $box 2], $x)}] [expr {max([lindex $box 3], $y)}]] : [list $x $y $x $y]}]
+        if {$count - $at < $least} continue
+        lassign $box a b c d
+        set cost [expr {[lindex $ahead [expr {$at - 1}]] + ($c - $a) + ($d - $b)}]
+        if {$cost < $best_cost} {
+            set best_cost $cost
+            set best $at
+        }
+    }
+    concat [split_cluster [lrange $members 0 [expr {$best - 1}]] $span $least] \
+        [split_cluster [lrange $members $best end] $span $least]
+}
+proc cluster_middle {members} {
+    set count [llength $members]
+    set xs [lsort -real [lmap member $members { lindex $member 1 }]]
+    set ys [lsort -real [lmap member $members { lindex $member 2 }]]
+    list [lindex $xs [expr {$count / 2}]] [lindex $ys [expr {$count / 2}]]
+}
+set split_gates 0
+set gate_clones 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $clock_gate || $inst in $sram_gates} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated eq "NULL"} continue
+    set members {}
+    foreach iterm [$gated getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend members [list $iterm [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+    if {![llength $members]} continue
+    set clusters [split_cluster $members $clock_gate_split_span $clock_gate_split_least]
+    set spread [cluster_spread $members]
+    set number 0
+    foreach cluster $clusters {
+        lassign [cluster_middle $cluster] x y
+        if {$number == 0} {
+            set gate $inst
+        } else {
+            set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_clone$number"]
+            # The test enable's tree is kept from the repairs: it takes the copy and is kept again.
+            foreach pin {CLK GATE SCE} {
+                set net [[$inst findITerm $pin] getNet]
+                set kept [$net isDoNotTouch]
+                $net setDoNotTouch 0
+                [$gate findITerm $pin] connect $net
+                $net setDoNotTouch $kept
+            }
+            set net [odb::dbNet_create $block "[$gated getName]_clone$number"]
+            [$gate findITerm GCLK] connect $net
+            foreach member $cluster {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr gate_clones
+        }
+        puts [format "cts:   part %s registers %d box %.0f %.0f %.0f %.0f at %.0f %.0f" [$gate getName] [llength $cluster] \
+            {*}[cluster_box $cluster] $x $y]
+        $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+        $gate setPlacementStatus PLACED
+        incr number
+    }
+    if {$number > 1} { incr split_gates }
+    puts [format "cts: gate %s registers %d box %.0f %.0f %.0f %.0f spread %.0f copies %d" [$inst getName] [llength $members] \
+        {*}[cluster_box $members] $spread [expr {$number - 1}]]
+}
+puts "cts: $split_gates register gates split, $gate_clones copies"
+global_connect
+detailed_placement -max_displacement $max_displacement
+
 # Build the tree of both clocks through the register gates
 # The builder balances the branches behind the gates against the rest. Leaves drive at most 8 pins,
 # the fanout limit of the library, and the skew bound keeps the builder from spending skew on data
 # paths.
 estimate_parasitics -placement
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers -sink_clustering_size 8 \
-    -sink_clustering_max_diameter $clock_cluster_span -max_skew $clock_max_skew
+    -sink_clustering_max_diameter $clock_cluster_span -max_skew $clock_max_skew \
+    -distance_between_buffers $clock_buffer_distance -max_slew $clock_max_slew
 report_cts -out_file $stage_dir/7_cts_tree.rpt
 set ::clock_tree_built 1
 read_constraints
@@ -76,21 +184,24 @@ while {[llength $visit]} {
 }
 puts "cts: [llength $tree_outputs] buffer outputs on clk above the gates"
 proc hang_gate {gate target} {
-    global tree_outputs dbu sram_lead_weight
+    global tree_outputs dbu sram_lead_weight sram_late_weight
     lassign [$gate getLocation] gate_x gate_y
     set best_cost 1e18
     foreach output $tree_outputs {
         lassign $output net x y arrival
-        set cost [expr {abs($target - $arrival) * $sram_lead_weight + (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        set lead [expr {$target - $arrival}]
+        set cost [expr {($lead < 0 ? -$lead * $sram_late_weight : $lead * $sram_lead_weight) \
+            + (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $output
         }
     }
+    lassign $best net x y arrival
     set clock_pin [$gate findITerm CLK]
     if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
-    $clock_pin connect [lindex $best 0]
-    lindex $best 3
+    $clock_pin connect $net
+    return $arrival
 }
 set hung {}
 foreach gate $sram_gates {

@@ -148,19 +148,35 @@ set tree_reach 800.0
 # strongest buffer at the root. Its leaf clusters keep to a span, so that no leaf wire slows the edge
 # at its registers. A planned trunk with a balance of delay cells cost 4.2 ns of insertion, 0.4 ns of
 # spread and 1,665 hold cells at this stage on release 2.0's RTL, against 2.2 ns, 0.22 ns and 270.
+# No clock net may run longer than 600 um between cells, and the weak sg13g2_buf_2 is left out: with
+# the port registers at their pins, nets of up to 2.8 mm and a buf_2 on 706 um set 0.53 ns of slew at
+# gates. The leaves aim at 0.10 ns at the registers, what the library's own aim gave before.
 set clock_root_buffer sg13g2_buf_16
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_cluster_span 100.0
 set clock_max_skew 0.1
+set clock_buffer_distance 600.0
+set clock_max_slew 0.10
+
+# Register gate split
+# A register gate whose registers spread over more than this half perimeter after placement is split
+# into copies, one for each cluster, each serving at least the number of registers given. At 400 um
+# dense groups split into up to 39 copies (572 on the compact outline) and the tree grew a third
+# deeper, so only groups drawn apart are split.
+set clock_gate_split_span 1200.0
+set clock_gate_split_least 4
 
 # SRAM clock lead
 # Each SRAM gate hangs on the built tree so that its clock pins sit the advance ahead of the
 # registers' mean, for hold into the SRAM. The hold check sees less lead than is built, because the
-# derates act on the clock path that the SRAM and its registers do not share. A lead error of 1 ps
-# costs as much as 5 um of distance to the net, and the gate's own delay is taken as 0.35 ns until
-# the second pass measures it.
+# derates act on the clock path that the SRAM and its registers do not share. A lead 1 ps too large
+# costs as much as 1 um of distance to the net and one 1 ps too small as 5 um, because the global
+# route's delay cells can take back a lead but not add one, and a gate hung far away drags a trunk net
+# across the core (1.3 mm and 0.68 ns of slew on the compact outline at 5 um both ways). The gate's own
+# delay is taken as 0.35 ns until the second pass measures it.
 set sram_clock_advance 0.8
-set sram_lead_weight 5000.0
+set sram_lead_weight 1000.0
+set sram_late_weight 5000.0
 set sram_gate_delay 0.35
 
 # Clock balance on routed wires
