@@ -727,3 +727,83 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - release_3.1.rst; SIGNOFF PASS, 31 checks
+   * - clock-a
+     - ec83d23 + split above 400 um, 300 um bound, slew aim 0.20 (from release-3.1a's placements)
+     - clock tree, both outlines
+     - +0.652 / +0.713
+     - 0
+     - +0.016 / +0.044
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; 572 / 629 gate copies, 3.3 / 3.7 ns insertion
+   * - clock-b
+     - as clock-a, split above 1,200 um, slew aim 0.10
+     - clock tree
+     - +0.712 / +0.654
+     - 0
+     - +0.072 / +0.006
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst
+   * - clock-c
+     - as clock-b without the split
+     - clock tree
+     - +0.647 / +0.989
+     - 0
+     - +0.068 / +0.006
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; 4.2 ns insertion on the compact outline
+   * - clock-d
+     - as clock-b with a 600 um bound
+     - global route
+     - -0.608 / +0.542
+     - -5.949 / 0
+     - +0.002 / +0.002 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.620 / 0.406 ns
+   * - clock-e
+     - as clock-d without the bound, SRAM gates hung close
+     - global route
+     - +0.219 / +0.315
+     - 0
+     - +0.001 / +0.001 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.700 / 0.652 ns
+   * - clock-f
+     - as clock-d, SRAM gates hung close (release 3.2's settings, 683ed7f)
+     - global route
+     - +0.385 / +0.438
+     - 0
+     - +0.003 / +0.002 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.441 / 0.429 ns
+   * - clock-g
+     - as clock-f, a buffer ahead of each SRAM gate
+     - global route
+     - +0.353 / +0.312
+     - 0
+     - +0.000 / +0.001 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.415 / 0.544 ns
+   * - clock-h
+     - as clock-f, split above 800 um
+     - global route
+     - -0.007 / +0.492
+     - -0.007 / 0
+     - +0.002 / +0.001 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.353 / 0.457 ns

@@ -1,0 +1,103 @@
+Clock structure for the port registers
+======================================
+
+Release 3.1 put every port register at its pin and signed off with 0.603 ns
+of register clock skew at slow on the compact outline and 0.660 ns on the
+full one (run *release-3.1a*). The register groups behind single gates
+spanned the core, and the tree reached them with clock nets of up to 2.8 mm
+and 0.53 ns of slew (``runs/port_registers.rst``, *Clock skew*). Release 3.2
+changes the clock-tree stage in three ways (plan, *Clocking*): gates whose
+registers spread wide are split into copies, clock nets are bounded in
+length, and the SRAM gates hang close to their gates rather than exactly on
+their lead.
+
+Trials
+------
+
+Every trial ran the clock-tree and global-route stages from release
+3.1's detail-placed layouts of both outlines (commit ec83d23, run
+*release-3.1a*) at 3 or 4 threads, with the stages of the commit named in
+``runs/runs.rst``. Skew and slew are the clock report's at slow on the
+global routes (arrival midway between early and late, over the 8,954 ``clk``
+registers). Setup and hold are the flow's after the global route's repair.
+
+.. list-table:: Global routes, compact / full outline
+   :header-rows: 1
+
+   * - Trial
+     - Change against release 3.1's stages
+     - Register skew (ns)
+     - Worst clock slew (ns)
+     - Setup slow (ns)
+   * - *ports-groute-e*
+     - Release 3.1's stages
+     - 0.571 / 0.498
+     - 0.392 / 0.529
+     - +0.583 / +0.558
+   * - *clock-a*
+     - Split above 400 um, 300 um between tree cells, slew aim 0.20 ns at the registers
+     - 0.435 / 0.527 at the tree
+     - not routed
+     - not routed
+   * - *clock-d*
+     - Split above 1,200 um, 600 um between tree cells, no ``buf_2``
+     - 0.620 / 0.406
+     - 0.680 / 0.258
+     - -0.608 / +0.542
+   * - *clock-e*
+     - As *clock-d* without the length bound, SRAM gates hung close
+     - 0.700 / 0.652
+     - 0.582 / 0.517
+     - +0.219 / +0.315
+   * - *clock-f*
+     - As *clock-d*, SRAM gates hung close
+     - 0.441 / 0.429
+     - 0.397 / 0.313
+     - +0.385 / +0.438
+   * - *clock-g*
+     - As *clock-f*, a buffer of its own ahead of each SRAM gate
+     - 0.415 / 0.544
+     - 0.553 / 0.436
+     - +0.353 / +0.312
+   * - *clock-h*
+     - As *clock-f*, split above 800 um
+     - 0.353 / 0.457
+     - 0.370 / 0.419
+     - -0.007 / +0.492
+
+*clock-a* split every gate whose registers spread over 400 um. Dense groups
+then fell into up to 39 copies, 572 on the compact outline and 629 on the
+full one, and the tree came out a third deeper (3.3 and 3.7 ns of insertion
+at the tree, against 2.2 and 2.1 ns). Above 1,200 um, 16 gates get 43 copies
+on the compact outline and 14 gates get 75 on the full one. *clock-b* and
+*clock-c* (the split above 1,200 um with a 300 um bound, and the 300 um bound
+alone) reached only the tree; the bound alone gave 4.2 ns of insertion on the compact outline.
+
+In *clock-d* the SRAM gates still hung at 5 um of distance for each
+picosecond of lead error. Two header-store gates (``u_hs0``, ``u_hs2``) hung
+on a trunk net of 1.3 mm, whose other loads then saw 0.68 ns of slew, and
+the compact outline's skew grew to 0.620 ns. Weighing a lead that is too
+large at 1 um a picosecond (*clock-f*) kept them near, and skew fell to
+0.441 ns. The same trial without the length bound (*clock-e*) read 0.700 and
+0.652 ns, so the bound is what narrows the full outline's spread.
+
+*clock-g* gave each SRAM gate a buffer of its own at its tree net. It
+narrowed the spread at the tree (0.156 and 0.203 ns by the stage's own
+estimate) but not on the routes, and the buffer's long output wire left
+0.37 ns of slew at the header-store gates. *clock-h* split above 800 um and
+read the narrowest compact spread, 0.353 ns, but the global route's repair
+ended 7 ps short of setup on that outline. The release takes *clock-f*'s
+settings (commit 683ed7f).
+
+On *clock-d*'s compact tree the ``mbist`` mode read -1.84 ns of hold on the
+``sd_in`` inputs at the clock-tree stage, where the mode's port budgets
+counted from a clock pin with no latency. The global route's reading of the
+same layout met hold in every mode, and no other trial showed it. It was not
+traced further.
+
+Not run
+-------
+
+The trials stopped at the global route and were not signed off. Clock power
+was not measured on them. The thread count of the trials (3 or 4) differs
+from the release run's 8, so the release's figures differ from theirs.
