@@ -39,6 +39,7 @@ set classes {
     clock_tap      "Clock taps"
     clock_builder  "Clock builder buffers"
     clock_delay    "Clock balance delay cells"
+    sram_lead      "SRAM clock lead buffers"
     setup_buffer   "Setup repair buffers"
     setup_logic    "Setup repair logic"
     hold_sram      "Hold cells, SRAM inputs"
@@ -184,6 +185,7 @@ proc classify {name master type origin kind} {
     if {[regexp {^hold[0-9]+$} $name]} { return [expr {$kind in {sram sram_bist} ? "hold_sram" : "hold_other"}] }
     if {[regexp {^clk_delay[0-9]+$} $name]} { return clock_delay }
     if {[regexp {^clk_tap_} $name]} { return clock_tap }
+    if {[regexp {^clk_sram_lead} $name]} { return sram_lead }
     if {[regexp {^clk_(entry|trunk|north|centre|south)} $name]} { return clock_trunk }
     if {[regexp {^clkbuf_|_tree[0-9]+$} $name]} { return clock_builder }
     if {[regexp {^(input|output)[0-9]+$} $name] || [regexp $case_pattern $name]} {

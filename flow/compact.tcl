@@ -28,3 +28,10 @@ set taps_south {0.057 0.94}
 # The placer's target sits 3 points over the 60.2% of the free rows that the cells fill. At 0.70 it
 # packed the corridors and the slice channels' mouths, and the trial route overflowed twice as much.
 set place_density 0.63
+
+# SRAM clock leads
+# The compact outline's SRAM gates hang on their tree nets without lead buffers. On release 3.1's
+# placement the buffers took its global-route setup from +0.385 to +0.187 ns and its register skew
+# from 0.441 to 0.475 ns, where the full outline gained (skew 0.429 to 0.351 ns, clock slew 0.313 to
+# 0.258 ns).
+set sram_lead_buffer ""

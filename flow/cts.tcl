@@ -164,7 +164,7 @@ estimate_parasitics -placement
 # The gate goes on the nearest net of the clk tree above the register gates whose arrival sets its
 # SRAM's clock pin the advance ahead of the registers' mean. A net below a register gate, or of pclk,
 # would clock the SRAM with that gate or in the other domain. The first pass allows a typical delay
-# for the gate, and the second corrects each gate by the advance that it got.
+# for the gate, and the next correct each gate by the advance that it got.
 set arrivals [lmap pin [register_clock_pins clk] { late_arrival $pin }]
 set register_mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 set clock_net [[$block findBTerm clk] getNet]
@@ -183,34 +183,68 @@ while {[llength $visit]} {
     }
 }
 puts "cts: [llength $tree_outputs] buffer outputs on clk above the gates"
+proc feed_head {gate} {
+    set pin [$gate findITerm CLK]
+    set load $gate
+    while {[$pin getNet] ne "NULL" && [set driver [net_driver [$pin getNet]]] ne "" \
+        && [string match clk_sram_lead* [[$driver getInst] getName]]} {
+        set load [$pin getInst]
+        set pin [[$driver getInst] findITerm A]
+    }
+    list $pin $load
+}
 proc hang_gate {gate target} {
     global tree_outputs dbu sram_lead_weight sram_late_weight
-    lassign [$gate getLocation] gate_x gate_y
+    lassign [feed_head $gate] pin load
+    lassign [$load getLocation] load_x load_y
     set best_cost 1e18
     foreach output $tree_outputs {
         lassign $output net x y arrival
         set lead [expr {$target - $arrival}]
         set cost [expr {($lead < 0 ? -$lead * $sram_late_weight : $lead * $sram_lead_weight) \
-            + (abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+            + (abs($x - $load_x) + abs($y - $load_y)) / double($dbu)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $output
         }
     }
     lassign $best net x y arrival
-    set clock_pin [$gate findITerm CLK]
-    if {[$clock_pin getNet] ne "NULL"} { $clock_pin disconnect }
-    $clock_pin connect $net
-    return $arrival
+    if {[$pin getNet] ne "NULL"} { $pin disconnect }
+    $pin connect $net
+    if {[$pin getInst] ne $gate} { [$pin getInst] setLocation $x $y }
+    list $arrival $x $y
+}
+proc correct_leads {mean} {
+    global sram_gates hung sram_clock_advance
+    estimate_parasitics -placement
+    foreach gate $sram_gates {
+        set lead [expr {$mean - [late_arrival [sram_pin $gate]]}]
+        dict set hung $gate [hang_gate $gate [expr {[lindex [dict get $hung $gate] 0] - $sram_clock_advance + $lead}]]
+    }
 }
 set hung {}
 foreach gate $sram_gates {
     dict set hung $gate [hang_gate $gate [expr {$register_mean - $sram_clock_advance - $sram_gate_delay}]]
 }
-estimate_parasitics -placement
-foreach gate $sram_gates {
-    set lead [expr {$register_mean - [late_arrival [sram_pin $gate]]}]
-    hang_gate $gate [expr {[dict get $hung $gate] - $sram_clock_advance + $lead}]
+correct_leads $register_mean
+
+# Carry the clock to each SRAM gate by buffers of its own
+# A gate hung far from its tree net would otherwise slow the net's other loads with its wire, and get
+# a slow edge itself. The buffers start at the net's driver and stand at most the reach apart, and
+# the gate is hung once more for the lead that they cost. A level without a lead buffer leaves this
+# out.
+if {$sram_lead_buffer ne ""} {
+    foreach gate $sram_gates {
+        lassign [dict get $hung $gate] arrival x y
+        lassign [$gate getLocation] gate_x gate_y
+        set clock_pin [$gate findITerm CLK]
+        set lead [buffer_group [list [list $clock_pin $gate_x $gate_y]] $sram_lead_buffer [expr {$x / double($dbu)}] \
+            [expr {$y / double($dbu)}] clk_sram_lead]
+        run_wire [cell_output $lead] [expr {$gate_x / double($dbu)}] [expr {$gate_y / double($dbu)}] $sram_lead_buffer \
+            $sram_lead_reach clk_sram_lead
+    }
+    set arrivals [lmap pin [register_clock_pins clk] { late_arrival $pin }]
+    correct_leads [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 detailed_placement -max_displacement $max_displacement
 

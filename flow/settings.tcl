@@ -178,6 +178,8 @@ set sram_clock_advance 0.8
 set sram_lead_weight 1000.0
 set sram_late_weight 5000.0
 set sram_gate_delay 0.35
+set sram_lead_buffer sg13g2_buf_16
+set sram_lead_reach 300.0
 
 # Clock balance on routed wires
 # Delay cells in front of an SRAM gate set its lead again on routed wires, in a few rounds at most.
