@@ -931,6 +931,15 @@ small as 5 um, because the global route's delay cells can take back a lead
 but cannot add one. On the trial *clock-d*, at 5 um both ways, the gates
 ``u_hs0`` and ``u_hs2`` of the header store hung on a trunk net of the
 compact outline 1.3 mm long and slowed its other loads to 0.68 ns of slew.
+On the full outline a buffer at the tree net's driver then carries the clock
+to each SRAM gate, with further buffers at most 300 um apart
+(``sg13g2_buf_16``), so that neither the net's other loads nor the gate see
+the long wire, and the gate is hung once more for the delay that they add.
+On the trial's global routes this took the full outline's register skew from
+0.429 to 0.351 ns and its worst clock slew from 0.313 to 0.258 ns. The
+compact outline leaves the buffers out (``flow/compact.tcl``), because there
+they took the global route's setup from +0.385 to +0.187 ns and the skew from
+0.441 to 0.475 ns (trials *clock-f* and *clock-l*, ``runs/clock_structure.rst``).
 The BIST gate (``u_mbist_ctrl.u_gate_bist``) is a register gate: its 51
 registers span 940 um on the compact outline and 1,051 um on the full one,
 so it is not split, and it is placed at their middle rather than where the

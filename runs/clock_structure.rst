@@ -64,6 +64,26 @@ registers). Setup and hold are the flow's after the global route's repair.
      - 0.353 / 0.457
      - 0.370 / 0.419
      - -0.007 / +0.492
+   * - *clock-i*
+     - As *clock-f*, delay cells ahead of the early register leaves on the routes
+     - 0.438 / 0.375
+     - 0.456 / 0.313
+     - +0.109 / +0.470
+   * - *clock-j*
+     - As *clock-i*, buffers at most 300 um apart carrying each SRAM gate's clock
+     - 0.502 / 0.349
+     - 0.458 / 0.260
+     - +0.428 / +0.328
+   * - *clock-k*
+     - As *clock-j*, the leaf delay cells after the layout tool's retuning
+     - 0.475 / 0.351
+     - 0.451 / 0.258
+     - +0.423 / +0.428
+   * - *clock-l*
+     - As *clock-f*, buffers carrying each SRAM gate's clock (release 3.2's full outline)
+     - 0.475 / 0.351
+     - 0.382 / 0.258
+     - +0.187 / +0.428
 
 *clock-a* split every gate whose registers spread over 400 um. Dense groups
 then fell into up to 39 copies, 572 on the compact outline and 629 on the
@@ -86,8 +106,25 @@ narrowed the spread at the tree (0.156 and 0.203 ns by the stage's own
 estimate) but not on the routes, and the buffer's long output wire left
 0.37 ns of slew at the header-store gates. *clock-h* split above 800 um and
 read the narrowest compact spread, 0.353 ns, but the global route's repair
-ended 7 ps short of setup on that outline. The release takes *clock-f*'s
-settings (commit 683ed7f).
+ended 7 ps short of setup on that outline.
+
+*clock-i* to *clock-k* put a delay cell ahead of every register leaf whose
+earliest register arrived more than 0.30 ns ahead of the latest. On the
+compact outline that took 507 to 1,064 cells, and the latest registers moved
+later by as much as the earliest (0.438 to 0.502 ns), since the cells' real
+delay at the leaves' loads and slews differed from the nominal one and the
+legalization moved leaf buffers. On the full outline no leaf was that early
+once the SRAM gates had buffers of their own. *clock-l* gave the SRAM gates
+buffers at most 300 um apart without the leaf cells: the full outline's skew
+fell to 0.351 ns and its worst slew to 0.258 ns, while the compact outline
+lost 0.2 ns of setup. Release 3.2 takes *clock-f*'s settings for the compact
+outline and *clock-l*'s for the full one (commit ce19911).
+
+*clock-f*'s compact layout, built to the final stage in a release run that
+was then stopped for *clock-l*'s change (run *release-3.2-f*, commit
+683ed7f), read 0.456 ns of register skew, 0.395 ns of clock slew at an SRAM
+gate's clock pin and +0.307 ns of setup at slow after the timing ECO, by the
+flow's extraction.
 
 On *clock-d*'s compact tree the ``mbist`` mode read -1.84 ns of hold on the
 ``sd_in`` inputs at the clock-tree stage, where the mode's port budgets

@@ -807,3 +807,53 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - clock_structure.rst; skew 0.353 / 0.457 ns
+   * - clock-i
+     - as clock-f, leaf delay cells on the routes
+     - global route
+     - +0.109 / +0.470
+     - 0
+     - -0.009 / +0.001 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.438 / 0.375 ns, 507 / 27 delay cells
+   * - clock-j
+     - as clock-i, SRAM gate clock buffers
+     - global route
+     - +0.428 / +0.328
+     - 0
+     - +0.001 / +0.002 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.502 / 0.349 ns
+   * - clock-k
+     - as clock-j, leaf cells after the retuning
+     - global route
+     - +0.423 / +0.428
+     - 0
+     - -0.001 / +0.000 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.475 / 0.351 ns
+   * - clock-l
+     - as clock-f, SRAM gate clock buffers (release 3.2's full outline, ce19911)
+     - global route
+     - +0.187 / +0.428
+     - 0
+     - +0.003 / +0.000 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.475 / 0.351 ns
+   * - release-3.2-f
+     - 683ed7f, make signoff --record in a clean clone, stopped after the layouts
+     - final layout (compact)
+     - +0.307 (flow)
+     - 0
+     - +0.058 (fast, flow)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; compact skew 0.456 ns by the clock report
