@@ -873,3 +873,276 @@ on release 3.0), run through the gap between the slices and were not traced
 to the change. Changes in the work tree after commit b947a38 (a second
 global placement after the move, a second repair round after the global
 route) were not reviewed.
+
+Release 3.2: clock structure
+----------------------------
+
+Release 3.2 changes the clock-tree stage (commit 683ed7f): register gates
+whose registers spread over 1,200 um are split into copies, every gate moves
+to the middle of its registers, no clock net runs over 600 um between cells,
+``sg13g2_buf_2`` leaves the tree, and an SRAM gate whose lead is too large
+costs less than one whose lead is too small. The review read the
+requirements, the plan's *Clock tree*, *Clocking*, *Clock gating*, *SRAM
+margins* and *Hold, clocks and scan*, and commits 683ed7f, 5d3b7d3 and
+51c3cd9. It compared trial *clock-f* of both outlines (the adopted settings
+on release 3.1's detail-placed layouts, through the global route) with
+release 3.1's own clock-tree and global-route databases (run
+*release-3.1a*). Timing, slews and power were read in sessions of the layout
+tool with the flow's constraints on the global-route estimates. Hold cells,
+clock nets and the register behind each gate were read from the databases,
+route overflow from the router's congestion report, and the split rule was
+replayed on the placed register positions. Slews and arrivals are at slow
+unless a row says otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 7 27 22 12
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - C-1
+     - The split cuts where the two halves' spreads add up to the least.
+       Where the halves overlap along the other side, that cut peels thin
+       slices of 4 to 9 registers off the ends and leaves the wide part to
+       be cut again. On the full outline ``u_tracking.u_gate_frame`` gets 12
+       copies: five serve 31 registers inside 171 x 124 um, five more serve
+       22 registers inside 81 x 121 um, and the gate keeps 4 registers still
+       spread over 1,277 um. Of the 43 copies on the compact outline 18
+       drive fewer than 8 registers, and 44 of the 75 on the full one do.
+       Replayed on the same placements (the present rule gives 43 and 77,
+       since the replay leaves out gates behind gates), a cut where the
+       larger half's spread is least gives 21 copies on the compact outline and 19 on the full
+       one, with 1 and 2 parts under 8 registers and no other cluster over
+       1,200 um.
+     - Medium
+     - Cut where the larger half's spread is least, then measure skew,
+       depth and setup on both outlines again, since the trials used the
+       present rule.
+     - The clock-tree stage's gate lines and clock report
+     - Open
+   * - C-2
+     - A gate behind another gate is split after its parent. The hub gate
+       takes ``u_pursuit_ctrl.u_peak.u_gate_best`` among its members where
+       the placer left it, in the east, and gives that part a copy (18
+       registers at 1,264, 310 um compact, 1,591, 386 um full). The best
+       gate then moves to the middle of its western registers (463, 386 um
+       compact, 613, 438 um full), and it and its copy stay on the hub
+       copy's subtree. The net that carries the clock back west is 883 um
+       long on the compact outline and 1,077 um on the full one, the full
+       outline's second longest clock net.
+     - Medium
+     - Split the inner gates first, or hang each inner gate and its copies
+       on the part of the outer gate whose registers' middle is nearest,
+       once every gate has moved.
+     - The clock report's longest nets
+     - Open
+   * - C-3
+     - Each copy takes the scan-enable leaf net of its gate, which the
+       repairs leave alone. On the compact outline 15 leaves carry copies,
+       the longest grows from 1,227 to 2,285 um and two grow from 8 to 16
+       loads. On the full outline 13 leaves carry copies, one grows from 8 to
+       21 loads and from 1,226 to 2,490 um, and the slew at a test-enable
+       pin reaches 0.72 ns (compact) and 1.28 ns (full, copy 5 of
+       ``u_profile_writeback.g_head[2].u_gate_head``), against 0.25 ns at
+       most on release 3.1. This is inside the library limit of 2.51 ns,
+       and ``scan_en`` is static in every mode, so no check fails.
+     - Low
+     - Connect each copy to the nearest leaf of the scan-enable tree. Every
+       leaf carries ``scan_en``, so no leaf needs more than its 8 loads.
+     - None
+     - Open
+   * - C-4
+     - Copies and their enables. The clock, enable and test enable of all
+       43 and 75 copies trace back through buffers to the sources of their
+       gate's, and every test enable (124 and 156 gates) comes from
+       ``scan_en`` and is still kept from repair, so ``scan_en`` opens every
+       copy. None of the 9,043 registers hangs behind a gate of another
+       family than at placement, and the smallest copy drives 4 registers.
+       The worst enable setup at a copy is +1.06 ns on the compact outline
+       and +0.62 ns on the full one (copy 1 of ``u_gate_best``, the worst
+       enable path of the block), and enable hold at fast is +0.40 ns or
+       more. Enable nets to the copies run up to 1,180 um unbuffered, with
+       up to 1.6 ns of slew.
+     - No fault
+     - None
+     - The equivalence job with the copy setting (passed on the compact
+       clock-tree netlist of trial *clock-g*, inconclusive without it on
+       *clock-f*), the gate watch, sign-off ``timing``
+     - Checked on the trial, equivalence on the compact outline only
+   * - C-5
+     - Hold at fast after the global route, trial against release 3.1,
+       compact then full: ``sd_in`` +0.090 / +0.191 and +0.046 / +0.017 ns,
+       samples +0.066 / +0.230 and +0.098 / +0.101 ns, ``tap_ready``
+       +0.145 / +0.266 and +0.024 / +0.104 ns, APB +0.039 / +0.086 and
+       +0.086 / +0.090 ns, scan inputs in ``shift`` +0.012 / +0.153 and
+       +0.044 / +0.026 ns, SRAM inputs +0.101 / +0.102 and +0.099 /
+       +0.101 ns. The tree and the global route inserted 362 hold cells on
+       the compact outline (release 3.1: 537) and 162 on the full one (319).
+       Cells on scan inputs rose from 164 to 225 and from 52 to 81, and
+       those on SRAM inputs fell from 296 to 106 and from 252 to 61. Port
+       buffers sized to delay cells went from 163 to 140 and from 158 to 257,
+       96 of them on ``sd_out``. Both outlines stay far below 1,421.
+     - No fault
+     - None
+     - Sign-off ``timing`` at fast and the cell report
+     - Checked to the global route
+   * - C-6
+     - The plan's *Clocking* compares the trial's 362 and 162 hold cells
+       at the tree and the global route with release 3.1's 224 and 109 at
+       the global route alone. Release 3.1 inserted 537 and 319 at the same
+       two stages, so the change saves hold cells rather than adding them.
+     - Low
+     - Compare the same stages in the plan.
+     - None needed
+     - Fixed in the plan (*Clocking*)
+   * - C-7
+     - Clock power. Estimate: the layout tool's power report at the typical
+       corner on the global-route databases, with every clock running and
+       the default data activity. The clock network rises from 17.53 to
+       19.31 mW on the compact outline (clock buffers 16.98 to 18.40 mW,
+       gates 0.55 to 0.91 mW) and from 12.83 to 15.91 mW on the full one
+       (2,098 to 2,344 cells, gates 0.47 to 0.88 mW). Added whole to
+       release 3.1's sign-off figures (91.35 and 89.61 mW, of which the
+       clock network drew 10.45 and 10.22 mW), the peak comes to at most
+       93.1 and 92.7 mW against 101.8 mW.
+     - No fault
+     - None
+     - Sign-off ``power`` on the release run
+     - Estimated on the trial
+   * - C-8
+     - Route overflow after the global route falls from 17,188 to 16,622
+       tracks on the compact outline and from 6,123 to 5,997 on the full
+       one, and edges over capacity with a clock net among their wires fall
+       from 4,415 to 4,207 (compact). It rises in the lane band (y = 798 to
+       998 um compact, 798 to 1,157 um full) from 552 to 624 and from 68 to
+       94 tracks, and along the compact east edge (160 um) from 3,935 to
+       4,393 and west edge from 1,479 to 1,640. The west end of the compact
+       band falls from 105 to 83. The first pass before the incremental
+       rounds overflowed 22,104 tracks against 18,448. The router's report
+       gives no layer.
+     - Low
+     - None
+     - The detailed route of the release run
+     - Open
+   * - C-9
+     - The SRAM gates still slow trunk nets. On the compact outline the
+       gates of ``u_ca0``, ``u_cb0``, ``u_ca2`` and ``u_cb2`` hang on one
+       ``sg13g2_buf_16`` net (``clknet_3_1__f_clk``, 913 um, 8 loads)
+       together with three register leaf buffers, and those of ``u_hs1``
+       and ``u_hs3`` on an ``sg13g2_buf_8`` net of 573 um. At least 13
+       clock pins read over 0.30 ns: the header-store gates 0.40 ns, the
+       slice gates 0.32 to 0.34 ns, and the leaf buffers
+       ``clkbuf_leaf_1_clk`` and ``clkbuf_leaf_2_clk`` 0.35 ns. The final
+       layout of run *release-3.2-f* still reads 0.395 ns at an SRAM gate.
+       On the full outline the gates of ``u_ca2`` and ``u_cb2`` read
+       0.31 ns, before commit ce19911 gave them buffers of their own.
+       Sign-off's clock slew check reads only register clock pins, so it
+       will not show these.
+     - Medium
+     - When hanging an SRAM gate, skip a net whose slew would pass 0.25 ns
+       with the gate's wire added, and hold every clock pin to 0.30 ns at
+       slow in the clock report.
+     - The clock report's worst slews
+     - Open on the compact outline
+   * - C-10
+     - SRAM leads. After the tree the SRAM pins lead the register mean by
+       0.809 to 1.125 ns (compact) and 0.847 to 0.990 ns (full), and after
+       the global route by 0.656 to 0.861 ns and 0.767 to 0.880 ns, 0.25 to
+       0.43 ns at fast. ``u_hs1`` and ``u_hs3`` end 0.14 ns short with no
+       delay cell to take out, so the route cannot restore their lead, as
+       the plan says. Their inputs need no hold cell, hold into every SRAM
+       meets the flow's 0.1 ns margin at fast, and the read paths keep
+       +0.82 and +1.58 ns of setup.
+     - No fault
+     - None
+     - Sign-off ``timing`` at fast
+     - Checked to the global route
+   * - C-11
+     - In trial *clock-d*'s compact clock-tree stage the ``mbist`` scenes
+       counted the ``sd_in`` budgets from a reference with no clock
+       latency, so ``sd_in`` hold read -1.84 ns at slow and -0.95 ns at
+       fast. The stage's hold repair then put 70 delay cells on 16
+       ``sd_in`` bits (7 on ``sd_in[10]``), made room for them at a cost of
+       worst setup from +0.452 to +0.019 ns, and left ``sd_in[10]`` at
+       +0.02 ns of setup. Trial *clock-f* shows none of this, and the saved
+       *clock-d* database, opened again, counts every mode from the same
+       register. The cause was not found.
+     - Medium
+     - Before any repair, stop the stage when a mode's port budgets count
+       from a pin with no propagated clock arrival, for example when the
+       hold of ``sd_in[0]`` differs between ``func`` and ``mbist``.
+     - The timing lines of the release run's clock-tree stage
+     - Open
+   * - C-12
+     - The full outline's tree is deeper. After the global route its
+       registers sit 13 to 15 levels down at 2.70 to 3.13 ns (mean 2.88),
+       against 8 to 11 levels and 1.87 to 2.37 ns (mean 1.99) on release
+       3.1, with 2,323 clock buffers against 2,080. Without the 600 um bound
+       (trial *clock-e*) the tree has 9 to 11 levels and 1.95 to 2.08 ns,
+       and with the split over 800 um (*clock-h*) 10 to 12. Every gate group
+       lies 13 to 15 levels down, so the builder pads all branches to a deep
+       one. The 5% derates act on about 0.9 ns more clock path, setup at
+       slow falls from +0.558 to +0.438 ns, and the hand-off views carry
+       0.9 ns more insertion. The plan gives no insertion for release 3.2.
+     - Medium
+     - Find the branch that sets the depth (C-2 is one candidate), and give
+       each outline's insertion in the plan and the integration notes.
+     - The clock report of the release run
+     - Insertion stated in the plan (*Clocking*); the depth's branch not traced
+   * - C-13
+     - The compact outline's register skew is 0.441 ns at slow on the global
+       route and 0.456 ns on the final layout of run *release-3.2-f*, over
+       its 0.40 ns target. The full outline reads 0.429 ns on the global
+       route, inside 0.53 ns.
+     - Medium
+     - None proven. Keep the pending row, and measure again after C-1 and
+       C-2.
+     - Sign-off run and the clock report
+     - Open
+   * - C-14
+     - Setup at slow on the compact global route falls from +0.583 to
+       +0.385 ns, and the final layout of run *release-3.2-f* reads
+       +0.307 ns after the timing ECO by the flow's extraction, 7 ps over
+       the +0.30 ns target (release 3.1 signed off at +0.311 ns). Any loss
+       between the flow's extraction and sign-off misses it. The worst path
+       on the global route runs in slice 1 from ``new_q[12]`` to
+       ``cmp_mag[21]``, both behind copy 1 of the slice gate, with the
+       launch clock at 2.44 ns and the capture clock at 2.08 ns. The full
+       outline reads +0.438 ns (release 3.1: +0.558, signed off at +0.636).
+     - Medium
+     - Raise the global route's setup margin on the compact outline above
+       its 0.30 ns, or take the slice 1 compare paths apart, before the
+       release run.
+     - Sign-off ``timing`` of the release run
+     - Open
+   * - C-15
+     - The plan's *Clock tree* still weighs a lead error of 1 ps as 5 um
+       both ways and quotes 2.2 ns of insertion, which *Clocking* and C-12
+       contradict.
+     - Low
+     - Bring *Clock tree* in line with *Clocking*.
+     - None needed
+     - Fixed in the plan (*Clock tree*)
+
+
+Some of the change was not checked. The trial stopped at the global route,
+so the detailed route, extraction, the timing ECO, sign-off and the hand-off
+views were not run, and every figure above rests on global-route estimates
+except the three of run *release-3.2-f*, which are taken from
+``runs/clock_structure.rst``. No log of a release run was read. Commits
+ce19911 and ecb7e65, which give the full outline's SRAM gates buffers of
+their own, landed during the review and were not reviewed, so the full
+outline's figures in C-9, C-10 and C-12 describe *clock-f*. Power was estimated without the
+peak workload's activity. The equivalence job ran only on the compact
+clock-tree netlist, and the gate watch, the scan shift simulation and the
+bench were not run on any netlist with copies. Output hold was read with the
+port budgets counted from a register picked on the global-route database,
+which differs from the flow's pick (``sd_out`` read -0.028 ns on the full
+outline, where the flow reads +0.002 ns), so output hold was not judged. The
+cause of C-11 and the branch that sets the full outline's depth were not
+found. The ``pclk`` tree, whose spread at slow grew from 0.074 to 0.164 ns
+on the compact outline, was not followed further.

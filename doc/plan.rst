@@ -413,8 +413,9 @@ the hold of the SRAM inputs (*SRAM margins*). The SRAM gates are taken off
 the clock while the tree is built. Each is then hung on the net of the
 ``clk`` tree above the register gates, nearest to it, whose arrival puts its
 SRAM pins the clock lead ahead, in two passes: the first allows 0.35 ns for the
-gate itself, and the second corrects each gate by the clock lead that it got. A
-lead error of 1 ps weighs as 5 um of distance. After global routing, and
+gate itself, and the second corrects each gate by the clock lead that it got.
+Release 3.2 weighs a lead error by its sign and, on the full outline, carries
+the clock to each SRAM gate by buffers of its own (*Clocking*). After global routing, and
 again on the extracted wires of the routed block, a delay cell in front of
 an SRAM gate sets a lead that came out too large back to 0.8 ns. A lead
 that came out short is left to the hold repair at the SRAM's inputs,
@@ -951,8 +952,14 @@ fast still depends on how far their registers' clocks arrive after the mean
 of trial *clock-f* the registers at fast spread over 0.389 ns on the compact
 outline (release 3.1's stages: 0.356 ns) and 0.292 ns on the full one
 (0.409 ns). The flow met hold at fast on both, with 362 and 162 hold cells
-inserted at the tree and the global route, against 224 and 109 at the global
-route alone on release 3.1. The sign-off run counts them in full.
+inserted at the tree and the global route, against 537 and 319 at the same
+two stages on release 3.1. The sign-off run counts them in full.
+
+**Insertion.** The 600 um bound and the copies deepen the full outline's
+tree from 8 to 11 levels to 13 to 15, and its insertion at slow from about
+2.0 ns to 2.7 to 3.1 ns on the global routes. The compact outline stays at 9
+to 12 levels and about 2.1 to 2.5 ns. The hand-off views carry the final
+figures (integration notes, *Clocks*).
 
 Clock gating
 ~~~~~~~~~~~~
