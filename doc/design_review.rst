@@ -923,7 +923,7 @@ unless a row says otherwise.
        depth and setup on both outlines again, since the trials used the
        present rule.
      - The clock-tree stage's gate lines and clock report
-     - Open
+     - Tried with C-2 (trial *clock-m*): skew 0.505 and 0.381 ns on the global routes, setup -0.116 ns on the full outline; not taken
    * - C-2
      - A gate behind another gate is split after its parent. The hub gate
        takes ``u_pursuit_ctrl.u_peak.u_gate_best`` among its members where
@@ -939,7 +939,7 @@ unless a row says otherwise.
        on the part of the outer gate whose registers' middle is nearest,
        once every gate has moved.
      - The clock report's longest nets
-     - Open
+     - Tried with C-1 (trial *clock-m*); not taken
    * - C-3
      - Each copy takes the scan-enable leaf net of its gate, which the
        repairs leave alone. On the compact outline 15 leaves carry copies,

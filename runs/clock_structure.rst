@@ -84,6 +84,11 @@ registers). Setup and hold are the flow's after the global route's repair.
      - 0.475 / 0.351
      - 0.382 / 0.258
      - +0.187 / +0.428
+   * - *clock-m*
+     - As release 3.2 (ce19911), cut where the larger part's spread is least, gates behind gates split first
+     - 0.505 / 0.381
+     - 0.339 / 0.392
+     - +0.357 / -0.116
 
 *clock-a* split every gate whose registers spread over 400 um. Dense groups
 then fell into up to 39 copies, 572 on the compact outline and 629 on the
@@ -119,6 +124,14 @@ buffers at most 300 um apart without the leaf cells: the full outline's skew
 fell to 0.351 ns and its worst slew to 0.258 ns, while the compact outline
 lost 0.2 ns of setup. Release 3.2 takes *clock-f*'s settings for the compact
 outline and *clock-l*'s for the full one (commit ce19911).
+
+*clock-m* took up two findings of the design review (C-1 and C-2): the cut
+now minimized the larger part's spread, which gave 21 and 19 copies in place
+of 43 and 75, and a gate behind another gate was split before it, so that
+the outer gate's clusters saw it at its final place. At the tree the spread
+narrowed to 0.316 and 0.123 ns, but on the global routes the compact outline
+read 0.505 ns and the full one 0.381 ns with -0.116 ns of setup after the
+repair, so the change was not taken.
 
 *clock-f*'s compact layout, built to the final stage in a release run that
 was then stopped for *clock-l*'s change (run *release-3.2-f*, commit

@@ -857,3 +857,13 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - clock_structure.rst; compact skew 0.456 ns by the clock report
+   * - clock-m
+     - ce19911 + cut by the larger part, inner gates first
+     - global route
+     - +0.357 / -0.116
+     - 0 / -0.254
+     - +0.002 / -0.002 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; skew 0.505 / 0.381 ns, 21 / 19 copies
