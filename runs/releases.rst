@@ -289,3 +289,30 @@ hold +0.0854 ns), and with release 1.0's own record every figure passed.
 Releases 1.0, 1.1, 2.0 and 3.0 have each been rebuilt to a SIGNOFF PASS with
 the make targets of this repository (runs *release-1.0e*, *release-1.1e*,
 *release-2.0c*, and *release-3.0c* with *release-3.0d*).
+
+Release 3.1, rebuilt
+--------------------
+
+Run *release-3.1d* is ``make release-3.1``, the target of commit 8a82190. The target
+exports commit 39fb135, which adds both levels' records to release 3.1's tree
+(ec83d23) together with plan, review and run records that no build step
+reads. It builds both levels' layouts and hand-off views side by side with
+that commit's make file, then runs that commit's ``signoff-level`` for the
+full level and then for the compact one, each with ``--release``. Release
+3.1's own ``make signoff`` runs both sign-off commands side by side, and that
+had twice ended with one of them stopped by the out-of-memory killer
+(runs *release-3.0c* and *release-3.1a*).
+
+::
+
+    release-3.1d: SIGNOFF PASS saluda: 30 passed; not applicable: lock, frozen, rebuilt, levels
+                  goals 4 of 4, record 16 of 16; setup +0.636 ns, hold +0.057 ns, 89.61 mW
+                  PINS, PORT REGISTERS, SCAN, MBIST, POWER, LANES CHECK, XPROP, CELLS, GRID and HANDOFF PASS
+                  SIGNOFF PASS saluda_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+                  goals 3 of 3, record 16 of 16; setup +0.311 ns, hold +0.059 ns, 91.35 mW
+                  PINS, PORT REGISTERS, SCAN, MBIST, POWER, CELLS, GRID and HANDOFF PASS
+                  grid-report-fails and handoff-check-fails failed on their broken inputs on both levels
+
+The make ended without an error. The lock check is not applicable in the
+export, which holds no locked limits beside it. Every figure of release 3.1's
+record passed against the rebuilt layouts.

@@ -867,3 +867,13 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - clock_structure.rst; skew 0.505 / 0.381 ns, 21 / 19 copies
+   * - release-3.1d
+     - 39fb135 (make release-3.1 of 8a82190)
+     - both levels: GDS, views, sign-off with the release bars, own checks
+     - +0.311 / +0.636
+     - 0
+     - +0.059 / +0.057 (fast)
+     - n/a
+     - 0
+     - 1,019,100 / 1,013,000 (cells)
+     - releases.rst; SIGNOFF PASS, 30 checks each, record 16 of 16
