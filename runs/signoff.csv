@@ -1,18 +1,18 @@
 name,figure,value
 saluda,bench_estimate_latency_cycles,5464
-saluda,cell_area_um2,1.01304e+06
+saluda,cell_area_um2,1.02887e+06
 saluda,core_area_um2,3.23553e+06
 saluda,die_area_um2,3.29342e+06
 saluda,excepted_endpoints,510
 saluda,exceptions,15
-saluda,hold_slack_ns,0.056873
+saluda,hold_slack_ns,0.060874
 saluda,max_delays_ns,47.348
 saluda,period_ns,7.348
-saluda,power_mw,89.6109
-saluda,setup_slack_ns,0.635741
+saluda,power_mw,93.286
+saluda,setup_slack_ns,0.321358
 saluda,synth_cells,41976
-saluda,timed_endpoints,63221
-saluda,wire_length_um,4.98399e+06
+saluda,timed_endpoints,63445
+saluda,wire_length_um,4.99895e+06
 saluda_compact,bench_estimate_latency_cycles,5464
 saluda_compact,cell_area_um2,1.01913e+06
 saluda_compact,core_area_um2,2.57391e+06
