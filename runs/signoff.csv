@@ -14,19 +14,19 @@ saluda,synth_cells,41976
 saluda,timed_endpoints,63445
 saluda,wire_length_um,4.99895e+06
 saluda_compact,bench_estimate_latency_cycles,5464
-saluda_compact,cell_area_um2,1.01913e+06
+saluda_compact,cell_area_um2,1.02381e+06
 saluda_compact,core_area_um2,2.57391e+06
 saluda_compact,die_area_um2,2.62549e+06
 saluda_compact,excepted_endpoints,510
 saluda_compact,exceptions,15
-saluda_compact,hold_slack_ns,0.059015
+saluda_compact,hold_slack_ns,0.059896
 saluda_compact,max_delays_ns,47.348
 saluda_compact,period_ns,7.348
-saluda_compact,power_mw,91.3523
-saluda_compact,setup_slack_ns,0.31127
+saluda_compact,power_mw,92.9363
+saluda_compact,setup_slack_ns,0.308821
 saluda_compact,synth_cells,41976
-saluda_compact,timed_endpoints,63206
-saluda_compact,wire_length_um,5.11805e+06
+saluda_compact,timed_endpoints,63334
+saluda_compact,wire_length_um,5.12937e+06
 saluda_eco1,bench_estimate_latency_cycles,5464
 saluda_eco1,cell_area_um2,1.07366e+06
 saluda_eco1,core_area_um2,3.23553e+06
