@@ -1047,7 +1047,7 @@ unless a row says otherwise.
        with the gate's wire added, and hold every clock pin to 0.30 ns at
        slow in the clock report.
      - The clock report's worst slews
-     - Open on the compact outline
+     - Open on the compact outline: 0.395 ns on the final layout of run *release-3.2a*, in the pending list; fixed on the full outline by the SRAM gate buffers (0.276 ns)
    * - C-10
      - SRAM leads. After the tree the SRAM pins lead the register mean by
        0.809 to 1.125 ns (compact) and 0.847 to 0.990 ns (full), and after
@@ -1102,7 +1102,7 @@ unless a row says otherwise.
      - None proven. Keep the pending row, and measure again after C-1 and
        C-2.
      - Sign-off run and the clock report
-     - Open
+     - Open: 0.451 ns by sign-off in run *release-3.2a*, in the pending list
    * - C-14
      - Setup at slow on the compact global route falls from +0.583 to
        +0.385 ns, and the final layout of run *release-3.2-f* reads
@@ -1118,7 +1118,7 @@ unless a row says otherwise.
        its 0.30 ns, or take the slice 1 compare paths apart, before the
        release run.
      - Sign-off ``timing`` of the release run
-     - Open
+     - Met narrowly: +0.309 ns (compact) and +0.321 ns (full) at slow by sign-off in run *release-3.2a*
    * - C-15
      - The plan's *Clock tree* still weighs a lead error of 1 ps as 5 um
        both ways and quotes 2.2 ns of insertion, which *Clocking* and C-12

@@ -252,6 +252,16 @@ insertion delay from the clock pin to the registers, so that you can balance
      - Typical
      - Fast
    * - ``clk``
+     - 3.2, release-3.2a
+     - 1.892 to 2.930
+     - 1.212 to 1.899
+     - 0.816 to 1.299
+   * -
+     - 3.1, release-3.1a
+     - 1.111 to 2.492
+     - 0.716 to 1.708
+     - 0.485 to 1.231
+   * -
      - 2.0, release-2.0b
      - 1.582 to 2.834
      - 0.984 to 1.812
@@ -262,6 +272,16 @@ insertion delay from the clock pin to the registers, so that you can balance
      - 1.340 to 2.078
      - 0.908 to 1.408
    * - ``pclk``
+     - 3.2, release-3.2a
+     - 0.679 to 0.777
+     - 0.435 to 0.490
+     - 0.298 to 0.325
+   * -
+     - 3.1, release-3.1a
+     - 0.781 to 0.859
+     - 0.499 to 0.543
+     - 0.342 to 0.364
+   * -
      - 2.0, release-2.0b
      - 0.772 to 0.937
      - 0.494 to 0.595
@@ -271,6 +291,14 @@ insertion delay from the clock pin to the registers, so that you can balance
      - 0.347 to 0.377
      - 0.226 to 0.249
      - 0.159 to 0.174
+
+Release 3.2 rebuilt the tree for the port registers at their pins (design
+plan, *Clocking*). On the full outline the ``clk`` registers now sit 13 to
+15 levels below the pin, and by the clock report on the extracted final
+layout their mean arrival is 2.935 ns at slow and 1.226 ns at fast (run
+release-3.2a), about 0.85 ns and 0.2 ns later than in release 3.1 (2.081 ns at
+slow, run release-3.1a). Their spread at slow fell from 0.664 to 0.345 ns.
+Balance ``clk`` to release 3.2's models.
 
 Release 2.0's clock tree is new, and its ``clk`` registers sit 10 to 12
 levels below the pin instead of 13 to 19. By the clock report of each run
@@ -904,80 +932,104 @@ Clocks
    :header-rows: 1
 
    * - Clock
+     - Release and run
      - Slow
      - Typical
      - Fast
    * - ``clk``
-     - 1.341 to 2.484
-     - 0.873 to 1.637
-     - 0.600 to 1.137
+     - 3.2, release-3.2a
+     - 1.238 to 2.395
+     - 0.835 to 1.635
+     - 0.593 to 1.196
+   * -
+     - 3.1, release-3.1a
+     - 1.315 to 2.612
+     - 0.870 to 1.695
+     - 0.612 to 1.157
    * - ``pclk``
-     - 0.773 to 0.887
-     - 0.499 to 0.563
-     - 0.337 to 0.380
+     - 3.2, release-3.2a
+     - 0.546 to 0.725
+     - 0.351 to 0.459
+     - 0.240 to 0.307
+   * -
+     - 3.1, release-3.1a
+     - 0.729 to 0.820
+     - 0.467 to 0.522
+     - 0.320 to 0.353
 
-By the clock report on the extracted final layout, the ``clk`` registers'
-mean arrival is 2.373 ns at slow and 1.019 ns at fast, 0.25 ns and 0.08 ns
-earlier than on the full outline (2.624 and 1.102 ns), and the ``pclk``
-registers' 0.983 and 0.411 ns. Balance each outline to its own models.
+By the clock report on the extracted final layout of release 3.2 (run
+release-3.2a), the ``clk`` registers' mean arrival is 2.303 ns at slow and
+1.053 ns at fast, 0.63 ns and 0.17 ns earlier than on the full outline
+(2.935 and 1.226 ns), and the ``pclk`` registers' 0.733 and 0.304 ns. The
+compact outline keeps release 3.1's tree depth (9 to 12 levels), so the two
+outlines now differ more than before. Balance each outline to its own
+models.
 
 Port timing
 ~~~~~~~~~~~
 
 The port budgets are the same on both outlines. From release 3.1 every
 register behind a port sits within 150 um of its pin on both outlines (the
-farthest 122 um on the compact outline and 115 um on the full one), so the
+farthest 119 um on the compact outline and 110 um on the full one in
+release 3.2), so the
 views' port timing is the pin, the port buffer and that register, and no
-longer rests on wires inside the block. Sign-off times the budgets on the
-extracted layouts with +0.311 ns (compact) and +0.636 ns (full) of setup at
-slow and +0.059 and +0.057 ns of hold at fast over all paths.
+longer rests on wires inside the block.
 
 .. list-table:: Worst port of each interface in the slow Liberty model, at
-   the tables' first entry (no transition, least load), release 3.1 (ns)
+   the tables' first entry (no transition, least load), release 3.2 with
+   release 3.1 beside it (ns)
    :header-rows: 1
 
    * - Ports
      - Arc
-     - Compact
-     - Full
+     - Compact 3.2 (3.1)
+     - Full 3.2 (3.1)
    * - ``smp_*``
      - setup / hold
-     - -1.056 / +1.724
-     - -1.023 / +1.546
+     - -1.051 / +1.711 (-1.056 / +1.724)
+     - -1.588 / +2.248 (-1.023 / +1.546)
    * - ``tap_*`` in
      - setup / hold
-     - +1.008 / +1.637
-     - +0.900 / +1.510
+     - +1.040 / +1.567 (+1.008 / +1.637)
+     - +0.276 / +2.277 (+0.900 / +1.510)
    * - ``tap_*`` out
      - clock to output, late / early
-     - +3.303 / +2.690
-     - +3.181 / +2.560
+     - +3.219 / +2.646 (+3.303 / +2.690)
+     - +3.971 / +3.306 (+3.181 / +2.560)
    * - ``sd_in``
      - setup / hold
-     - -0.964 / +1.777
-     - -0.850 / +1.583
+     - -0.971 / +1.678 (-0.964 / +1.777)
+     - -1.543 / +2.321 (-0.850 / +1.583)
    * - ``sd_out``
      - clock to output, late / early
-     - +2.837 / +2.691
-     - +2.570 / +2.401
+     - +2.793 / +2.603 (+2.837 / +2.691)
+     - +3.571 / +3.267 (+2.570 / +2.401)
    * - ``apb_*`` in
      - setup / hold
-     - +1.002 / +0.415
-     - +1.024 / +0.438
+     - +0.978 / +0.284 (+1.002 / +0.415)
+     - +1.069 / +0.352 (+1.024 / +0.438)
    * - ``apb_*`` out, ``irq``
      - clock to output, late
-     - +1.828, +1.606
-     - +1.939, +1.757
+     - +1.551, +1.552 (+1.828, +1.606)
+     - +1.781, +1.631 (+1.939, +1.757)
    * - ``mbist_done``, ``mbist_fail``
      - clock to output, late / early
-     - +3.455 / +3.244
-     - +3.209 / +3.005
+     - +3.333 / +3.234 (+3.455 / +3.244)
+     - +4.027 / +3.864 (+3.209 / +3.005)
+
+On the full outline release 3.2's deeper tree clocks the registers about
+0.85 ns later at slow (*Clocks*), so every ``clk`` output leaves about 0.8 ns
+later and every ``clk`` input may arrive about 0.6 ns later but must be held
+0.7 ns longer. The compact outline's ports moved by less than 0.13 ns.
+Sign-off times the budgets on the extracted layouts of release 3.2 with
++0.309 ns (compact) and +0.321 ns (full) of setup at slow and +0.060 ns and
++0.061 ns of hold at fast over all paths (run release-3.2a).
 
 Release 3.0's values stand beside these in ``runs/port_registers.rst``, and
 ``make interface-table`` writes the table for the typical and fast models as
 well. The arcs count from the clock
-pin, so they include the block's clock insertion (about 2.1 to 2.3 ns at
-slow). A value at your own slew and load comes from the tables.
+pin, so they include the block's clock insertion (about 2.3 ns at slow on
+the compact outline and 2.9 ns on the full one in release 3.2). A value at your own slew and load comes from the tables.
 
 Fill
 ~~~~
