@@ -877,3 +877,23 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - 0
      - 1,019,100 / 1,013,000 (cells)
      - releases.rst; SIGNOFF PASS, 30 checks each, record 16 of 16
+   * - release-3.2a
+     - ce19911, make signoff --record in a clean clone
+     - both levels: GDS, views, sign-off, own checks
+     - +0.309 / +0.321
+     - 0
+     - +0.060 / +0.061 (fast)
+     - n/a
+     - 0
+     - 1,023,800 / 1,028,900 (cells)
+     - release_3.2.rst; SIGNOFF PASS, 29 checks each; register skew 0.451 / 0.338 ns
+   * - release-3.2b
+     - fa8c262 (full) and 7f4f222 (compact), on release-3.2a's build
+     - release runs of both levels
+     - as release-3.2a
+     - 0
+     - as release-3.2a
+     - n/a
+     - n/a
+     - n/a
+     - release_3.2.rst; SIGNOFF PASS, 31 checks (full); compact in the record
