@@ -175,8 +175,11 @@ Release runs, run release-3.2b
     PASS  goals        4 of 4 items passed, 0 s
     PASS  record       16 of 16 items passed, 0 s
     SIGNOFF PASS saluda: 31 passed; not applicable: frozen, rebuilt, levels
-
-The compact level's release run had not finished at this commit.
+    PASS  lock         3 of 3 items passed, 0 s
+    PASS  drc          3 of 3 items passed, 1330 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS saluda_compact: 31 passed; not applicable: frozen, rebuilt, levels
 
 Own checks
 ----------

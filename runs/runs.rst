@@ -896,4 +896,4 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - n/a
-     - release_3.2.rst; SIGNOFF PASS, 31 checks (full); compact in the record
+     - release_3.2.rst; SIGNOFF PASS, 31 checks each, record 16 of 16
