@@ -151,3 +151,59 @@ Not run
 The trials stopped at the global route and were not signed off. Clock power
 was not measured on them. The thread count of the trials (3 or 4) differs
 from the release run's 8, so the release's figures differ from theirs.
+
+Hold cells on the full outline
+------------------------------
+
+Release 3.2's full outline signed off with 648 hold cells and 256 port
+buffers sized to delay cells, 904 in all, against the target of fewer than
+release 3.1's 811. The timing ECO added 301 of the named cells, 179 of them
+on SRAM inputs. Three trials then ran the clock-tree, global-route,
+detailed-route and timing-ECO stages of commit f9951ae from run
+*release-3.2a*'s detail-placed full layout at 5 threads, each with one
+setting changed, and counted the cells in the ECO's database the way the
+cell report does (the same count on release-3.2a's ECO database gives 648
+and 256). Skew and slew are the clock report's on the ECO's extracted routes.
+
+.. list-table:: Full outline after the timing ECO
+   :header-rows: 1
+
+   * - Trial
+     - Change
+     - Hold cells, named + sized
+     - Register skew (ns)
+     - Worst clock slew (ns)
+     - Setup slow / hold fast (ns)
+   * - *release-3.2a*
+     - Release 3.2's settings
+     - 648 + 256 = 904
+     - 0.345 (final layout)
+     - 0.276 (final layout)
+     - +0.321 / +0.061 (sign-off)
+   * - *hold-n*
+     - SRAM clock advance 1.0 ns instead of 0.8 ns
+     - 295 + 287 = 582
+     - 0.427
+     - 0.279
+     - +0.340 / +0.059 (flow)
+   * - *hold-o*
+     - Flow's extra hold margin at the SRAM inputs 0.05 ns instead of 0.1 ns
+     - 642 + 224 = 866
+     - not measured
+     - not measured
+     - +0.298 / +0.058 (flow)
+   * - *hold-p*
+     - At most 800 um between tree cells instead of 600 um
+     - 586 + 132 = 718
+     - 0.427
+     - 0.375
+     - +0.314 / +0.054 (flow)
+
+The deeper tree clocks the full outline's registers 0.85 ns later than in
+release 3.1 while the SRAM gates keep their 0.8 ns lead, and most of the new
+hold cells sit on SRAM inputs. A 1.0 ns lead (*hold-n*) took the hold cells
+to 582 and kept skew, slew and setup within their targets by the flow's
+reading. It was found after run *release-3.2a* and its release runs, and a
+make signoff of both levels takes over three hours, so release 3.2 does not
+carry it. The hold cells stay in ``signoff/pending``. *hold-n* was not signed
+off and its SRAM timing was read only from the flow's reports.

@@ -897,3 +897,33 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - release_3.2.rst; SIGNOFF PASS, 31 checks each, record 16 of 16
+   * - hold-n
+     - f9951ae + SRAM clock advance 1.0 ns (release-3.2a's full placement)
+     - timing ECO, full outline
+     - +0.340
+     - 0
+     - +0.059 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; 582 hold cells, skew 0.427 ns
+   * - hold-o
+     - f9951ae + SRAM hold margin 0.05 ns
+     - timing ECO, full outline
+     - +0.298
+     - 0
+     - +0.058 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; 866 hold cells
+   * - hold-p
+     - f9951ae + 800 um between tree cells
+     - timing ECO, full outline
+     - +0.314
+     - 0
+     - +0.054 (fast)
+     - n/a
+     - n/a
+     - n/a
+     - clock_structure.rst; 718 hold cells, skew 0.427 ns, slew 0.375 ns
