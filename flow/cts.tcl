@@ -231,7 +231,7 @@ correct_leads $register_mean
 # Carry the clock to each SRAM gate by buffers of its own
 # A gate hung far from its tree net would otherwise slow the net's other loads with its wire, and get
 # a slow edge itself. The buffers start at the net's driver and stand at most the reach apart, and
-# the gate is hung once more for the lead that they cost. A level without a lead buffer leaves this
+# the gate is hung once more for the delay that they add. A level without a lead buffer leaves this
 # out.
 if {$sram_lead_buffer ne ""} {
     foreach gate $sram_gates {
