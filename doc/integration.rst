@@ -407,6 +407,12 @@ interface specification (*Clocks, resets and reset lengths*). Note that APB
 transfers complete with ``apb_slverr`` and no effect while the core is in
 reset, and that the pass-through keeps running through both resets.
 
+Reset the APB master and the interrupt's receiver with ``presetn``, because
+``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``irq`` clear as ``presetn``
+asserts, between ``pclk`` edges. The tap link and the BIST status change only
+at a rising edge of ``clk``, resets included, so the equalizer and the BIST
+status receiver can run on resets of their own.
+
 With ``test_mode`` high the reset synchronizers are bypassed and the reset
 pins act directly, for the tester.
 

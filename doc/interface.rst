@@ -238,8 +238,14 @@ synchronizers are bypassed and the ports act directly.
 
 **Core reset alone** (``rst_n``). Every core-domain register returns to its
 reset value: configuration registers, tracking, frame count, the pursuit and
-the tap link. ``tap_valid`` falls, so a list in progress ends without
-``tap_last``. Samples are not accepted while the core is in reset. The SRAMs
+the tap link. The core's output registers (``tap_valid``, ``tap_last``,
+``tap_data``, ``mbist_done`` and ``mbist_fail``) take the reset through a
+second two-stage synchronizer as a clear at a rising edge of ``clk``: they are
+low from the third rising edge of ``clk`` at which ``rst_n`` is low, and up to
+that edge they change only as in normal operation. A list in progress
+therefore ends without ``tap_last``, and the receiver must drop the words of a
+list that ends so, including any word transferred after ``rst_n`` asserts.
+Samples are not accepted while the core is in reset. The SRAMs
 keep their contents, so the sidelobe tables survive a core reset. The APB
 half of the handshake is cleared by a synchronized copy of the core reset.
 From the assertion of ``rst_n`` until the APB side has seen its release (at
@@ -251,10 +257,13 @@ has seen the reset; if it was a sidelobe-table write, the word may or may not
 have been written.
 
 **APB reset alone** (``presetn``). The APB slave returns to idle with
-``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``irq`` low. The core half of
-the handshake is cleared by a synchronized copy of the APB reset, so a request
-that the core has not yet carried out is dropped, and a toggle that falls to
-zero with the reset starts nothing. Configuration registers, the interrupt
+``apb_ready``, ``apb_slverr``, ``apb_rdata`` and
+``irq`` low as ``presetn`` asserts, so the APB master and the interrupt's
+receiver must be reset by ``presetn`` too. The core half of the
+handshake is cleared by a synchronized copy of the APB reset, so a request
+that the core has not yet carried out is dropped, a sidelobe-table access held
+for the pursuit included, and a toggle that falls to zero with the reset
+starts nothing. Configuration registers, the interrupt
 status and all core processing are not affected.
 
 **Handshake rule.** The other domain's reset is applied to each half of the

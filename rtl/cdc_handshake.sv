@@ -18,6 +18,7 @@ module cdc_handshake (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        apb_reset_n,
+  output logic        apb_up,
   output logic        cmd_valid,
   output logic        cmd_write,
   output logic [9:0]  cmd_addr,
@@ -147,9 +148,10 @@ module cdc_handshake (
     end
   end
 
-  // Take a new request only when the registers are free, since a sidelobe-table
-  // access dropped by an APB reset can still be waiting for its table.
+  // Take a new request only when the registers are free. An APB reset drops the
+  // request in progress, and the registers withdraw a table access not yet granted.
   assign req_new = (req_stage3 ^ req_seen) & ~busy & apb_up_clk;
+  assign apb_up = apb_up_clk;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -159,7 +161,7 @@ module cdc_handshake (
     end else begin
       req_seen <= apb_up_clk & (req_seen ^ req_new);
       cmd_valid <= req_new;
-      busy <= req_new | (busy & ~cmd_done);
+      busy <= apb_up_clk & (req_new | (busy & ~cmd_done));
     end
   end
 

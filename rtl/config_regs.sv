@@ -7,6 +7,7 @@ module config_regs (
   input  logic        mbist_en,
 
   // register command from the handshake
+  input  logic        apb_up,
   input  logic        cmd_valid,
   input  logic        cmd_write,
   input  logic [9:0]  cmd_addr,
@@ -290,13 +291,14 @@ module config_regs (
     end
   end
 
-  // Hold a table request until its table acknowledges. The address and data
-  // come straight from the command register, which holds them meanwhile.
+  // Hold a table request until its table acknowledges, or until an APB reset
+  // drops it. The address and data come straight from the command register,
+  // which holds them meanwhile.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       tbl_req <= 1'b0;
     end else begin
-      tbl_req <= table_go | (tbl_req & ~tbl_ack);
+      tbl_req <= apb_up & (table_go | (tbl_req & ~tbl_ack));
     end
   end
 

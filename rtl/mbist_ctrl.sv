@@ -3,6 +3,7 @@
 module mbist_ctrl (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             port_rst_n,
   input  logic             test_en,
   input  logic             mbist_en,
   output logic             mbist_done,
@@ -237,15 +238,22 @@ module mbist_ctrl (
     end
   end
 
-  // report, held until the next reset
-  always_ff @(posedge bist_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Report, held until the next reset. The reset clears the report ports at a
+  // clock edge, since their receiver runs on its own reset.
+  always_ff @(posedge bist_clk) begin
+    if (!port_rst_n) begin
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
-      mbist_active <= 1'b0;
     end else begin
       mbist_done <= mbist_done | ((state == LEAVE) & (count == 2'd3) & (group == GROUP_SLT));
       mbist_fail <= mbist_fail | (|mismatch);
+    end
+  end
+
+  always_ff @(posedge bist_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mbist_active <= 1'b0;
+    end else begin
       mbist_active <= (mbist_active | ((state == IDLE) & mbist_en)) & ~((state == LEAVE) & (count == 2'd3) & (group == GROUP_SLT));
     end
   end

@@ -52,6 +52,7 @@ module saluda #(
   logic core_rst_n;
   logic apb_rst_n;
   /* verilator lint_on SYNCASYNCNET */
+  logic core_port_rst_n;
 
   // APB transfer across the clocks
   logic        req;
@@ -62,6 +63,7 @@ module saluda #(
   logic [31:0] rsp_rdata;
   logic        rsp_slverr;
   logic        core_down;
+  logic        apb_up;
   logic        cmd_valid;
   logic        cmd_write;
   logic [9:0]  cmd_addr;
@@ -199,17 +201,19 @@ module saluda #(
 
   // synchronize the resets
   reset_sync u_core_reset (
-    .clk       (clk),
-    .rst_n_in  (rst_n),
-    .test_mode (test_mode),
-    .rst_n_out (core_rst_n)
+    .clk        (clk),
+    .rst_n_in   (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n),
+    .rst_n_edge (core_port_rst_n)
   );
 
   reset_sync u_apb_reset (
-    .clk       (pclk),
-    .rst_n_in  (presetn),
-    .test_mode (test_mode),
-    .rst_n_out (apb_rst_n)
+    .clk        (pclk),
+    .rst_n_in   (presetn),
+    .test_mode  (test_mode),
+    .rst_n_out  (apb_rst_n),
+    .rst_n_edge ()
   );
 
   // APB slave and handshake
@@ -248,6 +252,7 @@ module saluda #(
     .clk          (clk),
     .rst_n        (core_rst_n),
     .apb_reset_n  (apb_rst_n),
+    .apb_up       (apb_up),
     .cmd_valid    (cmd_valid),
     .cmd_write    (cmd_write),
     .cmd_addr     (cmd_addr),
@@ -264,6 +269,7 @@ module saluda #(
     .rst_n             (core_rst_n),
     .test_en           (scan_en),
     .mbist_en          (mbist_en),
+    .apb_up            (apb_up),
     .cmd_valid         (cmd_valid),
     .cmd_write         (cmd_write),
     .cmd_addr          (cmd_addr),
@@ -518,6 +524,7 @@ module saluda #(
   tap_link u_tap_link (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .port_rst_n  (core_port_rst_n),
     .test_en     (scan_en),
     .list_start  (list_start),
     .hdr_word    (hdr_word),
@@ -536,6 +543,7 @@ module saluda #(
   mbist_ctrl u_mbist_ctrl (
     .clk           (clk),
     .rst_n         (core_rst_n),
+    .port_rst_n    (core_port_rst_n),
     .test_en       (scan_en),
     .mbist_en      (mbist_en),
     .mbist_done    (mbist_done),

@@ -3,6 +3,7 @@
 module tap_link (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  port_rst_n,
   input  logic                  test_en,
 
   // list request from tracking
@@ -38,14 +39,15 @@ module tap_link (
   // values also load in a simulation whose reset is low from power-up.
   clock_gate u_gate_link (
     .clk     (clk),
-    .enable  (list_start | tap_valid | ~rst_n),
+    .enable  (list_start | tap_valid | ~port_rst_n),
     .test_en (test_en),
     .gclk    (link_clk)
   );
 
-  // drive the output registers
-  always_ff @(posedge link_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // Drive the output registers. The reset clears them at a clock edge, since the
+  // equalizer samples them on its own reset.
+  always_ff @(posedge link_clk) begin
+    if (!port_rst_n) begin
       tap_valid <= 1'b0;
       tap_last  <= 1'b0;
       tap_data  <= 64'd0;

@@ -109,7 +109,6 @@ module tracking (
 
   logic [15:0] frm_number;
   logic [15:0] frm_win_pos;
-  logic        frm_track;
   logic        frm_overrun;
   logic [19:0] frm_detect;
   logic [7:0]  frm_target;
@@ -262,7 +261,6 @@ module tracking (
       frm_sl_shift   <= 4'd0;
       frm_number     <= 16'd0;
       frm_win_pos    <= 16'd0;
-      frm_track      <= 1'b0;
       frm_overrun    <= 1'b0;
       frm_detect     <= 20'd0;
       frm_target     <= 8'd0;
@@ -281,7 +279,6 @@ module tracking (
       frm_sl_shift   <= cfg_sl_shift;
       frm_number     <= frame_count;
       frm_win_pos    <= capture_win_pos;
-      frm_track      <= track_mode;
       frm_overrun    <= overrun_flag;
       frm_detect     <= cfg_detect;
       frm_target     <= cfg_target;
@@ -348,7 +345,7 @@ module tracking (
     if (!rst_n) begin
       hdr_word <= 64'd0;
     end else begin
-      hdr_word <= {1'b0, 19'd0, frm_restart, frm_overrun, frm_track, detected, 3'd0,
+      hdr_word <= {1'b0, 19'd0, frm_restart, frm_overrun, track_mode, detected, 3'd0,
                    list_count, frm_win_pos, frm_number};
     end
   end

@@ -126,6 +126,13 @@ modes = ["func", "mbist"]
 reason = "the core reset port, asserted asynchronously and released through its two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["rst_n"]
+to = ["u_core_reset.edge_meta"]
+modes = ["func", "mbist"]
+reason = "the core reset port taken as data by a second two-stage synchronizer, whose copy clears the output ports' registers at a clock edge"
+
+[[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb_reset.meta", "u_apb_reset.released"]
