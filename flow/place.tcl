@@ -90,7 +90,7 @@ foreach bterm [$block getBTerms] {
         dict lappend targets [$inst getName] [port_pin_centre $bterm]
     }
 }
-foreach {port pattern} $port_reset_syncs {
+foreach {port pattern count} $port_reset_syncs {
     set pin [port_pin_centre [$block findBTerm $port]]
     set found 0
     foreach inst [$block getInsts] {
@@ -99,7 +99,7 @@ foreach {port pattern} $port_reset_syncs {
             incr found
         }
     }
-    if {$found != 2} { error "expected the 2 registers of the synchronizer $pattern of $port, found $found" }
+    if {$found != $count} { error "expected the $count registers of the synchronizer $pattern of $port, found $found" }
 }
 set port_placed [place_port_registers $targets $port_register_spacing $port_register_reach]
 

@@ -129,7 +129,9 @@ set place_routability 0
 # before global placement. Each takes 1.25 times its width of row, which leaves room beside it for
 # the port buffer, repeaters and hold cells. The target is 150 um from every pin that it serves.
 set port_register_ports {smp_* tap_* sd_in* sd_out* apb_* irq mbist_done mbist_fail}
-set port_reset_syncs {rst_n u_core_reset.* presetn u_apb_reset.*}
+# Each reset synchronizer is named with its register count. The core's has a second pair, which clears
+# the output ports at a clock edge; the APB reset's pair of that kind has no load and is removed.
+set port_reset_syncs {rst_n u_core_reset.* 4 presetn u_apb_reset.* 2}
 set port_register_spacing 1.25
 set port_register_reach 150.0
 set max_displacement 500
