@@ -75,7 +75,10 @@
       "+test=overrun",
       "+test=search_track",
       "+test=fullscale",
-      "+test=list_info"
+      "+test=list_info",
+      "+test=reset_core_edge",
+      "+test=apb_reset_table",
+      "+test=track_enable"
     ]
   },
   "spec": "doc/interface.rst",

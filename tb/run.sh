@@ -4,7 +4,7 @@
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
-RUNS_ALL="nominal peak mbist reset_core reset_apb reset_both apb overrun search_track fullscale"
+RUNS_ALL="nominal peak mbist reset_core reset_apb reset_both apb overrun search_track fullscale list_info reset_core_edge apb_reset_table track_enable"
 BUILD=${BENCH_DIR:-build/bench}
 PERIOD_NS=${PERIOD_NS:-7.348}
 SRAM_MODELS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -57,10 +57,10 @@ for run in $RUNS; do
   figure=$(grep '^FIGURE' $log | tr '\n' ' ' || true)
   if [ "$verdict" = "BENCH PASS" ] && ! grep -q '^ERROR\|%Error' $log; then
     passed=$((passed + 1))
-    printf '%-14s pass  %6.1f s  %s\n' $run $seconds "$figure"
+    printf '%-16s pass  %6.1f s  %s\n' $run $seconds "$figure"
   else
     failed=$((failed + 1))
-    printf '%-14s FAIL  %6.1f s  see %s\n' $run $seconds $log
+    printf '%-16s FAIL  %6.1f s  see %s\n' $run $seconds $log
     grep -m 5 '^ERROR\|%Error' $log | sed 's/^/    /' || true
   fi
 done

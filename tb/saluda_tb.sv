@@ -514,7 +514,7 @@ module saluda_tb;
   // core clock domain: resets, tap link, samples, pass-through, BIST
 
   typedef enum int {READY_HIGH, READY_RANDOM, READY_LOW} ready_mode_t;
-  typedef enum int {SAMPLES_IDLE, SAMPLES_GARBAGE, SAMPLES_CASE} sample_mode_t;
+  typedef enum int {SAMPLES_IDLE, SAMPLES_GARBAGE, SAMPLES_CASE, SAMPLES_NOISE} sample_mode_t;
   typedef enum int {BIST_OFF, BIST_RUNNING, BIST_FINISHED} bist_state_t;
 
   bit checks_armed = 1'b0;
@@ -524,6 +524,13 @@ module saluda_tb;
   longint core_reset_assert_cycle = 0;
   realtime core_reset_assert_time = 0.0;
   realtime core_reset_release_time = 0.0;
+
+  // With a delay set, a requested reset is taken at the falling edge of clk
+  // and the run drives rst_n low that much later, before the next rising edge.
+  real core_reset_delay = 0.0;
+
+  // rising edges of clk with rst_n low, since it last fell
+  int core_reset_edges = 0;
 
   // I and Q swapped at the input, which swaps the gain fields of every tap
   // word because every step treats the two parts alike
@@ -548,6 +555,7 @@ module saluda_tb;
   logic [63:0] held_data = '0;
   logic held_last = 1'b0;
   longint last_ready_low_cycle = 0;
+  logic link_valid_before = 1'b0;
   longint list_visible_cycle [0:LIST_DEPTH-1];
   longint list_done_cycle [0:LIST_DEPTH-1];
   longint reference_offset [0:LIST_DEPTH-1];
@@ -619,6 +627,13 @@ module saluda_tb;
     mirror_core_reset();
   endfunction
 
+  function automatic void core_reset_begin(int length);
+    core_reset_left = length;
+    core_reset_assert_cycle = cycle;
+    core_reset_assert_time = $realtime;
+    core_reset_asserted();
+  endfunction
+
   function automatic void core_reset_step();
     if (core_reset_left > 0) begin
       core_reset_left--;
@@ -636,12 +651,20 @@ module saluda_tb;
       end
     end else if (core_reset_request) begin
       core_reset_request = 1'b0;
-      rst_n = 1'b0;
-      core_reset_left = core_reset_length;
-      core_reset_assert_cycle = cycle;
-      core_reset_assert_time = $realtime;
-      core_reset_asserted();
+      if (core_reset_delay > 0.0) begin
+        core_reset_begin(core_reset_length + 1);
+      end else begin
+        rst_n = 1'b0;
+        core_reset_begin(core_reset_length);
+      end
     end
+  endfunction
+
+  // The core's output registers take the reset at the third rising edge of
+  // clk with rst_n low, or at the first with the synchronizers bypassed, and
+  // keep it until after the release.
+  function automatic bit outputs_cleared(logic reset_before);
+    return !reset_before && core_reset_edges >= (test_mode ? 1 : 3);
   endfunction
 
   function automatic void list_complete();
@@ -703,17 +726,61 @@ module saluda_tb;
     exp_next++;
   endfunction
 
+  // Lists that the bench does not model are checked for their form only and
+  // logged by header.
+  localparam int OBSERVED_LIMIT = 16;
+  bit link_unmodelled = 1'b0;
+  int observed_lists = 0;
+  int observed_word = 0;
+  logic [63:0] observed_current = '0;
+  logic [63:0] observed_header [0:OBSERVED_LIMIT-1];
+
+  function automatic void observed_transfer(logic [63:0] data, logic last);
+    int taps;
+    if (observed_word == 0) begin
+      if (data[63] !== 1'b0) fail($sformatf("tap link: word %h where a header word is due", data));
+      observed_current = data;
+      if (observed_lists < OBSERVED_LIMIT) observed_header[observed_lists] = data;
+    end else if (data[63] !== 1'b1) begin
+      fail($sformatf("tap link: header word %h after %0d words of a list", data, observed_word));
+    end
+    taps = int'(observed_current[36:32]);
+    if (last !== logic'(observed_word == taps))
+      fail($sformatf("tap link: word %0d of a list with %0d taps has tap_last %b", observed_word, taps, last));
+    if (last === 1'b1) begin
+      note($sformatf("list of frame %0d: header %h, window %0d, %0d taps, Track %b, Detected %b, Overrun %b",
+                     observed_current[15:0], observed_current, observed_current[31:16], taps, observed_current[41],
+                     observed_current[40], observed_current[42]));
+      observed_lists++;
+      observed_word = 0;
+    end else begin
+      observed_word++;
+    end
+  endfunction
+
+  // Words transferred after the bench has asserted the core reset belong to
+  // no list, so they are neither counted nor compared. Up to the edge at which
+  // the reset reaches the outputs, the link still holds while stalled and
+  // starts no list.
   function automatic void tap_step(logic valid, logic [63:0] data, logic last, logic reset_before);
     bit ready;
-    if (!reset_before) begin
-      if (valid !== 1'b0) fail("tap_valid is not low during core reset");
+    bit cleared;
+    bit counted;
+    cleared = outputs_cleared(reset_before);
+    if (cleared) begin
+      if (valid !== 1'b0 || last !== 1'b0 || data !== '0)
+        fail($sformatf("tap link not clear from rising edge %0d of clk in core reset: tap_valid %b, tap_last %b, tap_data %h",
+                       core_reset_edges, valid, last, data));
     end else if (valid !== 1'b0 && valid !== 1'b1) begin
       fail("tap_valid is unknown");
     end else if (stalled) begin
       if (valid !== 1'b1 || data !== held_data || last !== held_last)
         fail($sformatf("tap link did not hold while stalled: %h last %b became valid %b, %h last %b",
                        held_data, held_last, valid, data, last));
+    end else if (!reset_before && core_reset_edges > 0 && valid === 1'b1 && link_valid_before !== 1'b1) begin
+      fail($sformatf("tap_valid rose at rising edge %0d of clk in core reset", core_reset_edges));
     end
+    link_valid_before = valid;
 
     case (ready_mode)
       READY_HIGH:   ready = 1'b1;
@@ -724,10 +791,13 @@ module saluda_tb;
     tap_ready = ready;
     if (!ready) last_ready_low_cycle = cycle;
 
-    stalled = rst_n && reset_before && valid === 1'b1 && !ready;
+    stalled = !cleared && valid === 1'b1 && !ready;
     held_data = data;
     held_last = last;
-    if (rst_n && reset_before && valid === 1'b1) begin
+    counted = reset_before && core_reset_left == 0 && valid === 1'b1;
+    if (counted && link_unmodelled) begin
+      if (ready) observed_transfer(data, last);
+    end else if (counted) begin
       if (stream_active && !in_list && !header_visible && exp_next <= stream_words) begin
         header_visible = 1'b1;
         list_visible_cycle[lists_done] = cycle;
@@ -752,6 +822,7 @@ module saluda_tb;
     {smp_q, smp_i} = 24'($urandom);
     case (sample_mode)
       SAMPLES_GARBAGE: smp_valid = !mirror_enable && ($urandom_range(3) == 0);
+      SAMPLES_NOISE: smp_valid = 1'b1;
       SAMPLES_CASE: begin
         if (sample_wait > 0) begin
           sample_wait--;
@@ -786,11 +857,31 @@ module saluda_tb;
     if (sd_count < 2) sd_count++;
   endfunction
 
+  // In core reset the BIST status holds as before until the edge at which the
+  // reset reaches it, and is low from there to the release.
+  function automatic void bist_reset_step(logic done, logic failed, logic reset_before);
+    bit changed;
+    if (outputs_cleared(reset_before)) begin
+      if (done !== 1'b0 || failed !== 1'b0)
+        fail($sformatf("mbist_done %b, mbist_fail %b from rising edge %0d of clk in core reset", done, failed, core_reset_edges));
+      return;
+    end
+    case (bist_state)
+      BIST_FINISHED: changed = done !== 1'b1 || failed !== logic'(bist_fail_seen);
+      BIST_RUNNING:  changed = (done !== 1'b0 && done !== 1'b1) || (failed !== 1'b0 && failed !== 1'b1)
+                               || (bist_fail_seen && failed !== 1'b1);
+      default:       changed = done !== 1'b0 || failed !== 1'b0;
+    endcase
+    if (changed)
+      fail($sformatf("mbist_done %b, mbist_fail %b at rising edge %0d of clk in core reset, before the reset reaches them",
+                     done, failed, core_reset_edges));
+  endfunction
+
   function automatic void bist_step(logic done, logic failed, logic reset_before);
     longint elapsed;
     if (!checks_armed) return;
     if (!reset_before) begin
-      if (done !== 1'b0 || failed !== 1'b0) fail($sformatf("mbist_done %b, mbist_fail %b during core reset", done, failed));
+      bist_reset_step(done, failed, reset_before);
       return;
     end
     case (bist_state)
@@ -897,6 +988,37 @@ module saluda_tb;
     bist_step(done_seen, failed_seen, reset_before);
     sram_clock_step(reset_before);
     latency_check();
+  end
+
+  // count the rising edges of clk in core reset
+  realtime clk_rise_time = 0.0;
+
+  always @(posedge clk) begin
+    clk_rise_time = $realtime;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+  end
+
+  // When armed, every change of the tap link or the BIST status must fall on
+  // a rising edge of clk. The edge at which tap_valid or mbist_done falls in
+  // core reset is kept for the run.
+  bit edge_watch = 1'b0;
+  longint edge_watch_changes = 0;
+  int valid_fall_edge = -1;
+  int done_fall_edge = -1;
+  logic watched_valid = 1'b0;
+  logic watched_done = 1'b0;
+
+  always @(tap_valid, tap_last, tap_data, mbist_done, mbist_fail) begin
+    if (edge_watch) begin
+      edge_watch_changes++;
+      if ($realtime != clk_rise_time)
+        fail($sformatf("core outputs changed %0.3f ns after a rising edge of clk: tap_valid %b, tap_last %b, tap_data %h, mbist_done %b, mbist_fail %b",
+                       $realtime - clk_rise_time, tap_valid, tap_last, tap_data, mbist_done, mbist_fail));
+      if (!rst_n && watched_valid === 1'b1 && tap_valid === 1'b0) valid_fall_edge = core_reset_edges;
+      if (!rst_n && watched_done === 1'b1 && mbist_done === 1'b0) done_fall_edge = core_reset_edges;
+    end
+    watched_valid = tap_valid;
+    watched_done = mbist_done;
   end
 
   // ---------------------------------------------------------------------------
@@ -2526,6 +2648,302 @@ module saluda_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // core reset between clock edges
+
+  // Each case places the fall of rst_n at a fraction of the clk period after
+  // a rising edge, on a list word that is held or taken (-1 is the last word).
+  localparam int EDGE_CASES = 6;
+  real edge_fall_fraction [0:EDGE_CASES-1] = '{0.41, 0.07, 0.75, 0.24, 0.94, 0.57};
+  bit edge_ready_high [0:EDGE_CASES-1] = '{1'b0, 1'b1, 1'b0, 1'b1, 1'b0, 1'b1};
+  int edge_word [0:EDGE_CASES-1] = '{0, 0, -1, 0, 0, 2};
+
+  // Call right after a rising edge of clk. rst_n stays low for at least its
+  // minimum length, so the bench holds it one falling edge longer.
+  // The two-state simulator drops the design's edge on rst_n when a wait on
+  // rst_n starts in the same time step, so the task returns at the next
+  // rising edge of clk.
+  task automatic core_reset_after_edge(real offset);
+    if (offset < clk_period / 2.0) begin
+      #(offset);
+      rst_n = 1'b0;
+      core_reset_begin(core_reset_length + 1);
+    end else begin
+      core_reset_delay = offset - clk_period / 2.0;
+      core_reset_request = 1'b1;
+      wait (core_reset_left > 0);
+      #(core_reset_delay);
+      rst_n = 1'b0;
+      core_reset_assert_time = $realtime;
+      core_reset_delay = 0.0;
+    end
+    @(posedge clk);
+  endtask
+
+  task automatic edge_case(int index);
+    real offset;
+    string place;
+    offset = edge_fall_fraction[index] * clk_period;
+    stream_start(short_cadence);
+    wait_window_end(list_frame(0));
+
+    // put the chosen word on the link
+    if (edge_ready_high[index]) begin
+      @(posedge tap_valid);
+      repeat (edge_word[index]) @(posedge clk);
+      place = edge_word[index] == 0 ? "the header word" : $sformatf("word %0d", edge_word[index]);
+    end else begin
+      hold_list_word(0, edge_word[index] == 0);
+      @(posedge clk);
+      place = edge_word[index] == 0 ? "the header word" : "the last word";
+    end
+    valid_fall_edge = -1;
+    note($sformatf("case %0d: rst_n falls %0.3f ns after a rising edge of clk, tap_ready %s on %s", index, offset,
+                   pick(edge_ready_high[index], "high", "low"), place));
+    core_reset_after_edge(offset);
+    sample_mode = SAMPLES_IDLE;
+    wait (rst_n);
+    hold_word = 0;
+
+    // a held word must stay on the link until the reset reaches it
+    if (valid_fall_edge < 0) fail($sformatf("case %0d: tap_valid did not fall in core reset", index));
+    else if (!edge_ready_high[index] && valid_fall_edge != 3)
+      fail($sformatf("case %0d: held tap_valid fell at rising edge %0d of clk in core reset, expected 3", index, valid_fall_edge));
+    note($sformatf("case %0d: tap_valid fell at rising edge %0d of clk in core reset", index, valid_fall_edge));
+    repeat (4) @(pclk_fall);
+  endtask
+
+  // BIST status through a core reset between clock edges
+  task automatic edge_bist_case();
+    note("memory BIST, then a core reset between clock edges with mbist_done high");
+    @(posedge clk);
+    core_reset_request = 1'b1;
+    wait (!rst_n);
+    repeat (2) @(negedge clk);
+    mbist_en = 1'b1;
+    core_idle = 1'b1;
+    wait (rst_n);
+    wait (bist_state == BIST_FINISHED);
+    repeat (20) @(posedge clk);
+
+    @(posedge clk);
+    done_fall_edge = -1;
+    core_reset_after_edge(0.33 * clk_period);
+    repeat (2) @(negedge clk);
+    mbist_en = 1'b0;
+    core_idle = 1'b0;
+    wait (rst_n);
+    if (done_fall_edge != 3) fail($sformatf("mbist_done fell at rising edge %0d of clk in core reset, expected 3", done_fall_edge));
+    else note("mbist_done fell at rising edge 3 of clk in core reset");
+    repeat (6) @(pclk_fall);
+  endtask
+
+  task automatic run_reset_core_edge();
+    load_case("short");
+    arm_watchdog((EDGE_CASES + 6.0) * smp_total * short_cadence * clk_period + 2.0e6);
+    power_up(1'b0);
+    configure(1'b1, 1'b1, 1'b1);
+    edge_watch = 1'b1;
+    for (int index = 0; index < EDGE_CASES; index++) begin
+      if (index > 0) configure(1'b0, 1'b1, 1'b0);
+      edge_case(index);
+    end
+    edge_bist_case();
+
+    // The BIST leaves the tables undefined, so they are loaded again.
+    note("short case after the resets");
+    configure(1'b1, 1'b1, 1'b1);
+    stream_start(short_cadence);
+    stream_finish(1'b1);
+    note($sformatf("%0d output changes watched against the clock", edge_watch_changes));
+    if (edge_watch_changes == 0) fail("the edge watch saw no output change");
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // APB reset with a table access held by the pursuit
+
+  // The write starts this many clk cycles a pass before the list of its
+  // frame, which places it early in the pursuit. presetn follows the given
+  // number of pclk cycles after its setup.
+  localparam int TABLE_CASES = 3;
+  localparam int TABLE_CADENCE = 5;
+  localparam int PURSUIT_LEAD_PER_PASS = 64;
+  int table_case_word [0:TABLE_CASES-1] = '{130, 201, 254};
+  int table_case_delay [0:TABLE_CASES-1] = '{40, 90, 140};
+  logic [31:0] table_case_data [0:TABLE_CASES-1] = '{32'h5A5A_0130, 32'hC3C3_0201, 32'h0F0F_0254};
+
+  // A register access takes six or seven pclk cycles from its setup cycle to
+  // apb_ready, with the phase of clk, and the first access after presetn
+  // waits two more for the slave's synchronizer.
+  localparam int FIRST_ACCESS_CYCLES = 9;
+
+  // rising pclk edges of the last transfer from the end of its setup cycle
+  // to the edge that takes apb_ready
+  function automatic int apb_cycles();
+    return apb_waits + 1;
+  endfunction
+
+  task automatic table_case(int index);
+    int list;
+    int frame;
+    int own;
+    int word;
+    int held;
+    longint start;
+    logic [31:0] old_value;
+    logic [31:0] value;
+    list = index + 1;
+    frame = list_frame(list);
+    own = frame % 2;
+    word = own * 256 + table_case_word[index];
+    old_value = table_shadow[word];
+    stream_lists(list - 1, 1'b1);
+
+    // the pursuit of the frame, timed by the previous list
+    wait_window_end(frame);
+    start = window_end_cycle[frame] + list_visible_cycle[list - 1] - window_end_cycle[list_frame(list - 1)]
+            - PURSUIT_LEAD_PER_PASS * pursuit_passes(list);
+    wait_cycle(start);
+    note($sformatf("case %0d: write %h to table %0d word %0d in the pursuit of frame %0d, presetn %0d pclk cycles later",
+                   index, table_case_data[index], own, word % 256, frame, table_case_delay[index]));
+    fork
+      apb_transfer(1'b1, table_address(word), table_case_data[index], 1000);
+      begin
+        wait (apb_busy);
+        repeat (table_case_delay[index]) @(posedge pclk);
+        #(0.3 * PCLK_PERIOD);
+        apb_reset_pulse();
+      end
+    join
+    held = apb_waits;
+    if (!apb_aborted)
+      fail($sformatf("bench timing: the table write completed after %0d access cycles, before presetn", held));
+
+    // first access, set up in the first pclk cycle after presetn rises
+    fork
+      apb_transfer(1'b0, ADDR_FRAME_COUNT, '0, 1000, 1'b1);
+      begin
+        wait (apb_busy);
+        repeat (FIRST_ACCESS_CYCLES + 1) @(pclk_look);
+        #(PCLK_LOOK / 2.0);
+        if (apb_sample_time < apb_start_time)
+          fail($sformatf("FRAME_COUNT read after presetn: no apb_ready %0d pclk cycles after its setup", FIRST_ACCESS_CYCLES));
+      end
+    join
+    note($sformatf("case %0d: FRAME_COUNT read after presetn took %0d pclk cycles from its setup", index, apb_cycles()));
+    if (apb_aborted || apb_slverr_seen) fail($sformatf("FRAME_COUNT read after presetn: aborted %b, slverr %b", apb_aborted, apb_slverr_seen));
+    else if (apb_waits < 1) fail("first access after APB reset completed without waiting for the slave's release");
+    else check_register(REG_FRAME_COUNT, apb_rdata_seen, "in the first access after presetn");
+
+    // the dropped write must not land when the pursuit ends
+    stream_lists(list, 1'b1);
+    reg_read(table_address(word), value);
+    if (value === table_case_data[index])
+      fail($sformatf("table %0d word %0d reads %h after the list: the write dropped by presetn was carried out", own, word % 256, value));
+    else if (value !== old_value)
+      fail($sformatf("table %0d word %0d reads %h after the list, expected %h", own, word % 256, value, old_value));
+  endtask
+
+  task automatic run_apb_reset_table();
+    logic [31:0] value;
+    int word;
+    load_case("peak");
+    arm_watchdog(3.0 * smp_total * TABLE_CADENCE * clk_period + 2.0e6);
+    power_up(1'b0);
+    configure(1'b1, 1'b1, 1'b1);
+    reg_read(ADDR_FRAME_COUNT, value);
+    note($sformatf("a register read takes %0d pclk cycles from its setup", apb_cycles()));
+
+    // old values in the free words of the cases
+    for (int index = 0; index < TABLE_CASES; index++) begin
+      word = (list_frame(index + 1) % 2) * 256 + table_case_word[index];
+      if (!table_known[word]) reg_write(table_address(word), ~table_case_data[index] ^ 32'(word));
+    end
+
+    stream_start(TABLE_CADENCE);
+    for (int index = 0; index < TABLE_CASES; index++) table_case(index);
+    stream_finish(1'b1);
+    check_registers("after the APB resets");
+    check_tables("after the APB resets", 1);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // track bit after CTRL.ENABLE rises in mid-frame
+
+  // A sample every cycle with this frame length leaves more than 6,000
+  // cycles between a window's end and the next window start.
+  localparam int TRACK_FRAME_LENGTH = 7168;
+
+  // TARGET 32, STEP 64, MISS_LIMIT 2
+  localparam logic [31:0] TRACK_SETTING = 32'h0002_4020;
+
+  task automatic run_track_enable();
+    logic [31:0] value;
+    logic [31:0] count;
+    longint polled;
+    longint toggled;
+    load_case("short");
+    arm_watchdog(5.0 * TRACK_FRAME_LENGTH * clk_period + 2.0e6);
+    power_up(1'b0);
+
+    // the short case's tables, then thresholds that detect every frame
+    configure(1'b1, 1'b0, 1'b0);
+    reg_write(ADDR_FRAME_LEN, TRACK_FRAME_LENGTH);
+    reg_write(ADDR_WIN_POS, 32'h0);
+    reg_write(ADDR_STOP, 32'h0);
+    reg_write(ADDR_FLOOR, 32'h0);
+    reg_write(ADDR_DETECT, 32'h0);
+    reg_write(ADDR_TRACK, TRACK_SETTING);
+    reg_read(ADDR_CTRL, value);
+    if (value !== 32'h1) fail($sformatf("CTRL reads %h before the samples, expected 1", value));
+    link_unmodelled = 1'b1;
+    ready_mode = READY_HIGH;
+    sample_mode = SAMPLES_NOISE;
+    note($sformatf("noise samples every cycle, FRAME_LEN %0d, STOP, FLOOR and DETECT 0, MISS_LIMIT 2", TRACK_FRAME_LENGTH));
+
+    // frame 0 locks
+    wait (observed_lists > 0);
+    if (observed_header[0][41] !== 1'b0) fail($sformatf("frame 0 header %h: Track bit set after CTRL.ENABLE rose", observed_header[0]));
+    repeat (8) @(pclk_fall);
+    reg_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1) fail($sformatf("STATUS %h after the first list: not in track mode", value));
+
+    // wait for frame 1's window end, then toggle CTRL.ENABLE
+    count = '0;
+    polled = cycle;
+    while (count[15:0] < 16'd2 && observed_lists < 2) begin
+      reg_read(ADDR_FRAME_COUNT, count);
+      if (count[15:0] < 16'd2) polled = apb_start_cycle;
+    end
+    reg_write(ADDR_CTRL, 32'h0);
+    reg_write(ADDR_CTRL, 32'h1);
+    toggled = apb_end_cycle;
+    note("CTRL.ENABLE cleared and set after the window end of frame 1");
+    if (toggled >= polled + CORRELATION_MIN_CYCLES)
+      fail("bench timing: CTRL.ENABLE set again later than the shortest correlation after the window end");
+    reg_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b0) fail($sformatf("STATUS %h after CTRL.ENABLE rose: still in track mode", value));
+    if (value[2] !== 1'b1) fail($sformatf("bench timing: STATUS %h shows no frame in progress after the toggle", value));
+
+    // frame 1 was processed in search mode and locks again
+    wait (observed_lists > 1);
+    if (observed_header[1][15:0] !== 16'd1) fail($sformatf("bench timing: the second list is of frame %0d, expected 1", observed_header[1][15:0]));
+    if (observed_header[1][41] !== 1'b0)
+      fail($sformatf("frame 1 header %h: Track bit set, but CTRL.ENABLE rose before its tracking update", observed_header[1]));
+    repeat (8) @(pclk_fall);
+    reg_read(ADDR_STATUS, value);
+    if (value[1] !== 1'b1) fail($sformatf("STATUS %h after the list of frame 1: not in track mode", value));
+
+    // the next processed frame runs in track mode
+    wait (observed_lists > 2);
+    if (observed_header[2][41] !== 1'b1)
+      fail($sformatf("frame %0d header %h: Track bit clear after frame 1 locked", observed_header[2][15:0], observed_header[2]));
+    sample_mode = SAMPLES_IDLE;
+    reg_write(ADDR_CTRL, 32'h0);
+    repeat (100) @(posedge clk);
+    link_unmodelled = 1'b0;
+  endtask
+
+  // ---------------------------------------------------------------------------
   // run selection, one process per run
 
   initial begin
@@ -2533,7 +2951,7 @@ module saluda_tb;
     note($sformatf("test %s, clk period %0.3f ns", test_name, clk_period));
     case (test_name)
       "nominal", "peak", "search_track", "fullscale", "mbist", "reset_core", "reset_apb", "reset_both", "apb", "overrun",
-      "list_info": ;
+      "list_info", "reset_core_edge", "apb_reset_table", "track_enable": ;
       default: begin
         fail($sformatf("unknown test %s", test_name));
         finish_run();
@@ -2625,6 +3043,30 @@ module saluda_tb;
     #0.001;
     if (test_name == "list_info") begin
       run_list_info();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "reset_core_edge") begin
+      run_reset_core_edge();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "apb_reset_table") begin
+      run_apb_reset_table();
+      finish_run();
+    end
+  end
+
+  initial begin
+    #0.001;
+    if (test_name == "track_enable") begin
+      run_track_enable();
       finish_run();
     end
   end

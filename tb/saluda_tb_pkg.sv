@@ -56,8 +56,8 @@ package saluda_tb_pkg;
   // window and limits
   localparam int WINDOW_SAMPLES     = 1024;
   localparam int LATENCY_LIMIT      = 6000;
-  // BIST length from the release of rst_n: 6,434 cycles from the release of
-  // the two-stage synchronizer, taken at a falling edge
+  // BIST length in rising edges of clk that see rst_n high, which the bench
+  // releases at a falling edge: mbist_done rises at the 6,435th
   localparam int BIST_MIN_CYCLES    = 6434;
   localparam int BIST_MAX_CYCLES    = 6437;
 
