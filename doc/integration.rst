@@ -487,8 +487,8 @@ through the SRAMs' BIST ports. To run it:
 1. Hold ``rst_n`` low and set ``mbist_en`` high. ``mbist_en`` must change
    only while ``rst_n`` is low.
 2. Release ``rst_n`` with ``clk`` at 7.348 ns.
-3. Wait for ``mbist_done``, which rises 6,434 ``clk`` cycles after the
-   core's reset synchronizer releases. Then read ``mbist_fail``, which is
+3. Wait for ``mbist_done``, which rises at the 6,435th rising edge of ``clk``
+   that sees ``rst_n`` high. Then read ``mbist_fail``, which is
    high if a BIST read mismatched. Both stay until the next core reset, and
    ``STATUS`` bits 8 and 9 show them over APB.
 4. To leave BIST, assert ``rst_n``, set ``mbist_en`` low, release ``rst_n``

@@ -248,13 +248,13 @@ list that ends so, including any word transferred after ``rst_n`` asserts.
 Samples are not accepted while the core is in reset. The SRAMs
 keep their contents, so the sidelobe tables survive a core reset. The APB
 half of the handshake is cleared by a synchronized copy of the core reset.
-From the assertion of ``rst_n`` until the APB side has seen its release (at
-most three ``pclk`` cycles after each edge), every APB transfer completes in
-its first access cycle with ``apb_slverr`` high, ``apb_rdata`` zero and no
-effect. A transfer already waiting for the core when ``rst_n`` asserts also
-completes with ``apb_slverr``, within one ``pclk`` cycle after the APB side
-has seen the reset; if it was a sidelobe-table write, the word may or may not
-have been written.
+From the cycle in which the APB side has seen the assertion of ``rst_n`` (at
+most three ``pclk`` cycles after it) until it has seen the release, every APB
+transfer completes in its first access cycle with ``apb_slverr`` high,
+``apb_rdata`` zero and no effect. A transfer set up earlier, or already
+waiting for the core, completes with ``apb_slverr`` within one ``pclk`` cycle
+after the APB side has seen the reset; if it was a sidelobe-table write, the
+word may or may not have been written.
 
 **APB reset alone** (``presetn``). The APB slave returns to idle with
 ``apb_ready``, ``apb_slverr``, ``apb_rdata`` and
@@ -276,8 +276,8 @@ data, read data) have no reset and hold while a request is outstanding.
 first ``pclk`` cycle after ``presetn`` rises waits in its access phase (ready
 low) until the slave's synchronizer releases, two ``pclk`` cycles later, and
 then completes normally. A transfer after the APB side has seen ``rst_n``
-released completes normally. A sample presented in the first cycle after the
-core's synchronizer releases is accepted.
+released completes normally. Samples are ignored after a core reset until
+``CTRL.ENABLE`` is set.
 
 Sample input and window capture
 -------------------------------
@@ -295,7 +295,8 @@ the guard interval and ``r[256..1023]`` the 768-sample pilot block. The window
 position of the frame is the value of ``WIN_POS`` at its start.
 
 The header store has two buffers of 512 words, used alternately: each
-captured window takes the other buffer from the last one. Word ``w``
+captured window takes the other buffer from the last one (a capture abandoned
+by ``CTRL.ENABLE`` falling counts as the last one). Word ``w``
 of a buffer holds ``r[2w]`` in bits 23:0 and ``r[2w+1]`` in bits 47:24, each
 with I in the low 12 bits and Q in the high 12 bits.
 
@@ -432,7 +433,9 @@ Tracking
 --------
 
 The frame's tracking update happens when its pursuit ends, whatever the state
-of its tap list. It uses the frame's copy of ``TRACK`` and the current
+of its tap list. The update lands in the cycle in which the list's header word
+first appears on ``tap_data``, and ``WIN_POS`` changes one cycle later, so a
+sample presented in that cycle or later is compared with the new position. It uses the frame's copy of ``TRACK`` and the current
 ``FRAME_LEN``. ``detected`` is true when the list has a tap 0 and it passed
 the detection threshold.
 
@@ -513,7 +516,8 @@ reads back as written even where part of its range acts like another value
        9 BIST fail
      - RO
      - 0
-     - Busy is high from a frame's start to its list's last word. Enabled is
+     - Busy is high from the window end that starts a frame's processing to
+       its list's last word. Enabled is
        ``CTRL.ENABLE`` while ``mbist_en`` is low, and 0 while it is high
    * - 0x00C
      - ``FRAME_COUNT``
@@ -606,6 +610,17 @@ reads back as written even where part of its range acts like another value
      - undefined
      - Sidelobe table 1
 
+The core samples a register for an APB read in the ``clk`` cycle in which the
+read's command arrives from the handshake (cycle n). Such a read sees
+``FRAME_COUNT`` and the ``STATUS`` capturing and busy bits as changed by a
+sample presented in cycle n - 2 or earlier, and busy cleared by a list's last
+word transferred in cycle n - 2 or earlier. ``STATUS`` track and miss count
+change in the cycle in which the list's header word first appears on
+``tap_data`` (see *Tracking*). Each ``IRQ_STATUS`` bit is set one cycle after
+the change that raises it: overrun for a sample presented in cycle n - 3 or
+earlier, list done for a last word transferred in cycle n - 3 or earlier, and
+lock and lost from the cycle after the header word first appears.
+
 ``LIST_INFO`` (added in release 1.1; in release 1.0 the address 0x03C is not
 listed, so it reads 0 and completes with ``apb_slverr``) holds the figures of
 the last list sent:
@@ -633,10 +648,9 @@ list-done event. So a read after the list-done interrupt returns the list
 that raised it, and while ``tap_ready`` holds a list the register keeps the
 previous list's figures. A list cut short by a core reset leaves no figures;
 a core reset clears the register to 0, so the first read after it returns 0
-until the next list is done. The core samples a register for an APB read in
-the ``clk`` cycle in which the read's command arrives from the handshake; a
-read sampled in the cycle of the list-done event returns the previous list's
-figures, and one sampled in any later cycle the new ones. As for every
+until the next list is done. A read sampled in the cycle of the list-done
+event returns the previous list's figures, and one sampled in any later cycle
+the new ones. As for every
 register, a write to it completes without effect and an access during core
 reset completes with ``apb_slverr``.
 
@@ -651,8 +665,8 @@ APB transfers
 The slave follows the APB protocol without ``PSTRB`` or ``PPROT``: a setup
 cycle with ``apb_sel`` high and ``apb_enable`` low, then access cycles with
 both high until ``apb_ready`` is high. Each transfer crosses to the core
-domain through a toggle handshake and back, so a register access takes about
-seven ``pclk`` cycles from the setup cycle to ``apb_ready``. The slave starts
+domain through a toggle handshake and back, so a register access takes 6 or 7
+``pclk`` cycles from the setup cycle to ``apb_ready``. The slave starts
 a transfer on ``apb_sel`` whenever it is idle, so it does not need to see the
 setup cycle. ``apb_rdata`` is 0 in a write. ``apb_rdata`` and ``apb_slverr`` are
 valid in the cycle of ``apb_ready``. A write takes effect in the core before
@@ -685,6 +699,10 @@ Where requests meet
      - Used by that frame
    * - ``tap_ready`` low past the next window's end
      - That window is discarded with overrun; the list is sent whole later
+   * - Window's last sample presented in or before the cycle in which the
+       previous list's last word is transferred
+     - The window is discarded with overrun; from the next cycle on it
+       starts processing
    * - Core reset during a list
      - The list ends without ``tap_last``; the next list starts with a header
        word; ``LIST_INFO`` reads 0 until a list is done
@@ -700,11 +718,12 @@ reset with ``mbist_en`` high, the memory BIST controller runs March C- (w0;
 up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0) on every SRAM through its
 BIST port, with all-zero and all-one words, one group at a time: the four
 header-store macros, the four set-A banks, the four set-B banks, and the two
-sidelobe tables. The functional core stays idle meanwhile. It takes 6,434
-``clk`` cycles from the release of the core's reset synchronizer: ten
-operations a word over 640 words (the largest macro of each group), eight
-cycles a group to switch the BIST enables, and one start cycle.
-``mbist_done`` then rises and stays high until the next core reset.
+sidelobe tables. The functional core stays idle meanwhile. ``mbist_done``
+rises at the 6,435th rising edge of ``clk`` that sees ``rst_n`` high, which is
+the 6,433rd after the edge at which the core's reset synchronizer releases:
+ten operations a word over 640 words (the largest macro of each group), eight
+cycles a group to switch the BIST enables, and one start cycle. It stays high
+until the next core reset.
 ``mbist_fail`` rises at the first mismatching read and stays high, so judge it
 when ``mbist_done`` is high.
 ``STATUS`` shows both. Each macro's BIST enable switches only with both of its
