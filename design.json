@@ -76,9 +76,7 @@
       "+test=search_track",
       "+test=fullscale",
       "+test=list_info",
-      "+test=reset_core_edge",
-      "+test=apb_reset_table",
-      "+test=track_enable"
+      "+test=reset_core_edge"
     ]
   },
   "spec": "doc/interface.rst",
