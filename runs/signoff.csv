@@ -1,18 +1,18 @@
 name,figure,value
 saluda,bench_estimate_latency_cycles,5464
-saluda,cell_area_um2,1.02887e+06
+saluda,cell_area_um2,1.01944e+06
 saluda,core_area_um2,3.23553e+06
 saluda,die_area_um2,3.29342e+06
-saluda,excepted_endpoints,510
+saluda,excepted_endpoints,518
 saluda,exceptions,15
-saluda,hold_slack_ns,0.060874
+saluda,hold_slack_ns,0.059806
 saluda,max_delays_ns,47.348
 saluda,period_ns,7.348
-saluda,power_mw,93.286
-saluda,setup_slack_ns,0.321358
-saluda,synth_cells,41976
-saluda,timed_endpoints,63445
-saluda,wire_length_um,4.99895e+06
+saluda,power_mw,93.9765
+saluda,setup_slack_ns,0.338483
+saluda,synth_cells,42001
+saluda,timed_endpoints,63215
+saluda,wire_length_um,5.31519e+06
 saluda_compact,bench_estimate_latency_cycles,5464
 saluda_compact,cell_area_um2,1.02381e+06
 saluda_compact,core_area_um2,2.57391e+06
