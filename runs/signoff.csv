@@ -14,19 +14,19 @@ saluda,synth_cells,42001
 saluda,timed_endpoints,63215
 saluda,wire_length_um,5.31519e+06
 saluda_compact,bench_estimate_latency_cycles,5464
-saluda_compact,cell_area_um2,1.02381e+06
+saluda_compact,cell_area_um2,1.01658e+06
 saluda_compact,core_area_um2,2.57391e+06
 saluda_compact,die_area_um2,2.62549e+06
-saluda_compact,excepted_endpoints,510
+saluda_compact,excepted_endpoints,518
 saluda_compact,exceptions,15
-saluda_compact,hold_slack_ns,0.059896
+saluda_compact,hold_slack_ns,0.057542
 saluda_compact,max_delays_ns,47.348
 saluda_compact,period_ns,7.348
-saluda_compact,power_mw,92.9363
-saluda_compact,setup_slack_ns,0.308821
-saluda_compact,synth_cells,41976
-saluda_compact,timed_endpoints,63334
-saluda_compact,wire_length_um,5.12937e+06
+saluda_compact,power_mw,90.7847
+saluda_compact,setup_slack_ns,0.315245
+saluda_compact,synth_cells,42001
+saluda_compact,timed_endpoints,63199
+saluda_compact,wire_length_um,4.96722e+06
 saluda_eco1,bench_estimate_latency_cycles,5464
 saluda_eco1,cell_area_um2,1.07366e+06
 saluda_eco1,core_area_um2,3.23553e+06
