@@ -1,4 +1,4 @@
-# Releases 1.0, 1.1, 2.0, 3.0 and 3.1
+# Releases 1.0, 1.1, 2.0, 3.0, 3.1 and 3.2
 # Each is rebuilt from its release commit, exported into a folder of its own under $(BUILD)/releases,
 # with that commit's make file, sign-off configuration and build folder. The sign-off command compares
 # the locked limits only in the project's own root, so in these folders its lock check has nothing to
@@ -19,12 +19,15 @@ RELEASE_3_0_COMMIT = a8ffc4a
 # Release 3.1's records of both outlines were committed in 39fb135, after its tree (ec83d23); the commits
 # between them change the plan, the review, runs/ and a planted fault's row, none of the build's inputs.
 RELEASE_3_1_COMMIT = 39fb135
+# Release 3.2's records were committed in fa8c262 (full) and 7f4f222 (compact), after its tree (ce19911);
+# the commits between them change documents, runs/, the records and the pending list.
+RELEASE_3_2_COMMIT = 7f4f222
 RELEASES_DIR = $(BUILD)/releases
 ECO1_STAGE_FILES = eco/design_eco1.json eco/model.patch eco/rtl.patch eco/tb.patch flow/eco1.tcl flow/eco1_route.tcl flow/eco1_merge.py flow/eco1_except.py flow/eco_patch.py \
 	flow/eco_splice.py flow/eco_restore.py flow/eco_picture.py signoff/saluda_eco1.toml signoff/saluda_eco1.limits.toml \
 	tests/faults/eco1_list_info.patch
 
-.PHONY: release-1.0 release-1.1 release-1.1-files release-2.0 release-3.0 release-3.1
+.PHONY: release-1.0 release-1.1 release-1.1-files release-2.0 release-3.0 release-3.1 release-3.2
 
 # The release commit's tree, exported with git archive: $(1) commit, $(2) folder
 define release_tree
@@ -105,3 +108,11 @@ release-3.1:
 				|| status=1; \
 		done; \
 		exit $$status; } 2>&1 | tee $(abspath $(RELEASES_DIR))/3.1/release.log; exit $${PIPESTATUS[0]}
+
+# Release 3.2: its own make signoff, which builds both levels' layouts side by side and runs their
+# sign-off commands and own checks one after the other, here with the release bars
+release-3.2: SHELL = /bin/bash
+release-3.2:
+	$(call release_tree,$(RELEASE_3_2_COMMIT),$(RELEASES_DIR)/3.2)
+	@$(MAKE) --no-print-directory -C $(RELEASES_DIR)/3.2/src signoff BUILD=build THREADS=$(THREADS) SIGNOFF_ARGS=--release \
+		2>&1 | tee $(abspath $(RELEASES_DIR))/3.2/release.log; exit $${PIPESTATUS[0]}
