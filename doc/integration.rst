@@ -9,23 +9,22 @@ bus from the equalizer to the decoder. Its signals use Metal1 to Metal5 and
 its grid ends on TopMetal1, so TopMetal2 over the block is yours.
 
 The ports and registers are specified in the interface specification, and
-the design behind them in the plan. These notes are for release 2.0, which
-keeps release 1.1's function (the register ``LIST_INFO`` included), outline,
-pins, supply pads and port budgets, and draws less power. It adds 28 clock
-gates to the RTL and was laid out anew, with a clock tree made by the tree
-builder that puts the registers 10 to 12 levels below ``clk`` instead of 13
-to 19. What changes for you is the clock insertion delay (see Clocks), the
-scan chain lengths and the supply currents. Release 3.0 keeps release 2.0's
-full outline unchanged (run release-3.0a rebuilt its final layout byte for
-byte) and adds a compact outline for a smaller slot, whose differences are
-given in *Compact outline* at the end.
+the design behind them in the plan. These notes are for release 3.3, which
+keeps the outlines, pins, supply pads, port budgets and grid of the earlier
+releases. Its core output registers (tap link and BIST status) now change
+only at a rising edge of ``clk``, resets included, and the APB master and the
+interrupt's receiver must share ``presetn`` (*Resets*). Both outlines were
+laid out anew, so what changes for you is the clock insertion delay
+(*Clocks*), the port timing, the scan chain order and the supply currents.
+The full outline (``saluda``) is described first, and the compact outline
+(``saluda_compact``), for a smaller slot, in *Compact outline* at the end.
 
-Figures that come from a layout name their run. *Run release-2.0b* is the
-whole ``make signoff`` of commit 0a6c160 (release 2.0) in a clean clone,
-which gave ``SIGNOFF PASS`` (29 checks) and whose own checks include the
-read-back of its views. *Run release-1.1c* is
-that of commit 67be116 (release 1.1), and *run 7fd1c18* is release 1.0's.
-``make release-1.1`` and ``make release-1.0`` rebuild the earlier releases.
+Figures that come from a layout name their run. *Run release-3.3a* is the
+whole ``make signoff`` of commit a8fc045 (release 3.3), which built both
+outlines, gave ``SIGNOFF PASS`` on both and ran every own check, the
+read-back of the views included. Earlier releases' figures, where they stand
+beside these, name their runs, and ``make release-1.0`` to
+``make release-3.1`` rebuild those releases.
 
 Placement
 ---------
@@ -252,71 +251,39 @@ insertion delay from the clock pin to the registers, so that you can balance
      - Typical
      - Fast
    * - ``clk``
+     - 3.3, release-3.3a
+     - 1.486 to 2.851
+     - 0.957 to 1.873
+     - 0.647 to 1.308
+   * -
      - 3.2, release-3.2a
      - 1.892 to 2.930
      - 1.212 to 1.899
      - 0.816 to 1.299
-   * -
-     - 3.1, release-3.1a
-     - 1.111 to 2.492
-     - 0.716 to 1.708
-     - 0.485 to 1.231
-   * -
-     - 2.0, release-2.0b
-     - 1.582 to 2.834
-     - 0.984 to 1.812
-     - 0.664 to 1.243
-   * -
-     - 1.1, release-1.1c
-     - 2.128 to 3.242
-     - 1.340 to 2.078
-     - 0.908 to 1.408
    * - ``pclk``
+     - 3.3, release-3.3a
+     - 0.612 to 0.785
+     - 0.395 to 0.495
+     - 0.268 to 0.329
+   * -
      - 3.2, release-3.2a
      - 0.679 to 0.777
      - 0.435 to 0.490
      - 0.298 to 0.325
-   * -
-     - 3.1, release-3.1a
-     - 0.781 to 0.859
-     - 0.499 to 0.543
-     - 0.342 to 0.364
-   * -
-     - 2.0, release-2.0b
-     - 0.772 to 0.937
-     - 0.494 to 0.595
-     - 0.333 to 0.403
-   * -
-     - 1.1, release-1.1c
-     - 0.347 to 0.377
-     - 0.226 to 0.249
-     - 0.159 to 0.174
 
-Release 3.2 rebuilt the tree for the port registers at their pins (design
-plan, *Clocking*). On the full outline the ``clk`` registers now sit 13 to
-15 levels below the pin, and by the clock report on the extracted final
-layout their mean arrival is 2.935 ns at slow and 1.226 ns at fast (run
-release-3.2a), about 0.85 ns and 0.2 ns later than in release 3.1 (2.081 ns at
-slow, run release-3.1a). Their spread at slow fell from 0.664 to 0.345 ns.
-Balance ``clk`` to release 3.2's models.
-
-Release 2.0's clock tree is new, and its ``clk`` registers sit 10 to 12
-levels below the pin instead of 13 to 19. By the clock report of each run
-on the extracted final layout, their mean arrival is 2.624 ns at slow and
-1.102 ns at fast in release 2.0 (run release-2.0b), against 3.049 ns and
-1.302 ns in release 1.1 (run release-1.1c). The registers are therefore
-clocked about 0.4 ns earlier at slow and 0.2 ns earlier at fast than in
-release 1.1. ``pclk`` now passes through the same builder's tree, 6 levels
-instead of 3, and its registers' mean arrival moved later, from 0.468 ns to
-0.992 ns at slow and from 0.198 ns to 0.411 ns at fast.
+By the clock report on the extracted final layout of release 3.3 (run
+release-3.3a), the full outline's ``clk`` registers sit 11 to 13 levels below
+the pin, with a mean arrival of 2.623 ns at slow and 1.106 ns at fast, against
+2.935 ns and 1.226 ns on release 3.2's 13 to 15 levels. Their spread at slow
+is 0.550 ns (release 3.2: 0.345 ns). Balance ``clk`` and ``pclk`` to the
+models of the release that you integrate. A chip balanced to release 3.2's
+full outline would clock release 3.3's registers about 0.3 ns before its
+neighbours' at slow, so every input would lose that much setup and every
+output as much hold.
 
 The port budgets below count from the mean arrival at the registers, so the
-budgets themselves are release 1.1's. What moved is the clock edge that they
-count from. You must balance ``clk`` and ``pclk`` to release 2.0's Liberty
-models, not to release 1.1's. A chip that kept release 1.1's balance would
-launch into the block about 0.4 ns late at slow against its ``clk``
-registers, so every input would lose that much setup and every output as
-much hold.
+budgets themselves do not move with the tree. What moves is the clock edge
+that they count from.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -438,22 +405,19 @@ between them. For shift, hold ``test_mode`` and ``scan_en`` high and
 ``scan_en`` also opens every clock gate. The SRAMs are not in the chains and
 are tested by memory BIST.
 
-.. list-table:: Scan chains of run release-2.0b
+.. list-table:: Scan chains of the full outline, run release-3.3a
    :header-rows: 1
 
    * - Chains
      - Clock
      - Flip-flops per chain
-   * - 0 to 9, 12, 13
+   * - 0 to 3, 8 to 14
      - ``clk``
      - 597
-   * - 10
+   * - 4, 6
      - ``clk``
-     - 599
-   * - 11
-     - ``clk``
-     - 595
-   * - 14
+     - 598
+   * - 5, 7
      - ``clk``
      - 596
    * - 15
@@ -461,16 +425,13 @@ are tested by memory BIST.
      - 89
    * - All
      -
-     - 9,043 (8,954 on ``clk``)
+     - 9,044 (8,955 on ``clk``)
 
-Release 2.0 has 14 flip-flops more than release 1.1 (run release-1.1c,
-9,029), the ``read_last`` flop of each SRAM wrapper, which enables the gate
-of its read register. The layout stitched the chains anew, so the order of
-the registers changed in every chain and the lengths in most. In release 1.1 chain 5 held 620
-flip-flops, 26 of them the ``LIST_INFO`` flops behind ``cfg_stop[9]``, and
-the other ``clk`` chains 593 to 595. Take the lengths and the order from the
-hand-off file of release 2.0. The own scan check shifted every chain of run
-release-2.0b on its final netlist and passed.
+The layout stitches the chains by place, so their order and lengths change
+with every layout, and the compact outline's differ from these. Take the
+lengths and the order from the hand-off file of the release and outline that
+you integrate. The own scan check shifted every chain of run release-3.3a on
+each outline's final netlist and passed.
 
 The hand-off file ``saluda_scan_chains.txt`` lists each chain with its ports,
 clock and length, and then its registers in shift order, position 1 next to
@@ -522,100 +483,60 @@ TopMetal2 straps, three on the north edge and two on the south edge for each
 rail. Run a strap of the right rail over each pad and land a via array on
 it. No other connection to the block's grid is made.
 
-.. list-table:: Supply pads and their currents, run release-1.1c (release 1.1)
+.. list-table:: Supply pads of the full outline and their currents (mA), run release-3.3a
    :header-rows: 1
 
    * - Pad
      - VDD centre x
-     - VDD current
+     - VDD at the peak
+     - VDD at 1.25 x peak
      - VSS centre x
-     - VSS current
+     - VSS at the peak
+     - VSS at 1.25 x peak
    * - North, west
      - 353.16 um
-     - 25.71 mA
+     - 16.87
+     - 21.09
      - 443.16 um
-     - 19.25 mA
+     - 12.63
+     - 15.79
    * - North, middle
      - 1,133.16 um
-     - 32.62 mA
+     - 20.56
+     - 25.70
      - 1,043.16 um
-     - 34.15 mA
+     - 21.17
+     - 26.47
    * - North, east
      - 1,853.16 um
-     - 15.78 mA
+     - 10.97
+     - 13.71
      - 1,763.16 um
-     - 16.41 mA
+     - 11.27
+     - 14.08
    * - South, west
      - 113.16 um
-     - 25.14 mA
+     - 17.06
+     - 21.33
      - 203.16 um
-     - 26.62 mA
+     - 18.40
+     - 23.00
    * - South, east
      - 2,093.16 um
-     - 18.62 mA
+     - 12.85
+     - 16.06
      - 2,003.16 um
-     - 21.44 mA
+     - 14.84
+     - 18.55
 
 The north pads span y = 1,451.76 to 1,481.76 um and the south pads y = 0 to
 30 um. The currents are those of the grid report, which solves the extracted
-grid with the instance powers of sign-off scaled to 1.25 times the peak
-workload (1.25 x 113.15 mW). Release 1.0's currents (run 7fd1c18) were
-within 0.1 mA of these. The power grid notes (*Saluda-SCE power grid*)
-give release 1.0's currents at the peak itself and the drop and current
-density of every layer.
-
-Release 2.0 keeps the pads and the grid. Its grid report (run
-release-2.0b) solves the grid at 1.25 times its own peak (1.25 x 92.13 mW):
-
-.. list-table:: Supply pads and their currents at 1.25 x peak, runs release-2.0b (release 2.0) and release-1.1c (release 1.1)
-   :header-rows: 1
-
-   * - Pad
-     - VDD centre x
-     - VDD, 2.0
-     - VDD, 1.1
-     - VSS centre x
-     - VSS, 2.0
-     - VSS, 1.1
-   * - North, west
-     - 353.16 um
-     - 17.97 mA
-     - 25.71 mA
-     - 443.16 um
-     - 14.05 mA
-     - 19.25 mA
-   * - North, middle
-     - 1,133.16 um
-     - 28.63 mA
-     - 32.62 mA
-     - 1,043.16 um
-     - 25.86 mA
-     - 34.15 mA
-   * - North, east
-     - 1,853.16 um
-     - 14.94 mA
-     - 15.78 mA
-     - 1,763.16 um
-     - 16.34 mA
-     - 16.41 mA
-   * - South, west
-     - 113.16 um
-     - 17.05 mA
-     - 25.14 mA
-     - 203.16 um
-     - 18.82 mA
-     - 26.62 mA
-   * - South, east
-     - 2,093.16 um
-     - 17.38 mA
-     - 18.62 mA
-     - 2,003.16 um
-     - 20.90 mA
-     - 21.44 mA
-
-At that load the worst static drop is 10.45 mV on VDD and 11.49 mV on VSS
-(0.87% and 0.96%, against 2%), and the worst current density is 73.8% of
-the allowed, on a header-store Metal4 supply pin (run release-2.0b).
+grid with the instance powers of sign-off at the peak workload (93.98 mW) and
+at 1.25 times it. At that load the worst static drop is 11.67 mV on VDD and
+10.68 mV on VSS (0.97% and 0.89%, against 2%), and the worst current density
+is 67.3% of the allowed (47% of the LEF limit), on a header-store Metal4
+supply pin. The power grid notes (*Saluda-SCE power grid*) give the drop and
+current density of every layer and the maps.
 
 Static drops add up through the levels of the hierarchy, so the 2% limit is
 shared between the block and the chip. The block's share is its own limit:
@@ -627,19 +548,17 @@ block's pads must fit in what remains of your supply budget after those
 Hand-off views
 --------------
 
-``make handoff`` writes the views of release 2.0 into ``build/handoff`` from
-the final layout database. ``make release-1.1`` and ``make release-1.0``
-write those of the earlier releases, each in a folder of its own under
-``build/releases``. The SPEF of each corner comes from OpenROAD's
+``make handoff`` writes the views into ``build/handoff`` (the compact
+outline's into ``build/compact/handoff``) from the final layout database.
+The ``make release-*`` targets write those of the earlier releases, each in a
+folder of its own under ``build/releases``. The SPEF of each corner comes from OpenROAD's
 extraction of the final DEF, the extraction that sign-off runs. Each corner's
 Liberty model is written in a session of its own, with only that corner's
 cell and SRAM libraries loaded, the cell libraries being the layout
 platform's copy that sign-off reads. Each mode's SDC counts its port budgets
 from the register nearest the mean clock arrival at all three corners. The
-LEF of run release-2.0b equals that of run release-1.1c in size and in
-every one of its 489 pins (name, direction, layer and rectangles), compared
-file to file. The Liberty models carry release 2.0's clock insertion, and
-each SDC counts the budgets from a register of release 2.0's tree.
+Liberty models carry the release's clock insertion, and each SDC counts the
+budgets from a register of the release's tree.
 
 .. list-table::
    :header-rows: 1
@@ -743,13 +662,16 @@ with the kit's rules, the extraction that sign-off runs. The three input
 ports that drive nothing (``apb_addr[0]``, ``apb_addr[1]``, ``apb_enable``)
 have no net in them.
 
-The read-back of release 2.0's views (run release-2.0b) read every mode and
-corner within 4.5 ps of sign-off's setup and 0.6 ps of its hold, and ended
-with ``HANDOFF PASS``: setup +0.359 ns at slow and hold +0.056 ns at fast in
-``func``, as sign-off reads them. The table below is release 1.0's, from
-the run that fixed the hand-off scripts.
+The read-back of release 3.3's views (run release-3.3a) read every mode and
+corner of the full outline within 3 ps of sign-off's setup and hold in
+``func`` and ``mbist`` (15 ps of setup in ``shift``, against a bound of 20)
+and ended with ``HANDOFF PASS``. On the compact outline the read-back was
+within 2.8 ps in ``func`` and ``mbist`` but read ``shift`` setup up to
+33.2 ps better than sign-off, over its 20 ps bound, and ended with
+``HANDOFF FAIL``: for ``shift`` port paths there, allow 35 ps less setup
+than the views give.
 
-.. list-table:: Worst slack of the read-back and of sign-off, release 1.0 layout with the current hand-off scripts (ns)
+.. list-table:: Worst slack of the read-back and of sign-off, full outline, run release-3.3a (ns)
    :header-rows: 1
 
    * - Mode
@@ -760,44 +682,40 @@ the run that fixed the hand-off scripts.
      - Hold, sign-off
    * - ``func``, ``mbist``
      - Slow
-     - +0.327
-     - +0.327
-     - +0.121
-     - +0.121
+     - +0.338
+     - +0.338
+     - +0.224
+     - +0.223
    * - ``func``, ``mbist``
      - Typical
-     - +1.733
-     - +1.731
-     - +0.113
-     - +0.113
+     - +2.301
+     - +2.301
+     - +0.114
+     - +0.114
    * - ``func``, ``mbist``
      - Fast
-     - +2.467
-     - +2.465
-     - +0.080
-     - +0.085
+     - +2.615
+     - +2.612
+     - +0.058
+     - +0.060
    * - ``shift``
      - Slow
-     - +22.808
-     - +22.803
-     - +0.121
-     - +0.121
+     - +23.767
+     - +23.752
+     - +0.224
+     - +0.223
    * - ``shift``
      - Typical
-     - +25.371
-     - +25.370
-     - +0.113
-     - +0.113
+     - +26.182
+     - +26.169
+     - +0.114
+     - +0.114
    * - ``shift``
      - Fast
-     - +26.817
-     - +26.816
-     - +0.080
-     - +0.085
-
-On release 1.1's views, in run release-1.1c, the read-back read every mode
-and corner within 5.9 ps of sign-off's setup and 5.3 ps of its hold
-(``runs/release_1.1.rst``).
+     - +27.537
+     - +27.523
+     - +0.058
+     - +0.060
 
 Each mode's SDC counts the port budgets from one register, the one nearest
 the mean clock arrival at all three corners (5.7 ps before it at slow). Sign-off
@@ -808,7 +726,7 @@ clock arrival for a hold check and its late one for a setup check. The layout
 tool takes the opposite arrivals, less the clock path that the register shares
 with the launching one. With the same views, the layout tool therefore reads
 the output paths up to 0.26 ns tighter at slow, 0.16 ns at typical and 0.11 ns
-at fast. The hold at fast in the table above shows this on ``tap_data[54]``.
+at fast.
 
 Not read back: the Liberty models are not checked against flat timing of a
 chip, the LEF is not used by a placer or router, and the SDC is checked only
@@ -822,9 +740,8 @@ The block also comes in a compact outline, level ``saluda_compact``, for a
 slot of 80% of the full outline's area. It has the same function, ports,
 clocks, modes, port budgets, neighbours and supply pads, and is built from
 the same netlist by the same stages. Everything above holds for it except
-what this section gives. Its figures come from run *release-3.0a*, the whole
-``make signoff`` of commit dc7a888 in a clean clone, which builds both
-outlines. Its hand-off views are in ``build/compact/handoff``.
+what this section gives. Its figures come from run *release-3.3a*, which
+builds both outlines. Its hand-off views are in ``build/compact/handoff``.
 
 Placement and pins
 ~~~~~~~~~~~~~~~~~~
@@ -873,9 +790,9 @@ Supply pads
 Each pad is 30 x 30 um on TopMetal1 at the die edge, centred on the x below.
 The north pads span y = 1,293.00 to 1,323.00 um and the south pads y = 0 to
 30 um. The currents are those of the grid report at sign-off's peak power
-(90.35 mW) and at 1.25 times it, for which the grid is checked.
+(90.78 mW) and at 1.25 times it, for which the grid is checked.
 
-.. list-table:: Supply pads and their currents (mA), run release-3.0a
+.. list-table:: Supply pads and their currents (mA), run release-3.3a
    :header-rows: 1
 
    * - Pad
@@ -887,49 +804,51 @@ The north pads span y = 1,293.00 to 1,323.00 um and the south pads y = 0 to
      - VSS at 1.25 x peak
    * - North, west
      - 233.16
-     - 14.04
-     - 17.55
+     - 17.08
+     - 21.35
      - 323.16
-     - 12.22
-     - 15.28
+     - 13.84
+     - 17.30
    * - North, middle
      - 1,013.16
-     - 22.89
-     - 28.61
+     - 19.94
+     - 24.93
      - 923.16
-     - 22.78
-     - 28.48
+     - 23.37
+     - 29.21
    * - North, east
      - 1,733.16
-     - 12.62
-     - 15.78
+     - 10.64
+     - 13.30
      - 1,643.16
-     - 14.77
-     - 18.46
+     - 11.96
+     - 14.96
    * - South, west
      - 113.16
-     - 12.57
-     - 15.72
+     - 16.14
+     - 20.17
      - 23.16
-     - 11.40
-     - 14.25
+     - 14.23
+     - 17.78
    * - South, east
      - 1,853.16
-     - 13.17
-     - 16.46
+     - 11.86
+     - 14.82
      - 1,943.16
-     - 14.12
-     - 17.65
+     - 12.25
+     - 15.32
    * - All five
      -
-     - 75.29
-     - 94.12
+     - 75.65
+     - 94.57
      -
-     - 75.29
-     - 94.12
+     - 75.65
+     - 94.57
 
-The block's own drop is 10.65 mV (VDD) and 11.01 mV (VSS) at 1.25 x peak,
-so your share of the 24 mV budget is the rest, as for the full outline.
+The block's own drop is 10.69 mV (VDD) and 10.57 mV (VSS) at 1.25 x peak,
+and its worst current density 72.5% of the allowed (51% of the LEF limit),
+on a header-store Metal4 supply pin. Your share of the 24 mV budget is the
+rest, as for the full outline.
 
 Clocks
 ~~~~~~
@@ -943,99 +862,94 @@ Clocks
      - Typical
      - Fast
    * - ``clk``
+     - 3.3, release-3.3a
+     - 1.487 to 2.809
+     - 0.913 to 1.827
+     - 0.594 to 1.271
+   * -
      - 3.2, release-3.2a
      - 1.238 to 2.395
      - 0.835 to 1.635
      - 0.593 to 1.196
-   * -
-     - 3.1, release-3.1a
-     - 1.315 to 2.612
-     - 0.870 to 1.695
-     - 0.612 to 1.157
    * - ``pclk``
+     - 3.3, release-3.3a
+     - 0.615 to 0.750
+     - 0.399 to 0.475
+     - 0.273 to 0.317
+   * -
      - 3.2, release-3.2a
      - 0.546 to 0.725
      - 0.351 to 0.459
      - 0.240 to 0.307
-   * -
-     - 3.1, release-3.1a
-     - 0.729 to 0.820
-     - 0.467 to 0.522
-     - 0.320 to 0.353
 
-By the clock report on the extracted final layout of release 3.2 (run
-release-3.2a), the ``clk`` registers' mean arrival is 2.303 ns at slow and
-1.053 ns at fast, 0.63 ns and 0.17 ns earlier than on the full outline
-(2.935 and 1.226 ns), and the ``pclk`` registers' 0.733 and 0.304 ns. The
-compact outline keeps release 3.1's tree depth (9 to 12 levels), so the two
-outlines now differ more than before. Balance each outline to its own
-models.
+By the clock report on the extracted final layout of release 3.3 (run
+release-3.3a), the compact outline's ``clk`` registers sit 10 to 13 levels
+below the pin, with a mean arrival of 2.659 ns at slow and 1.095 ns at fast
+(release 3.2: 2.303 and 1.053 ns), within 0.04 ns of the full outline's
+(2.623 and 1.106 ns), and the ``pclk`` registers' 0.819 and 0.340 ns.
+Balance each outline to its own models.
 
 Port timing
 ~~~~~~~~~~~
 
-The port budgets are the same on both outlines. From release 3.1 every
-register behind a port sits within 150 um of its pin on both outlines (the
-farthest 119 um on the compact outline and 110 um on the full one in
-release 3.2), so the
-views' port timing is the pin, the port buffer and that register, and no
-longer rests on wires inside the block.
+The port budgets are the same on both outlines. Every register behind a port
+sits within 150 um of its pin on both outlines (the farthest 113 um on the
+compact outline and 115 um on the full one in release 3.3), so the views'
+port timing is the pin, the port buffer and that register, and does not rest
+on wires inside the block.
 
 .. list-table:: Worst port of each interface in the slow Liberty model, at
-   the tables' first entry (no transition, least load), release 3.2 with
-   release 3.1 beside it (ns)
+   the tables' first entry (no transition, least load), release 3.3 with
+   release 3.2 beside it (ns)
    :header-rows: 1
 
    * - Ports
      - Arc
-     - Compact 3.2 (3.1)
-     - Full 3.2 (3.1)
+     - Compact 3.3 (3.2)
+     - Full 3.3 (3.2)
    * - ``smp_*``
      - setup / hold
-     - -1.051 / +1.711 (-1.056 / +1.724)
-     - -1.588 / +2.248 (-1.023 / +1.546)
+     - -1.122 / +1.954 (-1.051 / +1.711)
+     - -1.349 / +2.083 (-1.588 / +2.248)
    * - ``tap_*`` in
      - setup / hold
-     - +1.040 / +1.567 (+1.008 / +1.637)
-     - +0.276 / +2.277 (+0.900 / +1.510)
+     - +0.386 / +1.998 (+1.040 / +1.567)
+     - -0.122 / +2.006 (+0.276 / +2.277)
    * - ``tap_*`` out
      - clock to output, late / early
-     - +3.219 / +2.646 (+3.303 / +2.690)
-     - +3.971 / +3.306 (+3.181 / +2.560)
+     - +3.334 / +2.989 (+3.219 / +2.646)
+     - +3.337 / +3.030 (+3.971 / +3.306)
    * - ``sd_in``
      - setup / hold
-     - -0.971 / +1.678 (-0.964 / +1.777)
-     - -1.543 / +2.321 (-0.850 / +1.583)
+     - -1.429 / +2.154 (-0.971 / +1.678)
+     - -1.323 / +2.046 (-1.543 / +2.321)
    * - ``sd_out``
      - clock to output, late / early
-     - +2.793 / +2.603 (+2.837 / +2.691)
-     - +3.571 / +3.267 (+2.570 / +2.401)
+     - +3.107 / +2.937 (+2.793 / +2.603)
+     - +3.337 / +2.853 (+3.571 / +3.267)
    * - ``apb_*`` in
      - setup / hold
-     - +0.978 / +0.284 (+1.002 / +0.415)
-     - +1.069 / +0.352 (+1.024 / +0.438)
+     - +0.978 / +0.336 (+0.978 / +0.284)
+     - +1.241 / +0.344 (+1.069 / +0.352)
    * - ``apb_*`` out, ``irq``
      - clock to output, late
-     - +1.551, +1.552 (+1.828, +1.606)
-     - +1.781, +1.631 (+1.939, +1.757)
+     - +1.772, +1.711 (+1.551, +1.552)
+     - +1.834, +1.635 (+1.781, +1.631)
    * - ``mbist_done``, ``mbist_fail``
      - clock to output, late / early
-     - +3.333 / +3.234 (+3.455 / +3.244)
-     - +4.027 / +3.864 (+3.209 / +3.005)
+     - +3.969 / +3.858 (+3.333 / +3.234)
+     - +3.982 / +3.817 (+4.027 / +3.864)
 
-On the full outline release 3.2's deeper tree clocks the registers about
-0.85 ns later at slow (*Clocks*), so every ``clk`` output leaves about 0.8 ns
-later and every ``clk`` input may arrive about 0.6 ns later but must be held
-0.7 ns longer. The compact outline's ports moved by less than 0.13 ns.
-Sign-off times the budgets on the extracted layouts of release 3.2 with
-+0.309 ns (compact) and +0.321 ns (full) of setup at slow and +0.060 ns and
-+0.061 ns of hold at fast over all paths (run release-3.2a).
+Sign-off times the budgets on the
+extracted layouts of release 3.3 with +0.315 ns (compact) and +0.338 ns
+(full) of setup at slow and +0.058 ns and +0.060 ns of hold at fast over all
+paths (run release-3.3a).
 
-Release 3.0's values stand beside these in ``runs/port_registers.rst``, and
 ``make interface-table`` writes the table for the typical and fast models as
-well. The arcs count from the clock
-pin, so they include the block's clock insertion (about 2.3 ns at slow on
-the compact outline and 2.9 ns on the full one in release 3.2). A value at your own slew and load comes from the tables.
+well, and ``runs/port_registers.rst`` keeps release 3.0's and 3.1's values.
+The arcs count from the clock pin, so they include the block's clock
+insertion (*Clocks*). A value at your own slew and load comes from the
+tables.
 
 Fill
 ~~~~
