@@ -205,11 +205,20 @@ a case is covered only in part, the status says what is left.
        synchronous clear after a two-stage synchronizer. The toggles pass
        three synchronizer stages before their edge is detected, so the clear
        always arrives first. The payload registers have no reset and hold
-       while a request is outstanding.
+       while a request is outstanding. An APB reset also withdraws a
+       sidelobe-table access that the pursuit holds. The same case holds for
+       the neighbours on their own resets: the tap link's and the BIST
+       status's output registers take ``rst_n`` through a second two-stage
+       synchronizer as a synchronous clear, so they change only at a rising
+       edge of ``clk``, and the APB master and the interrupt's receiver share
+       ``presetn``.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=reset_both``, with
        the reset swept over every cycle of a transfer between clocks, on the
        RTL and on the synthesized and final netlists, and the sign-off
-       crossing check of the synchronizers (``runs/signoff_final.rst``)
+       crossing check of the synchronizers (``runs/signoff_final.rst``);
+       ``+test=reset_core_edge``, with ``rst_n`` falling at six points inside
+       the ``clk`` period, and ``+test=apb_reset_table``
+       (``runs/release_3.3.rst``)
      - Covered. The crossing check passes in the whole sign-off of commit
        dcf273a (11 of 11 items), with the toggles behind three synchronizer
        stages and each domain's synchronized reset behind a two-stage

@@ -1065,6 +1065,12 @@ and the tester drives the resets. The synchronized core reset is a large net
 and is buffered so that its release reaches all core flip-flops within one
 cycle, which the recovery checks in ``func`` confirm. Each reset also clears
 the other domain's half of the APB handshake through a synchronizer. The
+core's output registers (tap link and BIST status) take ``rst_n`` from a
+second pair of registers in ``u_core_reset`` that sample it as data, as a
+synchronous clear, so the equalizer and the BIST status receiver, which have
+resets of their own, see them change only at a rising edge of ``clk``. The
+APB outputs and ``irq`` clear as ``presetn`` asserts, since the APB master
+shares that reset. The
 minimum reset lengths and the outcome of each reset are in the interface
 specification. The pass-through stages and the datapath pipeline registers
 have no reset.
@@ -2080,7 +2086,8 @@ are what it finds on the scan netlist.
      - south, x = 1,926.7 and 1,928.6 / 2,062.1 and 2,064.0
    * - Reset synchronizers
      - ``rst_n``, ``presetn``
-     - ``meta`` and ``released`` of ``u_core_reset`` and of ``u_apb_reset``
+     - ``meta`` and ``released`` of ``u_core_reset`` and of ``u_apb_reset``,
+       and ``edge_meta`` and ``edge_held`` of ``u_core_reset``
      - 254
      - north at x = 1,718.4 / 1,837.4, south at x = 1,930.6 / 2,065.9
 
@@ -2090,7 +2097,7 @@ across the die, and the chain ends follow the chain order. ``rst_n`` also
 reaches 978 reset pins through the test-mode bypass of ``u_core_reset``, so
 only its synchronizer is placed by the pin. The synchronizers' registers
 are found by their instance names, and the placement stops unless it finds
-exactly two for each reset. ``apb_enable``, ``apb_addr[0]`` and
+four for the core reset and two for the APB reset. ``apb_enable``, ``apb_addr[0]`` and
 ``apb_addr[1]`` reach no register.
 
 Placement
