@@ -927,3 +927,23 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - clock_structure.rst; 718 hold cells, skew 0.427 ns, slew 0.375 ns
+   * - release-3.3a
+     - a8fc045, make signoff --record in a clone (layouts built at 6551bbe, up to date by their hashes)
+     - both levels: GDS, views, sign-off, own checks
+     - +0.315 / +0.338
+     - 0
+     - +0.058 / +0.060 (fast)
+     - n/a
+     - 0
+     - 1,016,600 / 1,019,400 (cells)
+     - release_3.3.rst; SIGNOFF PASS, 29 checks each; register skew 0.487 / 0.550 ns
+   * - release-3.3b
+     - dacc3f5 (full) and 8c7dccc (compact), on release-3.3a's build
+     - release runs of both levels
+     - as release-3.3a
+     - 0
+     - as release-3.3a
+     - n/a
+     - n/a
+     - n/a
+     - release_3.3.rst; SIGNOFF PASS, 31 checks each, record 16 of 16
