@@ -92,7 +92,8 @@ is the twelfth. ``apb_reset_table`` and ``track_enable`` run in a bench of
 their own in the sign-off configuration, which the coverage and mutant
 checks run (every run must pass with no mutant on), but the bench check and
 the gate-level runs do not, and nor does the release run's mutant draw.
-The bench command (``tb/run.sh``, run by CI) runs all fourteen.
+CI runs the bench, coverage and mutant checks, which between them run all
+fourteen, and so does the bench command (``tb/run.sh``).
 
 The simulator drops the design's edge on ``rst_n`` when a wait on ``rst_n``
 starts in the same time step as its fall, so the bench's task that drops
