@@ -257,14 +257,13 @@ after the APB side has seen the reset; if it was a sidelobe-table write, the
 word may or may not have been written.
 
 **APB reset alone** (``presetn``). The APB slave returns to idle with
-``apb_ready``, ``apb_slverr``, ``apb_rdata`` and
-``irq`` low as ``presetn`` asserts, so the APB master and the interrupt's
-receiver must be reset by ``presetn`` too. The core half of the
-handshake is cleared by a synchronized copy of the APB reset, so a request
-that the core has not yet carried out is dropped, a sidelobe-table access held
-for the pursuit included, and a toggle that falls to zero with the reset
-starts nothing. Configuration registers, the interrupt
-status and all core processing are not affected.
+``apb_ready``, ``apb_slverr``, ``apb_rdata`` and ``irq`` low as ``presetn``
+asserts, so the APB master and the interrupt's receiver must be reset by
+``presetn`` too. The core half of the handshake is cleared by a synchronized
+copy of the APB reset, so a request that the core has not yet carried out is
+dropped, a sidelobe-table access held for the pursuit included, and a toggle
+that falls to zero with the reset starts nothing. Configuration registers,
+the interrupt status and all core processing are not affected.
 
 **Handshake rule.** The other domain's reset is applied to each half of the
 handshake as a synchronous clear, after a two-stage synchronizer. The request
@@ -435,8 +434,8 @@ Tracking
 The frame's tracking update happens when its pursuit ends, whatever the state
 of its tap list. The update lands in the cycle in which the list's header word
 first appears on ``tap_data``, and ``WIN_POS`` changes one cycle later, so a
-sample presented in that cycle or later is compared with the new position. It uses the frame's copy of ``TRACK`` and the current
-``FRAME_LEN``. ``detected`` is true when the list has a tap 0 and it passed
+sample presented in that cycle or later is compared with the new position.
+It uses the frame's copy of ``TRACK`` and the current ``FRAME_LEN``. ``detected`` is true when the list has a tap 0 and it passed
 the detection threshold.
 
 .. list-table::
