@@ -24,7 +24,7 @@ whole ``make signoff`` of commit a8fc045 (release 3.3), which built both
 outlines, gave ``SIGNOFF PASS`` on both and ran every own check, the
 read-back of the views included. Earlier releases' figures, where they stand
 beside these, name their runs, and ``make release-1.0`` to
-``make release-3.1`` rebuild those releases.
+``make release-3.2`` rebuild those releases.
 
 Placement
 ---------

@@ -316,3 +316,29 @@ had twice ended with one of them stopped by the out-of-memory killer
 The make ended without an error. The lock check is not applicable in the
 export, which holds no locked limits beside it. Every figure of release 3.1's
 record passed against the rebuilt layouts.
+
+Release 3.2, rebuilt
+--------------------
+
+Run *release-3.2c* is ``make release-3.2``, the target of commit 0cd3185.
+In its first 25 minutes the compact level's release run of release 3.3 and
+a CI run ran beside it. The target exports commit 7f4f222, which adds both levels' records
+to release 3.2's tree (ce19911) together with documents and the pending list
+that no build step reads, and runs that commit's own ``make signoff`` with
+``--release``: both layouts side by side, then each level's sign-off and own
+checks one after the other.
+
+::
+
+    release-3.2c: SIGNOFF PASS saluda: 30 passed; not applicable: lock, frozen, rebuilt, levels
+                  goals 4 of 4, record 16 of 16; setup +0.321 ns, hold +0.061 ns, 93.29 mW, skew 0.338 ns
+                  PINS, PORT REGISTERS, SCAN, MBIST, POWER, LANES CHECK, XPROP, GRID and HANDOFF PASS
+                  SIGNOFF PASS saluda_compact: 30 passed; not applicable: lock, frozen, rebuilt, levels
+                  goals 3 of 3, record 16 of 16; setup +0.309 ns, hold +0.060 ns, 92.94 mW, skew 0.451 ns
+                  PINS, PORT REGISTERS, SCAN, MBIST, POWER, CELLS, GRID and HANDOFF PASS
+                  grid-report-fails, handoff-check-fails and gate-watch-fails failed on their broken inputs
+
+The make ended without an error after 72 minutes. The lock check is not
+applicable in the export. The figures equal release 3.2's record (run
+*release-3.2a*), and the compact outline's hand-off read-back passed there,
+where release 3.3's fails on ``shift`` setup.

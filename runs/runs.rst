@@ -947,3 +947,13 @@ Each row is one run of the flow. Slack is at the slow corner with 5% OCV and
      - n/a
      - n/a
      - release_3.3.rst; SIGNOFF PASS, 31 checks each, record 16 of 16
+   * - release-3.2c
+     - 7f4f222 (make release-3.2 of 0cd3185)
+     - both levels: GDS, views, sign-off with the release bars, own checks
+     - +0.309 / +0.321
+     - 0
+     - +0.060 / +0.061 (fast)
+     - n/a
+     - 0
+     - as release-3.2a
+     - releases.rst; SIGNOFF PASS, 30 checks each, record 16 of 16
