@@ -185,11 +185,13 @@ nets. No change of the clock-tree stage was made for this release.
 Full outline, run release-3.3a
 ------------------------------
 
+The lock check is not applicable in the clone, which holds no locked limits
+beside it; its line is left out of the excerpts below.
+
 ::
 
     N/A   frozen       the configuration freezes nothing
     N/A   rebuilt      no [[rebuilt]] view is listed
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 3 s
     PASS  size         2 of 2 items passed, 11 s
     PASS  structure    7 of 7 items passed, 40 s
@@ -230,7 +232,6 @@ Compact outline, run release-3.3a
 
     N/A   rebuilt      no [[rebuilt]] view is listed
     N/A   frozen       the configuration freezes nothing
-    N/A   lock         there is no ../shared/lock, so nothing was compared
     PASS  design       14 of 14 items passed, 4 s
     PASS  size         2 of 2 items passed, 11 s
     PASS  structure    7 of 7 items passed, 37 s
